@@ -106,7 +106,9 @@ two closed planes                               cannot occur: a plane is read as
 ================
 
 The slave takes 32-bit transfers (``ahb_hsize`` = 2) with zero wait
-states. A transfer of another size gets a two-cycle ERROR response and
+states, except a write to ``COMMAND``, which takes one wait state
+because its plane is checked in the data phase. That write then ends
+with OKAY, or with the two-cycle ERROR response when it is refused. A transfer of another size gets a two-cycle ERROR response and
 has no effect. IDLE and BUSY transfers get OKAY and have no effect.
 Addresses that Table 3 does not list read as zero and ignore writes. A
 write that Table 4 refuses gets a two-cycle ERROR response and changes

@@ -204,8 +204,9 @@ however the controller interleaves their pushes.
 Issue also needs a free entry in the four-entry in-flight FIFO and an
 empty fetch register, and is held by the rules of Sections 5.4 to 5.6.
 An issued segment sends its fetch request and enters the in-flight FIFO,
-which holds its decim, plane and template until its last beat has left
-the lanes.
+which holds its decim, plane and template until the lanes take it at its
+first beat. The lanes hold the segment they render in a register of
+their own, so up to five segments are in flight.
 
 5.3 Controller obligations
 --------------------------
@@ -223,7 +224,8 @@ fetch made before the reset is sent after it.
 Each plane p has a segment-count register ``SEG_COUNT`` and an issued
 count n(p), which counts the segments issued into the plane since its
 last readout. When a segment issued into plane p brings n(p) to a
-non-zero ``SEG_COUNT``, plane p closes. The scheduler then issues
+non-zero ``SEG_COUNT`` or above it, plane p closes, so a count lowered
+below n(p) closes the plane at its next segment. The scheduler then issues
 nothing, waits until the pipeline is empty, and the readout engine reads
 and clears plane p. n(p) returns to zero and issue resumes. Readout
 therefore follows issue order, and the last group of an acquisition is
@@ -254,9 +256,9 @@ its commands before it mixes the kinds.
 A template write from the host is posted into a one-word buffer on the
 core side. While it is pending, the scheduler issues no segment that
 uses that template. The write waits until no issued segment that uses
-the template is still in the lanes, then takes one template SRAM cycle,
+the template is in the FIFO or in the lanes, then takes one template SRAM cycle,
 for which the lanes freeze for one beat, and the buffer frees. The wait
-is therefore bounded by the segments already in flight, at most four.
+is therefore bounded by the segments already in flight, at most five.
 
 6 Merge buffers and bank ports
 ==============================
