@@ -23,28 +23,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106},
-    {"port": "ahb_hclk", "period_ns": 16.6667, "target_ns": 16.6667},
-    {"port": "tap_tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "ahb_hclk",
+      "period_ns": 16.6667,
+      "target_ns": 16.6667
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true},
-    {"port": "test_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "test_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wrangel_ras_tb",
-    "files": ["model/wrangel_ras_model.sv", "tb/wrangel_ras_tb.sv"],
+    "files": [
+      "model/wrangel_ras_model.sv",
+      "tb/wrangel_ras_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mix",
+      "+test=planes",
+      "+test=order",
+      "+test=resets",
+      "+test=templates",
+      "+test=bist",
+      "+test=flags",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wrangel_ras_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/wrangel_ras_func.sdc"]},
-  "goal": {"figure": "bench_peak_samples_per_clock", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/wrangel_ras_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_peak_samples_per_clock",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
