@@ -184,6 +184,7 @@ module bank_port (
     bist_collar u_collar (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .clear       (bist_start),
         .compare     (compare_q),
         .expect_ones (expect_ones_q),

@@ -280,9 +280,12 @@ module wrangel_ras #(
         .bist_bm   (bist_bm)
     );
 
-    bist_collar u_desc_collar (
+    bist_collar #(
+        .CAPTURE (1'b1)
+    ) u_desc_collar (
         .clk         (core_clock),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .clear       (collar_start),
         .compare     (collar_compare),
         .expect_ones (collar_expect_ones),
@@ -407,9 +410,12 @@ module wrangel_ras #(
         .bist_bm   (bist_bm)
     );
 
-    bist_collar u_tmpl_collar (
+    bist_collar #(
+        .CAPTURE (1'b1)
+    ) u_tmpl_collar (
         .clk         (core_clock),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .clear       (collar_start),
         .compare     (tmpl_compare),
         .expect_ones (collar_expect_ones),

@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Flow stages, checks and models of Wrangel-RAS
+# ----------------------------------------------------------------------------
+
+SHELL         := bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+DESIGN        := wrangel_ras
+RTL           ?= rtl
+MERGE_ENTRIES ?=
+CELL_AREA     ?= measured
+
+# A merge entry count other than the RTL's builds in a folder of its own
+ifeq ($(MERGE_ENTRIES),)
+BUILD         ?= build/$(DESIGN)
+else
+BUILD         ?= build/$(DESIGN)_me$(MERGE_ENTRIES)
+endif
+CHECK_DB      ?= $(BUILD)/5_global_place.odb
+
+export WRANGEL_BUILD     := $(BUILD)
+export WRANGEL_RTL       := $(RTL)
+export WRANGEL_CELL_AREA := $(CELL_AREA)
+export MERGE_ENTRIES
+export YOSYS_MAX_THREADS := 8
+
+OPENROAD := openroad -no_init -exit
+SETTINGS := flow/settings.tcl flow/queries.tcl flow/corners.tcl
+SDC      := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan pins grid global_place place ci-flow \
+        check-floorplan check-floorplan-selftest model
+
+all: place
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+# $(call stage,NAME,OUTPUT,INPUTS,COMMAND) reruns a stage only when the
+# content of its inputs has changed
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@if tclsh flow/stale.tcl check $(BUILD)/$(1).hash $(2) $(3); then \
+	    echo "$(1): up to date"; \
+	else \
+	    echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	    if ! $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
+	        tail -20 $(BUILD)/logs/$(1).log; \
+	        exit 1; \
+	    fi; \
+	    tclsh flow/stale.tcl record $(BUILD)/$(1).hash $(2) $(3); \
+	fi
+endef
+
+synth:
+	$(call stage,synth,$(BUILD)/1_synth.v,\
+	    $(wildcard $(RTL)/*.sv) flow/synth.tcl flow/settings.tcl value:me$(MERGE_ENTRIES),\
+	    yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/2_floorplan.odb,\
+	    $(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS) value:area$(CELL_AREA),\
+	    $(OPENROAD) flow/floorplan.tcl)
+
+pins: floorplan
+	$(call stage,pins,$(BUILD)/3_pins.odb,\
+	    $(BUILD)/2_floorplan.odb flow/pins.tcl flow/pin_order.txt $(SETTINGS),\
+	    $(OPENROAD) flow/pins.tcl)
+
+grid: pins
+	$(call stage,grid,$(BUILD)/4_grid.odb,\
+	    $(BUILD)/3_pins.odb flow/grid.tcl $(SETTINGS),\
+	    $(OPENROAD) flow/grid.tcl)
+
+global_place: grid
+	$(call stage,global_place,$(BUILD)/5_global_place.odb,\
+	    $(BUILD)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC),\
+	    $(OPENROAD) flow/global_place.tcl)
+
+place: global_place
+	$(call stage,detail_place,$(BUILD)/6_placed.odb,\
+	    $(BUILD)/5_global_place.odb flow/detail_place.tcl $(SETTINGS) $(SDC),\
+	    $(OPENROAD) flow/detail_place.tcl)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The flow through global placement, held to its constraints, macros and
+# supplies in both modes
+ci-flow: global_place
+	WRANGEL_MODE=func  $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/logs/ci_func.log
+	WRANGEL_MODE=shift $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/logs/ci_shift.log
+
+check-floorplan: global_place
+	WRANGEL_CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(BUILD)/reports/check_floorplan.txt
+
+# The check must fail on a database with known faults
+check-floorplan-selftest: global_place
+	@if WRANGEL_CHECK_DB=$(CHECK_DB) WRANGEL_CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_faults.log 2>&1; then \
+	    echo "check_floorplan passed a faulty database"; \
+	    exit 1; \
+	fi
+	@grep -E '^FAIL' $(BUILD)/logs/check_floorplan_faults.log
+	@for item in orientation gap pin; do \
+	    grep -q "^FAIL $$item" $(BUILD)/logs/check_floorplan_faults.log \
+	        || { echo "check_floorplan missed the $$item fault"; exit 1; }; \
+	done
+	@echo "check_floorplan failed on every planted fault, as it must"
+
+# ============================================================================
+# Models
+# ============================================================================
+
+model:
+	bash model/murphi/run.sh

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# grid.tcl
+# Power grid of the core and the SRAMs
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db $build_dir/3_pins.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Supply connections
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# A stripe offset places the first centre from the core's west edge, while
+# the feed taps count from the die's
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set core_x0   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set period    [expr {$die_width / 5}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $grid(followpin_width) -followpins
+
+# Trunks under the chip's feed taps at (2i+1)W/10, VSS 40 um east of VDD
+add_pdn_stripe -grid core -layer TopMetal1 -width $grid(trunk_width) \
+    -pitch $period -offset [expr {$die_width / 10 - $core_x0}] -starts_with POWER \
+    -spacing [expr {$grid(trunk_pair) - $grid(trunk_width)}] -extend_to_boundary
+
+# Narrow straps at the other twentieths of the width
+foreach position {1 3 4} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $grid(strap_width) \
+        -pitch $period -offset [expr {$position * $die_width / 20 - $core_x0}] -starts_with POWER \
+        -spacing [expr {$grid(strap_pair) - $grid(strap_width)}]
+}
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# ============================================================================
+# SRAM grid
+# ============================================================================
+
+define_pdn_grid -name sram -macro -cells $macro_masters -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $grid(macro_width) \
+    -pitch $grid(macro_pitch) -offset $grid(macro_offset)
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/4_grid.odb

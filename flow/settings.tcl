@@ -1,0 +1,196 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Flow settings by stage
+# ----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ============================================================================
+# Design and run
+# ============================================================================
+
+set design        wrangel_ras
+set threads       8
+set rtl_dir       [setting_from_env WRANGEL_RTL rtl]
+set build_dir     [setting_from_env WRANGEL_BUILD build/$design]
+set report_dir    $build_dir/reports
+set merge_entries [setting_from_env MERGE_ENTRIES ""]
+
+set sdc(func)     constraints/${design}_func.sdc
+set sdc(shift)    constraints/${design}_shift.sdc
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef      $platform/lef/sg13g2_tech.lef
+set cell_lef      $platform/lef/sg13g2_stdcell.lef
+set site          CoreSite
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+set macro_lefs {}
+set slow_libs  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+    lappend macro_lefs $platform/lef/$master.lef
+    lappend slow_libs  $platform/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs  $platform/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# ABC's area script maps for delay, and leaves faster logic on this kit than
+# its speed script
+set synth(abc_script)  $::env(FLOW_HOME)/scripts/abc_area.script
+set synth(period_ps)   8510
+set synth(driver)      sg13g2_buf_4
+set synth(load_ff)     10
+set synth(latch_map)   $platform/cells_latch.v
+set synth(tie_high)    {sg13g2_tiehi L_HI}
+set synth(tie_low)     {sg13g2_tielo L_LO}
+set synth(buffer)      {sg13g2_buf_1 A X}
+
+# Scan flops come only from scan replacement, and the test-enable clock gate
+# only from its wrapper.
+set synth(dont_use) {
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdfbbp_1
+    sg13g2_sdfrbp_1
+    sg13g2_sdfrbp_2
+    sg13g2_sdfrbpq_1
+    sg13g2_sdfrbpq_2
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set floorplan(utilization)   0.52
+set floorplan(aspect)        1.5
+set floorplan(die_margin)    {12.0 11.34}
+
+# A cell area in um2 here replaces the one measured on the netlist. With
+# 640000 the core is 2,450 by 1,635 um.
+set floorplan(cell_area_um2) [setting_from_env WRANGEL_CELL_AREA measured]
+
+# Macro columns, south to north. The space below each macro follows from the
+# orientations: pin edges that face each other share a bank-port channel,
+# and backs that meet leave a gap with no rows.
+set floorplan(channel)       150.0
+set floorplan(back_gap)      20.0
+set floorplan(column_gap)    40.0
+set floorplan(column_a) {
+    {{^u_desc_ram\.}    MX}
+    {{^g_bank\[0\]\.}   R0}
+    {{^g_bank\[1\]\.}   MX}
+    {{^g_bank\[2\]\.}   R0}
+    {{^g_bank\[3\]\.}   MX}
+    {{^u_tmpl_ram\.}    R0}
+}
+set floorplan(column_b) {
+    {{^g_bank\[4\]\.}   MX}
+    {{^g_bank\[5\]\.}   R0}
+    {{^g_bank\[6\]\.}   MX}
+    {{^g_bank\[7\]\.}   R0}
+}
+
+# Placement keep-out around each macro, also the row cut. Row pieces
+# narrower than the minimum, such as those between the two columns, are
+# removed because no strap reaches them.
+set floorplan(macro_halo)    {4.8 3.78}
+set floorplan(row_min_width) 50.0
+
+# Routing tracks match the cell grid, not the kit's defaults
+set floorplan(track_x)       0.48
+set floorplan(track_y)       0.42
+set floorplan(signal_layers) {Metal1 Metal5}
+set floorplan(supply_layers) {Metal5 TopMetal1}
+
+# Scan replacement leaves the registers on the test clock's own tree (the
+# TAP and its registers) as plain flops
+set scan(tap_clock)          tap_tck
+set scan(flop_pattern)       {^sg13g2_s?df}
+set scan(map) {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pins(order_file)   flow/pin_order.txt
+set pins(layer)        {west Metal3 north Metal2 south Metal2}
+set pins(width)        0.3
+set pins(depth)        1.0
+
+# Spans are fractions of each edge. North pins lie over the AHB register
+# area in column B and south pins under the west zone.
+set pins(west_span)    {0.05 0.95}
+set pins(north_span)   {0.72 0.98}
+set pins(south_span)   {0.10 0.30}
+
+set pins(clock_mux)    sg13g2_mux2_2
+set pins(clock_roots)  {
+    {^u_core_clk_mux\.}  core_clk
+    {^u_ahb_clk_mux\.}   ahb_hclk
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Peak power is 120 mW at 1.2 V, so each rail carries 100 mA, or 10 mA at
+# each of its ten feed taps. The static drop limit is 1.6% (19.2 mV).
+#
+# A trunk takes a fifth of the rail current (20 mA) from both ends over the
+# full height H of about 1,655 um. With the load spread along it the drop
+# is I Rs H / w / 8 = 0.020 * 0.021 ohm * 1655 / 20 / 8, or 4.3 mV at a
+# width of 20 um. 10 mA at a tap is well inside the TopMetal1 current limit.
+#
+# Followpins carry the current sideways, at most a tenth of the width
+# (245 um) from a trunk. A VDD rail of 0.44 um every 7.56 um is a sheet of
+# 2.3 ohm/sq, so at the mean cell current of 25 nA/um2 the drop is
+# q Rs a^2 / 2 = 1.7 mV. The narrow TopMetal1 straps stand every twentieth
+# of the width. This leaves most of the limit to vias and the SRAMs.
+#
+# Metal5 straps run only over the SRAMs. Over the logic they would lie
+# parallel to the followpins, which pdngen cannot join to them (PDN-0179),
+# and Metal5 stays free there for the wires that cross the SRAMs.
+set grid(trunk_width)      20.0
+set grid(trunk_pair)       40.0
+set grid(strap_width)      2.2
+set grid(strap_pair)       20.0
+set grid(followpin_width)  0.44
+
+# Each 512x64 bank draws about 7.3 mA at full rate through its Metal4
+# stripes, and four of its VDD! stripes and all VSS! stripes run its full
+# height. Straps of 2 um every 20 um cross all of them and drop under
+# 0.2 mV between TopMetal1 straps.
+set grid(macro_width)      2.0
+set grid(macro_pitch)      20.16
+set grid(macro_offset)     5.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place(density)         0.60
+set place(padding)         1
+set place(tie_separation)  5.0
+set place(setup_margin)    0.0
+set place(repair_passes)   3
+set place(report_paths)    20
