@@ -196,7 +196,12 @@ timestamps go to the lower channel.
 
 A descriptor with ``last`` closes its channel once it is issued. The
 head of a closed channel is held, and is not eligible, until no enabled
-channel is open. At that point all four channels are opened together.
+channel is open. All four channels, enabled or not, are then opened
+together, at the same edge as the issue that closed the last open
+enabled channel, or in the cycle after a change of ``CHAN_EN`` that
+leaves no enabled channel open. A reopen that came later would let an
+enable written in between start the next acquisition while the other
+channels are still closed.
 This closes every channel of one acquisition before the next one starts,
 so segments of the next acquisition are merged in timestamp order
 however the controller interleaves their pushes.
@@ -234,7 +239,12 @@ read without waiting for a later segment.
 A count of zero leaves readout to the host. A ``COMMAND`` write for
 plane p is served at the next point where the scheduler would issue, in
 the same way as a closed plane, whether or not the plane has contents. A
-closed plane is served before a command.
+closed plane is served before a command. A command reads the rows of its
+plane as they stand. While planes of the other kind (Section 5.5) hold
+contents, it therefore returns and clears their hits in those rows and
+leaves their issued counts as they are, so the host must read a plane
+with contents before it commands a readout of a plane of the other
+kind.
 
 The pipeline is empty when the in-flight FIFO, the lanes, the crossbar,
 every merge buffer and every drain path hold nothing.

@@ -167,10 +167,17 @@ module scheduler (
     // Open channels
     // ------------------------------------------------------------------------
 
+    // The issue that closes the last open enabled channel reopens all four
+    // at the same edge. A reopen one cycle later would let an enable that
+    // lands in between start a new acquisition with the others still closed.
+    logic closes_last;
+
+    assign closes_last = issue & win_last & ~(|(eligible & ~winner));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             channel_open <= 4'b1111;
-        end else if (bist_clear || !(|eligible)) begin
+        end else if (bist_clear || closes_last || !(|eligible)) begin
             channel_open <= 4'b1111;
         end else if (issue && win_last) begin
             channel_open <= channel_open & ~winner;
