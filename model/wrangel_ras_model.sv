@@ -156,7 +156,8 @@ package wrangel_ras_model_pkg;
             return 1;
         endfunction
 
-        // every channel opens again once no enabled channel is open
+        // Every channel opens again once no enabled channel is open, at the
+        // closing issue itself or at the CHAN_EN change
         function void reopen();
             if ((chan_en & open_mask) == 4'h0) open_mask = 4'hF;
         endfunction
@@ -232,25 +233,37 @@ package wrangel_ras_model_pkg;
             for (int w = 0; w < 32; w++) tmpl[w] = templates[template_id*32 + w];
         endfunction
 
-        // words of a plane in readout order, cleared as they are read
+        // column and first row of word n of a plane in readout order
+        function void place(int plane, int n, output int col, output int row);
+            if (plane == FULL_PLANE) begin
+                col = ((n >> 8) << 3) | (n & 7);
+                row = ((n >> 3) & 31) << 2;
+            end else begin
+                col = ((n >> 6) << 3) | (n & 7);
+                row = (plane << 5) | (((n >> 3) & 7) << 2);
+            end
+        endfunction
+
+        function logic [63:0] peek(int plane, int n);
+            int          col;
+            int          row;
+            logic [63:0] word;
+            place(plane, n, col, row);
+            for (int k = 0; k < 4; k++) word[16*k +: 16] = raster[col][row + k];
+            return word;
+        endfunction
+
+        // Words of a plane in readout order, cleared as they are read. A
+        // command reads its rows as they stand, hits of the other kind
+        // included, and leaves the issued counts of the other kind alone.
         function void readout(int plane, ref logic [63:0] words [$]);
             int col;
             int row;
             words.delete();
             for (int n = 0; n < words_of(plane); n++) begin
-                logic [63:0] word;
-                if (plane == FULL_PLANE) begin
-                    col = ((n >> 8) << 3) | (n & 7);
-                    row = ((n >> 3) & 31) << 2;
-                end else begin
-                    col = ((n >> 6) << 3) | (n & 7);
-                    row = (plane << 5) | (((n >> 3) & 7) << 2);
-                end
-                for (int k = 0; k < 4; k++) begin
-                    word[16*k +: 16] = raster[col][row + k];
-                    raster[col][row + k] = '0;
-                end
-                words.push_back(word);
+                place(plane, n, col, row);
+                words.push_back(peek(plane, n));
+                for (int k = 0; k < 4; k++) raster[col][row + k] = '0;
             end
             issued[plane] = 0;
             if (close_pending == plane) close_pending = -1;

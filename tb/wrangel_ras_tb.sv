@@ -38,9 +38,9 @@ module wrangel_ras_tb;
         forever #(TCK_PERIOD / 2.0) tap_tck = ~tap_tck;
     end
 
-    logic        core_rst_n   = 1'b0;
-    logic        ahb_hresetn  = 1'b0;
-    logic        test_rst_n   = 1'b0;
+    logic        core_rst_n   = 1'b1;
+    logic        ahb_hresetn  = 1'b1;
+    logic        test_rst_n   = 1'b1;
     logic        desc_valid   = 1'b0;
     logic        desc_ready;
     logic [63:0] desc_data    = '0;
@@ -72,8 +72,20 @@ module wrangel_ras_tb;
     logic [7:0]  scan_in      = '0;
     logic [7:0]  scan_out;
 
-    // single slave, so HREADY is its own HREADYOUT
-    assign ahb_hready = ahb_hreadyout;
+    // HREADY is the slave's own HREADYOUT, except while another slave's data
+    // phase holds the bus with wait states
+    logic        other_wait   = 1'b0;
+
+    assign ahb_hready = other_wait ? 1'b0 : ahb_hreadyout;
+
+    // The resets fall just after time zero. A flop behind a gated clock sees
+    // its asynchronous reset only on this edge, whatever it started with.
+    initial begin
+        #0.5;
+        core_rst_n  = 1'b0;
+        ahb_hresetn = 1'b0;
+        test_rst_n  = 1'b0;
+    end
 
     wrangel_ras dut (.*);
 
@@ -150,6 +162,8 @@ module wrangel_ras_tb;
     localparam int SAMPLES_RANGE   = 0;
     localparam int SAMPLES_SINE    = 1;
     localparam int SAMPLES_NOMERGE = 2;
+    localparam int SAMPLES_STEPS   = 3;
+    localparam int SAMPLES_PAIRS   = 4;
 
     typedef struct {
         int mode;
@@ -202,6 +216,7 @@ module wrangel_ras_tb;
     longint       core_release     = -1;
     bit           fetch_shown      = 1'b0;
     int           cmd_q [$];
+    int           maybe_command    = -1;
     bit           ro_active        = 1'b0;
     int           ro_plane         = 0;
     bit           ro_command       = 1'b0;
@@ -286,6 +301,17 @@ module wrangel_ras_tb;
                     position = s & ((1 << seg.desc.decim) - 1);
                     value  = (((position * 4 + column) & 31) << 3) | int'($urandom_range(7, 0));
                 end
+                SAMPLES_STEPS: begin
+                    // one value a column, stepping through the four bins of a word
+                    column = s >> seg.desc.decim;
+                    value  = spec.low + 2 * ((column >> 3) & 3);
+                end
+                SAMPLES_PAIRS: begin
+                    // at decim 3: beat {w0, w0, w1, w1} then beat {w0, w0, w0, w0}
+                    position = s & 7;
+                    if (position == 2 || position == 3) value = spec.high + 2 * (position - 2);
+                    else                                value = spec.low + 2 * (position & 3);
+                end
                 default: value = int'($urandom_range(spec.high, spec.low));
             endcase
             if (value < 0) value = 0;
@@ -349,6 +375,11 @@ module wrangel_ras_tb;
         if (model.close_pending >= 0) begin
             ro_plane   = model.close_pending;
             ro_command = 1'b0;
+        end else if (maybe_command >= 0 && (cmd_q.size() == 0 || cur_raster_data == model.peek(maybe_command, 0))) begin
+            // a command cut off by an AHB reset, told apart by its first word
+            ro_plane      = maybe_command;
+            ro_command    = 1'b1;
+            maybe_command = -1;
         end else if (cmd_q.size() > 0) begin
             ro_plane   = cmd_q.pop_front();
             ro_command = 1'b1;
@@ -619,13 +650,16 @@ module wrangel_ras_tb;
         int          waits;
         int          responses;
         bit          misshaped;
+        int          stretch;
     } ahb_xfer_t;
+
+    int ahb_stretch_pct = 0;
 
     ahb_xfer_t ahb_q [$];
 
     function automatic ahb_xfer_t xfer(logic [11:0] addr, bit write, logic [31:0] wdata,
                                        logic [2:0] size = 3'd2, logic [1:0] trans = HTRANS_NONSEQ,
-                                       bit select = 1'b1);
+                                       bit select = 1'b1, int stretch = -1);
         ahb_xfer_t x;
         x.addr        = addr;
         x.write       = write;
@@ -638,6 +672,8 @@ module wrangel_ras_tb;
         x.waits       = 0;
         x.responses   = 0;
         x.misshaped   = 1'b0;
+        x.stretch     = stretch;
+        if (stretch < 0) x.stretch = (ahb_stretch_pct > 0 && chance(ahb_stretch_pct)) ? $urandom_range(3, 1) : 0;
         return x;
     endfunction
 
@@ -677,6 +713,7 @@ module wrangel_ras_tb;
     endfunction
 
     function automatic void ahb_idle();
+        other_wait = 1'b0;
         ahb_hsel   = 1'b0;
         ahb_htrans = HTRANS_IDLE;
         ahb_hwrite = 1'b0;
@@ -693,6 +730,7 @@ module wrangel_ras_tb;
         int issued;
         int active;
         bit ready;
+        bit hold;
         forever begin
             @(posedge ahb_hclk);
             #(AHB_AGENT);
@@ -701,6 +739,9 @@ module wrangel_ras_tb;
             active = -1;
             forever begin
                 ready = ahb_hreadyout;
+                if (active < 0 && (!ahb_hreadyout || ahb_hresp))
+                    fail($sformatf("AHB slave shows HREADYOUT %b HRESP %b with no transfer in its data phase",
+                                   ahb_hreadyout, ahb_hresp));
                 if (active >= 0) begin
                     if (!ahb_hresp && !ready && ahb_q[active].responses == 0) begin
                         ahb_q[active].waits++;
@@ -715,6 +756,7 @@ module wrangel_ras_tb;
                     if (ahb_q[active].waits > 8)
                         fail($sformatf("AHB transfer to %h never completes", ahb_q[active].addr));
                 end
+                hold = active < 0 && issued < ahb_q.size() && ahb_q[issued].stretch > 0;
                 if (issued < ahb_q.size()) begin
                     ahb_hsel   = ahb_q[issued].select;
                     ahb_haddr  = ahb_q[issued].addr;
@@ -724,10 +766,19 @@ module wrangel_ras_tb;
                 end else begin
                     ahb_idle();
                 end
-                ahb_hwdata = (active >= 0) ? ahb_q[active].wdata : 32'h0;
+
+                // another slave's wait state keeps this address phase on the
+                // bus with HREADY low
+                other_wait = hold;
+                if (hold) begin
+                    ahb_q[issued].stretch--;
+                    ahb_hwdata = ~ahb_q[issued].wdata;
+                end else begin
+                    ahb_hwdata = (active >= 0) ? ahb_q[active].wdata : 32'h0;
+                end
                 @(posedge ahb_hclk);
                 #(AHB_AGENT);
-                if (ready) begin
+                if (ready && !hold) begin
                     if (active >= 0) ahb_finish(active);
                     if (issued < ahb_q.size()) begin
                         active = issued;
@@ -1200,6 +1251,24 @@ module wrangel_ras_tb;
         wait_idle(10000);
         command_and_wait(FULL_PLANE);
         expect_log('{3, FULL_PLANE}, "count closes before a kind change");
+
+        // a quarter command returns and clears full-raster hits in its rows
+        set_enables(4'h1);
+        push(make_desc(0, 600, 0, 1'b0, 0, 1, 1'b1));
+        wait_idle(5000);
+        command_and_wait(0);
+
+        // the full raster keeps its issued count, so quarter segments still wait
+        set_enables(4'h3);
+        push(make_desc(0, 700, 1, 1'b1, 0, 0, 1'b1));
+        push(make_desc(1, 710, 0, 1'b1, 1, 1, 1'b1));
+        seen = fetches_seen;
+        wait_cycles(400);
+        if (fetches_seen != seen) fail("quarter segment issued over full-raster contents after a quarter command");
+        command_and_wait(FULL_PLANE);
+        wait_idle(10000);
+        command_and_wait(1);
+        expect_log('{0, FULL_PLANE, 0, 1}, "quarter command over full-raster contents");
     endtask
 
     // ========================================================================
@@ -1259,6 +1328,40 @@ module wrangel_ras_tb;
         `WAIT_CORE(feed.size() == 0 && !desc_presented, 100, "channel 1 descriptors behind a full ring")
         wait_idle(20000);
         command_and_wait(2);
+
+        // channel 0 disabled while closed, then the last of channel 1 reopens all
+        push(make_desc(1, 0, 0, 1'b1, 2, 0, 1'b1));
+        push(make_desc(1, 1, 0, 1'b1, 2, 0, 1'b0));
+        push(make_desc(0, 0, 0, 1'b1, 2, 0, 1'b1));
+        fetch_limit = fetches_taken;
+        seen = fetches_seen;
+        wait_fetches(seen + 1, 2000);
+        set_enables(4'h2);
+        fetch_limit = 64'h7FFF_FFFF_FFFF;
+        wait_fetches(seen + 3, 2000);
+        wait_idle(3000);
+
+        // re-enabled channel 0 wins the tie
+        set_enables(4'h3);
+        push(make_desc(1, 0, 0, 1'b1, 2, 0, 1'b1));
+        wait_cycles(20);
+        push(make_desc(0, 0, 0, 1'b1, 2, 0, 1'b1));
+        wait_idle(3000);
+
+        // an enable written just after the closing issue finds channel 0 open
+        set_enables(4'h1);
+        push(make_desc(1, 50, 0, 1'b1, 2, 0, 1'b1));
+        push(make_desc(0, 10, 0, 1'b1, 2, 0, 1'b1));
+        seen = fetches_seen;
+        wait_fetches(seen + 1, 2000);
+        reg_write(REG_CHAN_EN, 32'h3);
+        config_settle();
+        wait_cycles(40);
+        if (fetches_seen != seen + 1) fail("channel 1 issued while reopened channel 0 was empty");
+        push(make_desc(0, 20, 0, 1'b1, 2, 0, 1'b1));
+        wait_idle(3000);
+        command_and_wait(2);
+        expect_log('{2, 2}, "reopening");
     endtask
 
     // ========================================================================
@@ -1269,6 +1372,7 @@ module wrangel_ras_tb;
         logic [31:0] status;
         logic [15:0] bist;
         longint      seen;
+        int          edges;
         watchdog_ns = 900000.0;
         bring_up();
         load_template_band(0, 20, 235);
@@ -1371,6 +1475,94 @@ module wrangel_ras_tb;
         wait_idle(20000);
         command_and_wait(1);
         if (ready_low_max > 100) fail("descriptor port went not ready after TAP reset");
+        expect_log('{1}, "TAP reset");
+
+        // core resets at several phases of a configuration copy and a command
+        reg_write(seg_count_reg(3), 32'h1);
+        config_settle();
+        for (int phase = 0; phase < 8; phase++) begin
+            ahb_q.delete();
+            ahb_q.push_back(xfer(REG_CHAN_EN, 1'b1, (phase % 2) ? 32'h4 : 32'h1));
+            ahb_q.push_back(xfer(REG_COMMAND, 1'b1, 32'h1));
+            ahb_run();
+            if (ahb_q[0].error || ahb_q[1].error) fail("CHAN_EN and COMMAND writes refused");
+            wait_cycles(phase);
+            core_reset_assert();
+            wait_status(CORE_READY | COMMAND_CANCELLED, COMMAND_CANCELLED, 200, "command cancelled by core reset");
+            wait_cycles(10);
+            core_reset_release();
+            config_settle();
+            wait_status(COMMAND_BUSY | COMMAND_CANCELLED, COMMAND_CANCELLED, 100, "cancelled command to finish");
+            push(make_desc((phase % 2) * 2, 800 + phase, 0, 1'b1, 3, 0, 1'b1));
+            wait_idle(3000);
+            expect_log('{3}, $sformatf("configuration after a core reset %0d cycles into its copy", phase));
+        end
+
+        // AHB resets at several phases of a command, which then runs once or never
+        for (int phase = 0; phase < 4; phase++) begin
+            set_enables(4'h1);
+            push_spec(make_desc(0, 900 + phase, 0, 1'b1, 0, 0, 1'b1), SAMPLES_RANGE, 0, 7);
+            wait_idle(3000);
+            command(0);
+            repeat (phase) @(posedge ahb_hclk);
+            if (cmd_q.size() > 0) maybe_command = cmd_q.pop_back();
+            @(posedge ahb_hclk);
+            #(AHB_DRIVE);
+            ahb_hresetn = 1'b0;
+            on_ahb_reset();
+            repeat (2) @(posedge ahb_hclk);
+            #(AHB_DRIVE);
+            ahb_hresetn = 1'b1;
+            config_settle();
+            command(2);
+            wait_readouts(5000);
+            maybe_command = -1;
+            if (!(readout_log.size() == 1 && readout_log[0] == 2)
+                && !(readout_log.size() == 2 && readout_log[0] == 0 && readout_log[1] == 2))
+                fail($sformatf("readouts %p around an AHB reset %0d cycles into a command", readout_log, phase));
+            readout_log.delete();
+        end
+        command_and_wait(0);
+        readout_log.delete();
+
+        // test mode with the TAP clock and core_rst_n passed straight through
+        core_reset_assert();
+        wait_cycles(4);
+        test_clock_select(1'b1);
+        repeat (16) begin
+            @(posedge tap_tck);
+            #1;
+            if (desc_ready || sample_ready) fail("west port ready in test mode with core_rst_n low");
+        end
+        @(negedge tap_tck);
+        core_rst_n   = 1'b1;
+        core_release = cycle;
+        edges        = 0;
+        while (!(desc_ready && sample_ready)) begin
+            @(posedge tap_tck);
+            #1;
+            edges++;
+            if (edges > 600) fail("west ports not ready in test mode after core_rst_n rose");
+        end
+        if (edges < 512) fail($sformatf("west ports ready %0d TCK cycles after core_rst_n rose in test mode", edges));
+        core_reset_assert();
+        wait_cycles(4);
+        test_clock_select(1'b0);
+        wait_cycles(8);
+        core_reset_release();
+        reg_write(seg_count_reg(3), 32'h1);
+        set_enables(4'h1);
+        push(make_desc(0, 1000, 1, 1'b1, 3, 0, 1'b1));
+        wait_idle(3000);
+        expect_log('{3}, "functional mode after test mode");
+    endtask
+
+    // Switch the clock muxes while TCK and HCLK are both low, so that the AHB
+    // domain, which is not in reset, sees no extra edge
+    task automatic test_clock_select(bit test);
+        @(negedge tap_tck);
+        if (ahb_hclk) @(negedge ahb_hclk);
+        test_mode = test;
     endtask
 
     // a template write posted without waiting for it to land
@@ -1452,6 +1644,8 @@ module wrangel_ras_tb;
         logic [15:0] bist;
         logic        tdo;
         longint      low_before;
+        longint      seen;
+        real         race_delays [4] = '{0.0, 40.0, 80.0, 120.0};
         int          polls;
         watchdog_ns = 900000.0;
         bring_up();
@@ -1480,6 +1674,7 @@ module wrangel_ras_tb;
         command_and_wait(0);
 
         // a start while idle runs and passes
+        set_enables(4'hF);
         ready_low_max = 0;
         bist_start();
         bist_status(bist);
@@ -1494,6 +1689,14 @@ module wrangel_ras_tb;
         if (bist !== BIST_DONE) fail($sformatf("BIST status %h at the end of a run", bist));
         if (ready_low_max < 5120) fail($sformatf("descriptor port not ready for only %0d cycles of a BIST run", ready_low_max));
         model.bist_end();
+
+        // the run empties every head, so nothing issues until descriptors arrive
+        seen = fetches_seen;
+        wait_cycles(400);
+        if (fetches_seen != seen) fail("segment issued after a BIST run with nothing pushed");
+        for (int c = 0; c < 4; c++) push(make_desc(3 - c, 250 - 10 * c, c, 1'b1, 1, 3, 1'b1));
+        wait_idle(5000);
+        set_enables(4'h1);
 
         // a TAP reset alone starts no second run
         tap_reset_pulse();
@@ -1526,6 +1729,60 @@ module wrangel_ras_tb;
         push(make_desc(0, 500, 1, 1'b1, 2, 0, 1'b1));
         wait_idle(3000);
         command_and_wait(2);
+
+        // template writes racing a start
+        foreach (race_delays[trial]) bist_race(2 * 32 + trial, band(40 + trial, 200 - trial), race_delays[trial]);
+        push(make_desc(0, 600, 1, 1'b1, 2, 2, 1'b1));
+        wait_idle(3000);
+        command_and_wait(2);
+    endtask
+
+    // A TMPL_DATA_HI write lands at a set delay after the BIST start enters
+    // Update-DR. The start is refused, or it runs with the word written
+    // before the run (and cleared by it) or after the run.
+    task automatic bist_race(int address, logic [63:0] word, real delay_ns);
+        logic [15:0] bist;
+        logic [31:0] status;
+        bit          taken;
+        bit          late;
+        int          polls;
+        ahb_q.delete();
+        ahb_q.push_back(xfer(REG_TMPL_ADDR, 1'b1, 32'(address)));
+        ahb_q.push_back(xfer(REG_TMPL_LO, 1'b1, word[31:0]));
+        ahb_run();
+        fork
+            bist_start();
+            begin
+                wait (tap_state == UPD_DR);
+                #(delay_ns);
+                reg_write(REG_TMPL_HI, word[63:32]);
+            end
+        join
+        bist_status(bist);
+        read_status(status);
+        taken = bist[0];
+        late  = (status & TEMPLATE_BUSY) != 0;
+        $display("BIST race at %0.1f ns: %s, template word %s", delay_ns, taken ? "run" : "refused",
+                 late ? "waits for the run" : "written");
+        if (taken == bist[2]) fail($sformatf("BIST status %h after a start racing a template write", bist));
+        if (!taken && late) fail("template write still pending after a refused BIST start");
+        if (!taken) return;
+
+        // STATUS is read ahead of the BIST status, so a busy run seen after
+        // a free template buffer means that the word was written during the run
+        polls = 0;
+        do begin
+            tap_idle(100);
+            read_status(status);
+            bist_status(bist);
+            polls++;
+            if (polls > 40) fail("BIST run never ends");
+            if (late && (bist & BIST_BUSY) && !(status & TEMPLATE_BUSY))
+                fail("template write landed during a BIST run");
+        end while (bist & BIST_BUSY);
+        model.bist_end();
+        if (late) model.write_template(address, word);
+        wait_status(TEMPLATE_BUSY, 32'h0, 200, "template write after the BIST run");
     endtask
 
     // ========================================================================
@@ -1533,6 +1790,7 @@ module wrangel_ras_tb;
     // ========================================================================
 
     task automatic run_flags();
+        int carry_decims [8] = '{3, 2, 3, 3, 2, 3, 3, 3};
         watchdog_ns = 600000.0;
         bring_up();
         load_template_band(0, 64, 191);
@@ -1570,6 +1828,22 @@ module wrangel_ras_tb;
         wait_idle(10000);
         report_rate("nomerge_samples_per_clock", 4.0, 1'b0);
         command_and_wait(FULL_PLANE);
+
+        // counts carried past 16, 32 and 48 in every bin of every bank
+        default_spec = '{SAMPLES_RANGE, 0, 255};
+        foreach (carry_decims[i])
+            push_spec(make_desc(0, 400 + 10 * i, carry_decims[i], 1'b0, 0, 1, i == 7), SAMPLES_STEPS, 64, 64);
+        wait_idle(20000);
+        command_and_wait(FULL_PLANE);
+
+        // two words of one bank per column, the worst case for the free-entry check
+        rate_clear();
+        for (int i = 0; i < 4; i++)
+            push_spec(make_desc(0, 500 + 10 * i, 3, 1'b0, 0, 1, i == 3), SAMPLES_PAIRS, 64, 96);
+        wait_idle(20000);
+        report_rate("pairs_samples_per_clock", 0.0, 1'b0);
+        command_and_wait(FULL_PLANE);
+        expect_log('{FULL_PLANE, FULL_PLANE, FULL_PLANE}, "carries and paired words");
     endtask
 
     // ========================================================================
@@ -1706,6 +1980,38 @@ module wrangel_ras_tb;
         wait_readouts(5000);
         expect_log('{3}, "one command of two");
 
+        // address phases held by another slave's wait states are taken once
+        ahb_q.delete();
+        ahb_q.push_back(xfer(REG_CHAN_EN, 1'b1, 32'h9, 3'd2, HTRANS_NONSEQ, 1'b1, 3));
+        ahb_q.push_back(xfer(REG_CHAN_EN, 1'b0, 32'h0, 3'd2, HTRANS_NONSEQ, 1'b1, 0));
+        ahb_q.push_back(xfer(REG_ID, 1'b0, 32'h0, 3'd2, HTRANS_NONSEQ, 1'b1, 2));
+        ahb_q.push_back(xfer(REG_CHAN_EN, 1'b1, 32'h0, 3'd1, HTRANS_NONSEQ, 1'b1, 2));
+        ahb_q.push_back(xfer(seg_count_reg(2), 1'b1, 32'h7, 3'd2, HTRANS_NONSEQ, 1'b1, 1));
+        ahb_q.push_back(xfer(seg_count_reg(2), 1'b0, 32'h0, 3'd2, HTRANS_NONSEQ, 1'b1, 1));
+        ahb_run();
+        if (ahb_q[1].rdata !== 32'h9 || ahb_q[2].rdata !== ID_VALUE || ahb_q[5].rdata !== 32'h7)
+            fail($sformatf("reads behind held address phases %h %h %h", ahb_q[1].rdata, ahb_q[2].rdata,
+                           ahb_q[5].rdata));
+        if (ahb_q[0].error || ahb_q[1].error || ahb_q[2].error || !ahb_q[3].error || ahb_q[4].error)
+            fail("held address phases answered with the wrong responses");
+        reg_write(seg_count_reg(2), 32'h0);
+        reg_write(REG_CHAN_EN, 32'h0);
+        config_settle();
+
+        ahb_q.delete();
+        ahb_q.push_back(xfer(REG_COMMAND, 1'b1, 32'h1, 3'd2, HTRANS_NONSEQ, 1'b1, 3));
+        ahb_run();
+        if (ahb_q[0].error) fail("held COMMAND write refused");
+        ahb_q.delete();
+        ahb_q.push_back(xfer(REG_TMPL_ADDR, 1'b1, 32'h45, 3'd2, HTRANS_NONSEQ, 1'b1, 2));
+        ahb_q.push_back(xfer(REG_TMPL_LO, 1'b1, 32'hC000_C000, 3'd2, HTRANS_NONSEQ, 1'b1, 0));
+        ahb_q.push_back(xfer(REG_TMPL_HI, 1'b1, 32'hC000_C000, 3'd2, HTRANS_NONSEQ, 1'b1, 3));
+        ahb_run();
+        foreach (ahb_q[i]) if (ahb_q[i].error) fail("held template write refused");
+        wait_status(TEMPLATE_BUSY, 32'h0, 200, "held template write");
+        wait_readouts(5000);
+        expect_log('{1}, "held COMMAND write");
+
         // core reset alone: AHB side stays up, configuration copied again
         reg_write(REG_CHAN_EN, 32'h2);
         config_settle();
@@ -1760,6 +2066,7 @@ module wrangel_ras_tb;
         sample_gap_pct   = $urandom_range(50, 0);
         fetch_ready_pct  = $urandom_range(100, 30);
         raster_ready_pct = $urandom_range(100, 60);
+        ahb_stretch_pct  = 10;
         $display("random: gaps %0d%% %0d%%, ready %0d%% %0d%%", desc_gap_pct, sample_gap_pct,
                  fetch_ready_pct, raster_ready_pct);
         timestamp = 1000;
