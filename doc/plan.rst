@@ -282,9 +282,14 @@ beat on only if every bank that the beat targets has at least as many
 free entries as the hits that the beat sends it. Otherwise the lanes and
 the crossbar freeze for that cycle. At one sample per column a beat sends
 one hit to each of four banks, so every bank needs one free entry. At
-eight samples per column two beats send eight hits to one bank, which
-fill eight entries that drain in sixteen cycles, just before the bank's
-next column.
+eight samples per column two beats send eight hits to one bank, and the
+bank's next column comes sixteen cycles later, in which its port drains
+eight entries. With the six entries of Section 12.4 and hits that never
+merge, the second beat of each column waits four cycles for two entries
+to drain, so such a segment renders at 8 / 6 = 1.33 samples per clock.
+Eight entries would render it at 4.0. Samples of a real trace fall into
+one or two words of a column, and the mix of Section 12.3 renders at
+4.0 with six entries.
 
 6.2 Merging
 -----------
@@ -630,4 +635,29 @@ its rate as ``FIGURE mix_samples_per_clock``. The rate must be at least
 ``MERGE_ENTRIES`` is the number of entries of each merge buffer, within
 4 to 12. It is set to the value whose layout comes nearest 31,000
 instances among those at which the workload reaches 4.0 and the mix 3.5.
-The study that set it is kept in the run records.
+Table 11 gives the study that set it, from the bench and from placement
+with the flow of run 02.
+
+Table 11. Merge entries study.
+
+======= ========= ====== ========== ==========
+Entries Workload  Mix    No merge   Instances
+                                    placed
+======= ========= ====== ========== ==========
+4       4.0000    2.4498 not done   27,384
+5       4.0000    3.2778 1.0022     29,909
+6       4.0000    4.0000 1.3359     33,515
+7       4.0000    4.0000 2.0029     37,262
+8       4.0000    4.0000 4.0000     39,628
+10      4.0000    4.0000 4.0000     45,141
+12      4.0000    4.0000 4.0000     49,318
+======= ========= ====== ========== ==========
+
+Six entries is the smallest count that meets both rates, and its
+33,515 placed instances lie nearest 31,000, so ``MERGE_ENTRIES`` is 6.
+The no-merge case at four entries did not end within the run's
+watchdog. The planned size is corrected to about 35,000 instances in
+the layout, because the measured logic is larger than the first
+estimate of Table 5 in the plan's first issue (26,000 logic cells): at
+six entries Yosys maps about 26,000 logic cells, and placement adds
+repair buffers for the fanout limit of 8 and shared tie cells.

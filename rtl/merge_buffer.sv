@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module merge_buffer #(
-    parameter int MERGE_ENTRIES = 8
+    parameter int MERGE_ENTRIES = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module wrangel_ras #(
-    parameter int MERGE_ENTRIES = 8
+    parameter int MERGE_ENTRIES = 6
 ) (
     // clocks and resets
     input  logic        core_clk,

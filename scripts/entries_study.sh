@@ -36,11 +36,11 @@ build_one() {
         cp "$file" "$dir/rtl/"
         sources+=("$dir/rtl/$(basename "$file")")
     done
-    grep -q 'parameter int MERGE_ENTRIES = 8' "$dir/rtl/wrangel_ras.sv" || {
+    grep -q 'parameter int MERGE_ENTRIES = 6' "$dir/rtl/wrangel_ras.sv" || {
         echo "entries_study: no MERGE_ENTRIES default in wrangel_ras.sv"
         return 1
     }
-    sed -i "s/parameter int MERGE_ENTRIES = 8/parameter int MERGE_ENTRIES = $count/" "$dir/rtl/wrangel_ras.sv"
+    sed -i "s/parameter int MERGE_ENTRIES = 6/parameter int MERGE_ENTRIES = $count/" "$dir/rtl/wrangel_ras.sv"
     verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
         --timescale 1ns/1ps -DFUNCTIONAL --top-module wrangel_ras_tb \
         --Mdir "$dir/obj" -o bench \

@@ -1826,7 +1826,8 @@ module wrangel_ras_tb;
         rate_clear();
         for (int i = 0; i < 8; i++) push(make_desc(0, 300 + 10 * i, 3, 1'b0, 0, 1, i == 7));
         wait_idle(10000);
-        report_rate("nomerge_samples_per_clock", 4.0, 1'b0);
+        // six entries hold the second beat of each column for four cycles
+        report_rate("nomerge_samples_per_clock", 1.33, 1'b0);
         command_and_wait(FULL_PLANE);
 
         // counts carried past 16, 32 and 48 in every bin of every bank
