@@ -11,6 +11,8 @@ DESIGN        := wrangel_ras
 RTL           ?= rtl
 MERGE_ENTRIES ?=
 CELL_AREA     ?= measured
+ABC           ?=
+THREADS       ?= 8
 
 # A merge entry count other than the RTL's builds in a folder of its own
 ifeq ($(MERGE_ENTRIES),)
@@ -23,14 +25,16 @@ CHECK_DB      ?= $(BUILD)/5_global_place.odb
 export WRANGEL_BUILD     := $(BUILD)
 export WRANGEL_RTL       := $(RTL)
 export WRANGEL_CELL_AREA := $(CELL_AREA)
+export WRANGEL_ABC       := $(ABC)
+export WRANGEL_THREADS   := $(THREADS)
 export MERGE_ENTRIES
-export YOSYS_MAX_THREADS := 8
+export YOSYS_MAX_THREADS := $(THREADS)
 
 OPENROAD := openroad -no_init -exit
 SETTINGS := flow/settings.tcl flow/queries.tcl flow/corners.tcl
 SDC      := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pins grid global_place place ci-flow \
+.PHONY: all synth floorplan pins grid global_place place placed-image ci-flow \
         check-floorplan check-floorplan-selftest model
 
 all: place
@@ -57,7 +61,7 @@ endef
 
 synth:
 	$(call stage,synth,$(BUILD)/1_synth.v,\
-	    $(wildcard $(RTL)/*.sv) flow/synth.tcl flow/settings.tcl value:me$(MERGE_ENTRIES),\
+	    $(wildcard $(RTL)/*.sv) flow/synth.tcl flow/settings.tcl value:me$(MERGE_ENTRIES) value:abc$(ABC),\
 	    yosys -c flow/synth.tcl)
 
 floorplan: synth
@@ -84,6 +88,11 @@ place: global_place
 	$(call stage,detail_place,$(BUILD)/6_placed.odb,\
 	    $(BUILD)/5_global_place.odb flow/detail_place.tcl $(SETTINGS) $(SDC),\
 	    $(OPENROAD) flow/detail_place.tcl)
+
+# Qt draws the picture off screen, since there is no display
+placed-image: place
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/placed_image.tcl > $(BUILD)/logs/placed_image.log 2>&1
+	@echo "placed-image: $(BUILD)/reports/placed.png"
 
 # ============================================================================
 # Checks
@@ -119,3 +128,9 @@ check-floorplan-selftest: global_place
 
 model:
 	bash model/murphi/run.sh
+
+# ============================================================================
+# Stages after placement
+# ============================================================================
+
+-include flow/back_end.mk

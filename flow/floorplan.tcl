@@ -24,7 +24,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 
 # ABC's buffers go. Placement repair buffers again on real wire lengths.
+set synthesized [llength [$block getInsts]]
 remove_buffers
+set removed     [expr {$synthesized - [llength [$block getInsts]]}]
+
+set logic_cells 0
+set tie_cells   0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in [list [lindex $synth(tie_high) 0] [lindex $synth(tie_low) 0]]} {
+        incr tie_cells
+    } elseif {![[$inst getMaster] isBlock]} {
+        incr logic_cells
+    }
+}
 
 # ============================================================================
 # Scan replacement
@@ -98,6 +111,8 @@ set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 set derivation [list \
+    [format "Cells synthesized   %12d (%d buffers removed)" $synthesized $removed] \
+    [format "Logic cells         %12d (without buffers, %d tie cells and the macros)" $logic_cells $tie_cells] \
     [format "Macro area          %12.0f um2 (%d macros)" $macro_area [llength [all_macros]]] \
     [format "Cell area measured  %12.0f um2 (after scan replacement)" $measured_area] \
     [format "Cell area used      %12.0f um2" $cell_area] \

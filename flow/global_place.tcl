@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/queries.tcl
 set_thread_count $threads
 
 read_db $build_dir/4_grid.odb
@@ -11,6 +12,11 @@ source flow/corners.tcl
 read_sdc $sdc(func)
 source $platform/setRC.tcl
 set_dont_use $synth(dont_use)
+
+# The clock tree taps the SRAM clocks early, which the sign-off SDC leaves
+# to the propagated tree. With ideal clocks the lead is set here, so that
+# the placer weighs the SRAM paths as the tree will time them.
+set_clock_latency -$place(macro_clock_lead) [macro_clock_pins]
 
 global_placement -timing_driven -density $place(density) \
     -pad_left $place(padding) -pad_right $place(padding)

@@ -90,3 +90,18 @@ proc pin_order {path} {
     close $file
     return $order
 }
+
+# Clock pins of the SRAMs, as the timer's pins
+proc macro_clock_pins {} {
+    set pins {}
+    foreach master $::macro_masters {
+        set cells [get_cells -quiet -filter "ref_name == $master"]
+        foreach name $::place(macro_clock_pins) {
+            lappend pins {*}[get_pins -quiet -of_objects $cells -filter "name == $name"]
+        }
+    }
+    if {[llength $pins] != [llength $::place(macro_clock_pins)] * [llength [all_macros]]} {
+        error "Found [llength $pins] SRAM clock pins, not [llength $::place(macro_clock_pins)] for each of [llength [all_macros]] macros"
+    }
+    return $pins
+}

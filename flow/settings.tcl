@@ -15,7 +15,7 @@ proc setting_from_env {name default} {
 # ============================================================================
 
 set design        wrangel_ras
-set threads       8
+set threads       [setting_from_env WRANGEL_THREADS 8]
 set rtl_dir       [setting_from_env WRANGEL_RTL rtl]
 set build_dir     [setting_from_env WRANGEL_BUILD build/$design]
 set report_dir    $build_dir/reports
@@ -47,10 +47,22 @@ foreach master $macro_masters {
 # Synthesis
 # ============================================================================
 
-# ABC's area script maps for delay, and leaves faster logic on this kit than
-# its speed script
+# ABC mapping, "delay" or "area". The first runs the kit flow's
+# abc_area.script, which maps for delay despite its name, and the second
+# Yosys' own script, which maps for area under the same delay target.
+# Yosys' script is used because it placed with the better slack, -0.046
+# against -0.192 ns at the slow corner, and with 40,199 instances against
+# 45,059.
+set synth(abc)         [setting_from_env WRANGEL_ABC area]
 set synth(abc_script)  $::env(FLOW_HOME)/scripts/abc_area.script
 set synth(period_ps)   8510
+
+# A bank's A_DOUT reaches its own A_DIN through the saturating add in the
+# 2.1 ns that the SRAM read leaves. Flat, ABC sees that path start at 0 ns
+# and maps it too deep, 0.14 ns short before placement. The bank ports are
+# mapped as modules of their own, where it is the critical path, and
+# flattened afterwards.
+set synth(own_modules) {bank_port$*}
 set synth(driver)      sg13g2_buf_4
 set synth(load_ff)     10
 set synth(latch_map)   $platform/cells_latch.v
@@ -188,9 +200,22 @@ set grid(macro_offset)     5.0
 # Placement
 # ============================================================================
 
-set place(density)         0.60
-set place(padding)         1
-set place(tie_separation)  5.0
-set place(setup_margin)    0.0
-set place(repair_passes)   3
-set place(report_paths)    20
+set place(density)           0.60
+set place(padding)           1
+set place(report_paths)      20
+
+# The SRAM clock pins are tapped ahead of the flops by the clock tree. With
+# ideal clocks, placement times them this much earlier.
+set place(macro_clock_lead)  1.0
+set place(macro_clock_pins)  {A_CLK A_BIST_CLK}
+
+# Each tie cell drives up to the kit's fanout limit of pins, within a box
+# of this half perimeter in um
+set place(tie_fanout)        8
+set place(tie_span)          150.0
+
+# Setup repair before the clock tree sizes and swaps only. Legalization
+# takes back up to 0.05 ns on the worst paths, so repair aims above zero.
+set place(setup_margin)      0.1
+set place(repair_passes)     3
+set place(repair_moves)      {unbuffer sizeup swap}

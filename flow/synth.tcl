@@ -40,6 +40,9 @@ hierarchy -check -top $design
 # Generic synthesis
 # ============================================================================
 
+foreach pattern $synth(own_modules) {
+    setattr -mod -set keep_hierarchy 1 $pattern
+}
 synth -top $design -flatten -run :fine
 synth -top $design -run fine:
 opt -purge
@@ -61,8 +64,18 @@ set file [open $constraints w]
 puts $file "set_driving_cell $synth(driver)"
 puts $file "set_load [expr {$synth(load_ff) / 1000.0}]"
 close $file
-abc -script $synth(abc_script) -liberty $cell_lib {*}$dont_use \
-    -constr $constraints -D $synth(period_ps)
+set abc_args [list -liberty $cell_lib {*}$dont_use -constr $constraints -D $synth(period_ps)]
+switch $synth(abc) {
+    delay   { lappend abc_args -script $synth(abc_script) }
+    area    { }
+    default { error "ABC mapping '$synth(abc)' is neither delay nor area" }
+}
+foreach pattern $synth(own_modules) {
+    abc {*}$abc_args $pattern
+    setattr -mod -unset keep_hierarchy $pattern
+}
+abc {*}$abc_args $design
+flatten
 
 splitnets
 opt_clean -purge
