@@ -40,7 +40,7 @@ the SRAM lead.
 3   188db78    Yosys' ABC script                  -0.046   -0.525   -      0.099     40,199     2,150,374   54%
 4   188db78    tie groups up to 150 um            -0.046   -0.524   +0.070 0.099     39,628     2,146,230   54%
 5   188db78    setup margin 0.1 ns                -0.000   -0.000   +0.070 0.099     39,628     2,146,357   54%
-6   6 entries  ``MERGE_ENTRIES`` = 6              -0.003   -0.005   +0.069 0.100     33,515     2,054,412   54%
+6   abdc34c    ``MERGE_ENTRIES`` = 6              -0.003   -0.005   +0.069 0.100     33,515     2,054,412   54%
 === ========== ================================== ======== ======== ====== ========= ========== =========== =====
 
 Overflow is the global placer's density overflow, since nothing was

@@ -12,7 +12,7 @@ Table 1. Runs.
 Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   Instances   Area (um2)
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 01    ae48932      placement        -1.398   -16.674  -        -          -     49,299      2,189,521
-02    6 entries    placement        -0.003   -0.005   +0.069   0.100 (1)  -     33,515      2,054,412
+02    0477717      placement        -0.003   -0.005   +0.069   0.100 (1)  -     33,515      2,054,412
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
