@@ -7,9 +7,13 @@ include = "signoff/wrangel_ras.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The database checked; -D stage=6_placed judges an earlier checkpoint
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/wrangel_ras/1_synth.v"
-odb   = "build/wrangel_ras/6_final.odb"
+odb   = "build/wrangel_ras/$stage.odb"
 gds   = "build/wrangel_ras/6_final.gds"
 
 # ------------------------------------------------------------------
@@ -43,3 +47,53 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.config_request_reg", "u_ahb_regs.config_ack_reg",
+          "u_ahb_regs.command_request_reg", "u_ahb_regs.command_ack_reg",
+          "u_ahb_regs.template_request_reg", "u_ahb_regs.template_ack_reg",
+          "core_ready_reg", "bist_start_request_reg", "bist_start_ack_reg",
+          "u_mbist_controller.status_busy_reg", "u_mbist_controller.status_done_reg",
+          "u_mbist_controller.status_fail_reg", "u_mbist_controller.status_refused_reg",
+          "u_tap_controller.g_status_sync[*].u_sync.d_reg"]
+reason = "four-phase request and acknowledge through sync_2ff, and BIST status bits that hold for hundreds of TCK cycles around a capture"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.snapshot_chan_en[*]_reg", "u_ahb_regs.snapshot_seg_count[*]_reg",
+          "u_ahb_regs.command_plane_reg[*]_reg", "u_ahb_regs.post_addr[*]_reg",
+          "u_ahb_regs.post_lo[*]_reg", "u_ahb_regs.tmpl_hi_reg[*]_reg"]
+reason = "held stable by the AHB side from request to acknowledge and loaded by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["test_rst_n"]
+reason = "TRST of the TAP, used directly as IEEE 1149.1 allows: the TAP moves only on TCK edges, and the bench steps it on the first TCK edge after the release"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_data[9]", "fetch_data[10]", "fetch_data[11]", "fetch_data[12]", "fetch_data[13]",
+          "fetch_data[18]", "fetch_data[19]", "fetch_data[20]", "fetch_data[21]", "fetch_data[22]",
+          "fetch_data[23]", "fetch_data[24]", "fetch_data[25]", "fetch_data[26]", "fetch_data[27]",
+          "fetch_data[28]", "fetch_data[29]", "fetch_data[30]", "fetch_data[31]"]
+reason = "the fetch format reserves bits 31 to 18 as zero, and a beat count of 32 times a power of two leaves bits 13 to 9 at zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word transfers exist, and HTRANS[1] alone separates NONSEQ and SEQ from IDLE and BUSY"
