@@ -495,8 +495,13 @@ The macro area is nine 512x64 macros of 784.48 by 191.34 um and one
 256x64 macro of 784.48 by 118.78 um, 1,444,101 um2 in all. The core is
 (macro area + standard-cell area) / 0.52 at an aspect of 1.5:1, the long
 edge running east. With the first estimate of 0.64 mm2 of standard
-cells, the core is 4.01 mm2, about 2,450 by 1,635 um. The outline is
-derived again from the measured standard-cell area at RTL freeze.
+cells, the core was 4.01 mm2, about 2,450 by 1,635 um. Run 02 measured
+540,936 um2 of standard cells after scan replacement at six merge
+entries, so the core is (1,444,101 + 540,936) / 0.52 = 3,817,381 um2,
+which gives 2,392.80 by 1,595.16 um at 1.5:1 on whole rows of 3.78 um,
+and a die of 2,416.80 by 1,617.84 um with 12 um on each side for the
+pins. The floorplan stage derives the outline in this way from every
+synthesis, and the power sources of the sign-off follow the die.
 
 11.2 Macro placement
 --------------------

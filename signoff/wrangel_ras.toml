@@ -7,14 +7,14 @@ include = "signoff/wrangel_ras.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The database checked; -D stage=6_placed judges an earlier checkpoint
+# The database checked; -D stage=6_placed judges the placed checkpoint
 [vars]
-stage = "6_final"
+stage = "15_final"
 
 [files]
 synth = "build/wrangel_ras/1_synth.v"
 odb   = "build/wrangel_ras/$stage.odb"
-gds   = "build/wrangel_ras/6_final.gds"
+gds   = "build/wrangel_ras/15_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -97,3 +97,26 @@ reason = "the fetch format reserves bits 31 to 18 as zero, and a beat count of 3
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "only word transfers exist, and HTRANS[1] alone separates NONSEQ and SEQ from IDLE and BUSY"
+
+# ------------------------------------------------------------------
+# Power and IR drop
+# ------------------------------------------------------------------
+
+# Peak power over the workload's accepted beats only, so that reset and
+# the initial clear do not dilute it. The ten taps of each rail are the
+# chip's TopMetal2 feeds at x = (2i+1)W/10 (VDD) and 40 um east (VSS) on
+# the north and south edges, for the die of 2,416.80 by 1,617.84 um.
+[power]
+workload = "test=workload"
+from_ns  = "first_beat_ns"
+to_ns    = "last_beat_ns"
+
+[power.sources]
+VDD = [["TopMetal1",  241.68, 1.0], ["TopMetal1",  725.04, 1.0], ["TopMetal1", 1208.40, 1.0],
+       ["TopMetal1", 1691.76, 1.0], ["TopMetal1", 2175.12, 1.0],
+       ["TopMetal1",  241.68, 1616.84], ["TopMetal1",  725.04, 1616.84], ["TopMetal1", 1208.40, 1616.84],
+       ["TopMetal1", 1691.76, 1616.84], ["TopMetal1", 2175.12, 1616.84]]
+VSS = [["TopMetal1",  281.68, 1.0], ["TopMetal1",  765.04, 1.0], ["TopMetal1", 1248.40, 1.0],
+       ["TopMetal1", 1731.76, 1.0], ["TopMetal1", 2215.12, 1.0],
+       ["TopMetal1",  281.68, 1616.84], ["TopMetal1",  765.04, 1616.84], ["TopMetal1", 1248.40, 1616.84],
+       ["TopMetal1", 1731.76, 1616.84], ["TopMetal1", 2215.12, 1616.84]]
