@@ -499,7 +499,7 @@ cells, the core was 4.01 mm2, about 2,450 by 1,635 um. Run 02 measured
 540,936 um2 of standard cells after scan replacement at six merge
 entries, so the core is (1,444,101 + 540,936) / 0.52 = 3,817,381 um2,
 which gives 2,392.80 by 1,595.16 um at 1.5:1 on whole rows of 3.78 um,
-and a die of 2,416.80 by 1,617.84 um with 12 um on each side for the
+and a die of 2,416.80 by 1,617.84 um with a margin of 11 to 12 um for the
 pins. The floorplan stage derives the outline in this way from every
 synthesis, and the power sources of the sign-off follow the die.
 
