@@ -1,0 +1,192 @@
+# ----------------------------------------------------------------------------
+# back_end.mk
+# Back-end stages, hand-off views and layout checks
+# ----------------------------------------------------------------------------
+
+BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT  := klayout -b -r
+VIEWS    := $(BUILD)/views
+SIM      := $(BUILD)/sim
+
+MACRO_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+STREAM_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(foreach macro,$(MACRO_MASTERS),$(PLATFORM)/lef/$(macro).lef)
+STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
+                 $(foreach macro,$(MACRO_MASTERS),$(PLATFORM)/gds/$(macro).gds)
+
+# The SRAM layouts hold empty bit-cell placeholders
+STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: scan spares cts repair decap global_route route eco final gds views back_end \
+        check-scan-shift check-reset-x check-layout check-back-end \
+        check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
+
+back_end: gds views
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+scan: place
+	$(call stage,scan,$(BUILD)/7_scan.odb,\
+	    $(BUILD)/6_placed.odb flow/scan_stitch.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(OPENROAD) flow/scan_stitch.tcl)
+
+spares: scan
+	$(call stage,spares,$(BUILD)/8_spares.odb,\
+	    $(BUILD)/7_scan.odb flow/spares.tcl $(SETTINGS) $(BACK_END),\
+	    $(OPENROAD) flow/spares.tcl)
+
+cts: spares
+	$(call stage,cts,$(BUILD)/9_cts.odb,\
+	    $(BUILD)/8_spares.odb flow/cts.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(OPENROAD) flow/cts.tcl)
+
+# Functional mode first, then the shift mode's hold
+repair: cts
+	$(call stage,repair_func,$(BUILD)/10_repair_func.odb,\
+	    $(BUILD)/9_cts.odb flow/repair_timing.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    WRANGEL_MODE=func $(OPENROAD) flow/repair_timing.tcl)
+	$(call stage,repair_shift,$(BUILD)/10_repair.odb,\
+	    $(BUILD)/10_repair_func.odb flow/repair_timing.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    WRANGEL_MODE=shift $(OPENROAD) flow/repair_timing.tcl)
+
+decap: repair
+	$(call stage,decap,$(BUILD)/11_decap.odb,\
+	    $(BUILD)/10_repair.odb flow/decap.tcl $(SETTINGS) $(BACK_END),\
+	    $(OPENROAD) flow/decap.tcl)
+
+global_route: decap
+	$(call stage,global_route,$(BUILD)/12_global_route.odb,\
+	    $(BUILD)/11_decap.odb flow/global_route.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(OPENROAD) flow/global_route.tcl)
+
+route: global_route
+	$(call stage,route,$(BUILD)/13_route.odb,\
+	    $(BUILD)/12_global_route.odb flow/detail_route.tcl $(SETTINGS) $(BACK_END),\
+	    $(OPENROAD) flow/detail_route.tcl)
+
+eco: route
+	$(call stage,eco_func,$(BUILD)/14_eco_func.odb,\
+	    $(BUILD)/13_route.odb flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_shift,$(BUILD)/14_eco.odb,\
+	    $(BUILD)/14_eco_func.odb flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(BUILD)/15_final.odb,\
+	    $(BUILD)/14_eco.odb flow/final.tcl $(SETTINGS) $(BACK_END),\
+	    $(OPENROAD) flow/final.tcl)
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+gds: final
+	$(call stage,stream,$(BUILD)/15_merged.gds,\
+	    $(BUILD)/15_final.def flow/stream_gds.py,\
+	    $(KLAYOUT) flow/stream_gds.py -rd def_file=$(BUILD)/15_final.def \
+	        -rd out_file=$(BUILD)/15_merged.gds -rd top_cell=$(DESIGN) \
+	        -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	        -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
+	        -rd allow_empty='$(STREAM_EMPTY)')
+	$(call stage,fill,$(BUILD)/15_final.gds,\
+	    $(BUILD)/15_merged.gds flow/metal_fill.py,\
+	    $(KLAYOUT) flow/metal_fill.py -rd in_file=$(BUILD)/15_merged.gds \
+	        -rd out_file=$(BUILD)/15_final.gds -rd macro_cells="$(MACRO_MASTERS)")
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# One session for each view, and for each corner of the timing views
+VIEW_STAGES := lef netlist sdc_func sdc_shift spef_slow spef_fast liberty_slow liberty_fast
+
+views: $(addprefix view_,$(VIEW_STAGES))
+
+view_lef: final
+	$(call stage,view_lef,$(VIEWS)/$(DESIGN).lef,\
+	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END),\
+	    WRANGEL_VIEW=lef $(OPENROAD) flow/views.tcl)
+
+view_netlist: final
+	$(call stage,view_netlist,$(VIEWS)/$(DESIGN).v,\
+	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END),\
+	    WRANGEL_VIEW=netlist $(OPENROAD) flow/views.tcl)
+
+view_sdc_%: final
+	$(call stage,view_sdc_$*,$(VIEWS)/$(DESIGN)_$*.sdc,\
+	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    WRANGEL_VIEW=sdc WRANGEL_MODE=$* $(OPENROAD) flow/views.tcl)
+
+view_spef_%: final
+	$(call stage,view_spef_$*,$(VIEWS)/$(DESIGN)_$*.spef,\
+	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END),\
+	    WRANGEL_VIEW=spef WRANGEL_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+view_liberty_%: final
+	$(call stage,view_liberty_$*,$(VIEWS)/$(DESIGN)_$*.lib,\
+	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    WRANGEL_VIEW=liberty WRANGEL_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-back-end: check-scan-shift check-reset-x check-layout
+
+check-scan-shift: view_netlist
+	bash scripts/check_scan_shift.sh $(VIEWS)/$(DESIGN).v $(BUILD)/scan_chains.tsv $(SIM)/scan_shift
+
+check-reset-x: view_netlist
+	bash scripts/check_reset_x.sh $(VIEWS)/$(DESIGN).v $(SIM)/reset_x
+
+check-layout: final
+	for corner in slow fast; do \
+	    WRANGEL_CORNER=$$corner $(OPENROAD) scripts/check_layout.tcl 2>&1 \
+	        | tee $(BUILD)/reports/check_layout_$$corner.txt; \
+	done
+
+# Each check must fail on a copy of the final design with planted faults
+check-scan-shift-selftest: final
+	WRANGEL_CHECK_DB=$(BUILD)/15_final.odb WRANGEL_FAULTY_NETLIST=$(SIM)/scan_faults.v \
+	    $(OPENROAD) tests/cases/scan_chain_faults.tcl > $(BUILD)/logs/scan_faults.log 2>&1
+	@if bash scripts/check_scan_shift.sh $(SIM)/scan_faults.v $(BUILD)/scan_chains.tsv \
+	        $(SIM)/scan_faults > $(BUILD)/logs/check_scan_faults.log 2>&1; then \
+	    echo "check_scan_shift passed a netlist with broken chains"; \
+	    exit 1; \
+	fi
+	@grep FAIL $(BUILD)/logs/check_scan_faults.log
+	@for chain in 3 5; do \
+	    grep -q "^SCAN FAIL chain $$chain" $(BUILD)/logs/check_scan_faults.log \
+	        || { echo "check_scan_shift missed the fault in chain $$chain"; exit 1; }; \
+	done
+	@echo "check_scan_shift failed on both broken chains, as it must"
+
+check-reset-x-selftest: final
+	WRANGEL_CHECK_DB=$(BUILD)/15_final.odb WRANGEL_FAULTY_NETLIST=$(SIM)/reset_faults.v \
+	    $(OPENROAD) tests/cases/reset_x_faults.tcl > $(BUILD)/logs/reset_faults.log 2>&1
+	@if bash scripts/check_reset_x.sh $(SIM)/reset_faults.v $(SIM)/reset_faults \
+	        > $(BUILD)/logs/check_reset_faults.log 2>&1; then \
+	    echo "check_reset_x passed a netlist with an unreset register"; \
+	    exit 1; \
+	fi
+	@grep -q "^RESET FAIL raster_valid" $(BUILD)/logs/check_reset_faults.log \
+	    || { echo "check_reset_x missed the unreset raster_valid"; exit 1; }
+	@grep FAIL $(BUILD)/logs/check_reset_faults.log
+	@echo "check_reset_x failed on the unreset register, as it must"
+
+check-layout-selftest: final
+	@if WRANGEL_CHECK_FAULTS=tests/cases/layout_faults.tcl $(OPENROAD) scripts/check_layout.tcl \
+	        > $(BUILD)/logs/check_layout_faults.log 2>&1; then \
+	    echo "check_layout passed a layout with planted faults"; \
+	    exit 1; \
+	fi
+	@grep -E '^FAIL' $(BUILD)/logs/check_layout_faults.log
+	@for item in decap spare_distance pin_order clock_skew; do \
+	    grep -q "^FAIL $$item" $(BUILD)/logs/check_layout_faults.log \
+	        || { echo "check_layout missed the $$item fault"; exit 1; }; \
+	done
+	@echo "check_layout failed on every planted fault, as it must"

@@ -1,0 +1,228 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock trees with the SRAM clocks tapped early
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/settings_back_end.tcl
+source flow/back_end_procs.tcl
+set_thread_count $threads
+
+read_db $checkpoint(spares)
+source flow/corners.tcl
+wire_rc_every_scene
+read_sdc $sdc(func)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $report_dir
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The tree builder ignores set_clock_latency, so the SRAM clock pins leave
+# the tree here and are hung on an earlier point of it afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_iterms {}
+    foreach name $cts(macro_clock_pins) {
+        set iterm [pin_of $inst $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend clock_iterms $iterm
+            set net [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    if {[llength $clock_iterms]} {
+        lappend macro_clocks [list $inst $net $clock_iterms]
+    }
+}
+puts "SRAM clock pins held back: [llength $macro_clocks] macros"
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+# Clock wires are estimated on the layer that the tree is routed on
+foreach scene [sta::scenes] {
+    set_wire_rc -clock -layer $cts(wire_layer) -corner $scene
+}
+clock_tree_synthesis \
+    -root_buf $cts(root_buffer) \
+    -buf_list $cts(buffers) \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -distance_between_buffers $cts(buffer_distance) \
+    -balance_levels \
+    -apply_ndr none \
+    -dont_use_dummy_load
+repair_clock_nets
+
+# ============================================================================
+# Early SRAM taps
+# ============================================================================
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree nets from a register up to the root, leaf first, with the arrival at
+# the pins each one drives. Clock gates are not crossed, since the macro
+# must see the free-running clock.
+proc tree_path {clock_pin} {
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    set path {}
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {gcp_} $master]} {
+            set path {}
+            set net [[pin_of $cell CLK] getNet]
+            continue
+        }
+        set output [get_pins [$cell getName]/[[$driver getMTerm] getName]]
+        lappend path [list $net [arrival $output] $cell]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            break
+        }
+        set net [[pin_of $cell A] getNet]
+    }
+    return $path
+}
+
+proc net_loads {net} {
+    return [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+}
+
+set taps {}
+set tap_index 0
+foreach entry $macro_clocks {
+    lassign $entry inst original clock_iterms
+    set clock_pins [macro_flops $inst]
+    set sum 0.0
+    set counted 0
+    foreach pin $clock_pins {
+        set value [arrival $pin]
+        if {$value ne ""} {
+            set sum [expr {$sum + $value}]
+            incr counted
+        }
+    }
+    if {$counted == 0} {
+        puts "[$inst getName]: no clocked register at its pins, clock pins go back on $original"
+        foreach iterm $clock_iterms {
+            $iterm connect $original
+        }
+        continue
+    }
+    set mean   [expr {$sum / $counted}]
+    set target [expr {$mean - $cts(macro_lead_ns)}]
+
+    # Start from the latest tree net that is still ahead of the target and
+    # can take one more load within the fanout limit
+    set path [tree_path [lindex $clock_pins 0]]
+    set level 0
+    while {$level < [llength $path] - 1} {
+        set value [lindex $path $level 1]
+        if {$value ne "" && $value <= $target && [net_loads [lindex $path $level 0]] < $fanout_limit} {
+            break
+        }
+        incr level
+    }
+
+    # The macro gets a buffer of its own, so the tree net gains one load only
+    set name macro_clock_$tap_index
+    set buffer [new_cell $cts(root_buffer) ${name}_buffer {*}[centre [lindex $path $level 2]]]
+    set tap_net [new_net $name]
+    [pin_of $buffer A] connect [lindex $path $level 0]
+    [pin_of $buffer X] connect $tap_net
+    foreach iterm $clock_iterms {
+        $iterm connect $tap_net
+    }
+    lappend taps [dict create inst $inst buffer $buffer net $tap_net mean $mean \
+        target $target path $path level $level flops [llength $clock_pins]]
+    incr tap_index
+}
+
+proc macro_arrival {tap} {
+    return [arrival [get_pins [[dict get $tap inst] getName]/A_CLK]]
+}
+
+# A tap that came out late moves up the tree, one that came out early gets
+# delay cells in front of the macro
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set updated {}
+    foreach tap $taps {
+        set value [macro_arrival $tap]
+        set level [dict get $tap level]
+        set path  [dict get $tap path]
+        if {$value ne "" && $value > [dict get $tap target] + $cts(macro_lead_tolerance_ns)
+                && $level < [llength $path] - 1} {
+            incr level
+            while {$level < [llength $path] - 1 && [net_loads [lindex $path $level 0]] >= $fanout_limit} {
+                incr level
+            }
+            set buffer [dict get $tap buffer]
+            move_pin [pin_of $buffer A] [lindex $path $level 0]
+            lassign [centre [lindex $path $level 2]] x y
+            $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+            dict set tap level $level
+            incr moved
+        }
+        lappend updated $tap
+    }
+    set taps $updated
+    if {$moved == 0} {
+        break
+    }
+}
+
+foreach tap $taps {
+    set name [[dict get $tap inst] getName]
+    set tap_net [dict get $tap net]
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        set value [macro_arrival $tap]
+        if {$value eq "" || $value >= [dict get $tap target] - $cts(macro_lead_tolerance_ns)} {
+            break
+        }
+        set loads {}
+        foreach pin $cts(macro_clock_pins) {
+            lappend loads [get_pins $name/$pin]
+        }
+        insert_buffer -buffer_cell $cts(delay_cell) -load_pins $loads \
+            -buffer_name [$tap_net getName]_delay_$round -net_name [$tap_net getName]_delay_$round
+    }
+}
+
+# ============================================================================
+# Legalize and report
+# ============================================================================
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report [open $report_dir/cts_macro_taps.txt w]
+puts $report [format "%-36s %10s %10s %10s %6s %6s" Macro "Flops (ns)" "Clock (ns)" "Lead (ns)" Level Flops]
+foreach tap $taps {
+    set value [macro_arrival $tap]
+    puts $report [format "%-36s %10.3f %10.3f %10.3f %6d %6d" [plain_name [dict get $tap inst]] \
+        [dict get $tap mean] $value [expr {[dict get $tap mean] - $value}] [dict get $tap level] [dict get $tap flops]]
+}
+close $report
+puts [exec cat $report_dir/cts_macro_taps.txt]
+
+report_clock_skew > $report_dir/cts_skew.txt
+report_clock_latency > $report_dir/cts_latency.txt
+write_db $checkpoint(cts)

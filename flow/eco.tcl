@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Repair of what remains on the routed database
+# ----------------------------------------------------------------------------
+
+# WRANGEL_MODE picks the mode, func first and shift on its result, as in
+# the repair stage.
+
+source flow/settings.tcl
+source flow/settings_back_end.tcl
+source flow/back_end_procs.tcl
+set_thread_count $threads
+
+set mode [setting_from_env WRANGEL_MODE func]
+set output [expr {$mode eq "func" ? $checkpoint(eco_func) : $checkpoint(eco)}]
+read_db [expr {$mode eq "func" ? $checkpoint(route) : $checkpoint(eco_func)}]
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+proc extract {name} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::route(rcx_rules)
+    write_spef $::build_dir/$name.spef
+    return $::build_dir/$name.spef
+}
+
+load_mode $mode [extract eco_${mode}_before]
+set_dont_use $synth(dont_use)
+report_scenes $report_dir/eco_${mode}_before.txt
+
+set failing 0
+foreach scene [sta::scenes] {
+    foreach side {max min} {
+        if {[sta::worst_slack_scene $scene $side] < 0} {
+            set failing 1
+        }
+    }
+}
+if {!$failing} {
+    puts "ECO: no setup or hold miss in $mode at either corner, the database is kept"
+    write_db $output
+    exit
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Cells that exist now stay where they are, so only new and resized cells
+# are legalized and only their nets are routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+set_routing_layers -signal $route(min_layer)-$route(max_layer) \
+    -clock $route(clock_min_layer)-$route(max_layer)
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.0
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [llength $touched] nets routed again"
+global_route -end_incremental
+
+connect_supplies
+set_routing_layers -signal Metal1-$route(max_layer)
+detailed_route \
+    -droute_end_iter $route(droute_passes) \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+read_spef [extract eco_${mode}_after]
+report_scenes $report_dir/eco_${mode}_after.txt
+write_db $output

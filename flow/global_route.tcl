@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl
+# Global routing and antenna repair
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/settings_back_end.tcl
+source flow/back_end_procs.tcl
+set_thread_count $threads
+
+read_db $checkpoint(physical)
+load_mode func
+set_dont_use $synth(dont_use)
+file mkdir $report_dir
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+set_routing_layers -signal $route(min_layer)-$route(max_layer) \
+    -clock $route(clock_min_layer)-$route(max_layer)
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Any overflow left after the congestion iterations stops the stage
+set congestion_flag {}
+if {$route(allow_congestion)} {
+    set congestion_flag -allow_congestion
+}
+global_route \
+    -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $report_dir/congestion.rpt \
+    -verbose {*}$congestion_flag
+
+estimate_parasitics -global_routing
+report_scenes $report_dir/global_route_timing.txt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas $route(antenna_cell) \
+    -iterations $route(antenna_iterations) \
+    -ratio_margin $route(antenna_margin) {*}$congestion_flag
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+report_scenes $report_dir/global_route_antenna_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 \
+    > $report_dir/global_route_setup_paths.txt
+write_db $checkpoint(groute)

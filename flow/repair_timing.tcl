@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# repair_timing.tcl
+# Setup and hold repair on the built clock trees
+# ----------------------------------------------------------------------------
+
+# WRANGEL_MODE picks the mode. The signoff port budgets cannot be read for
+# two modes in one session, so func is repaired first and shift after it,
+# each at the slow and fast corners. Shift adds hold buffers only where its
+# own paths need them.
+
+source flow/settings.tcl
+source flow/settings_back_end.tcl
+source flow/back_end_procs.tcl
+set_thread_count $threads
+
+set mode [setting_from_env WRANGEL_MODE func]
+read_db [expr {$mode eq "func" ? $checkpoint(cts) : $checkpoint(repair_func)}]
+load_mode $mode
+set_dont_use $synth(dont_use)
+file mkdir $report_dir
+report_scenes $report_dir/repair_${mode}_before.txt
+
+# ============================================================================
+# Electrical rules
+# ============================================================================
+
+if {$mode eq "func"} {
+    repair_design -max_utilization $repair(max_utilization)
+}
+
+# ============================================================================
+# Setup, then hold
+# ============================================================================
+
+repair_timing -setup \
+    -setup_margin $repair(setup_margin) \
+    -max_utilization $repair(max_utilization) \
+    -repair_tns 100
+repair_timing -hold \
+    -hold_margin $repair(hold_margin) \
+    -max_buffer_percent $repair(max_buffer_percent) \
+    -max_utilization $repair(max_utilization)
+
+# ============================================================================
+# Legalize and save
+# ============================================================================
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_scenes $report_dir/repair_${mode}_after.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 \
+    -fields {slew capacitance fanout} > $report_dir/repair_${mode}_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 \
+    > $report_dir/repair_${mode}_hold_paths.txt
+report_design_area
+write_db [expr {$mode eq "func" ? $checkpoint(repair_func) : $checkpoint(repair)}]

@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------------
+# settings_back_end.tcl
+# Flow settings from scan stitching to GDS
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Run and checkpoints
+# ============================================================================
+
+set threads                        [setting_from_env WRANGEL_THREADS $threads]
+set sdc(func)                      [setting_from_env WRANGEL_SDC_FUNC $sdc(func)]
+set sdc(shift)                     [setting_from_env WRANGEL_SDC_SHIFT $sdc(shift)]
+
+set checkpoint(place)              $build_dir/6_placed.odb
+set checkpoint(scan)               $build_dir/7_scan.odb
+set checkpoint(spares)             $build_dir/8_spares.odb
+set checkpoint(cts)                $build_dir/9_cts.odb
+set checkpoint(repair_func)        $build_dir/10_repair_func.odb
+set checkpoint(repair)             $build_dir/10_repair.odb
+set checkpoint(physical)           $build_dir/11_decap.odb
+set checkpoint(groute)             $build_dir/12_global_route.odb
+set checkpoint(route)              $build_dir/13_route.odb
+set checkpoint(eco_func)           $build_dir/14_eco_func.odb
+set checkpoint(eco)                $build_dir/14_eco.odb
+set checkpoint(final)              $build_dir/15_final.odb
+set checkpoint(def)                $build_dir/15_final.def
+set checkpoint(gds)                $build_dir/15_final.gds
+
+# The kit's Liberty allows a fanout of 8 on every net, clocks included
+set fanout_limit                   8
+
+set chain_file                     $build_dir/scan_chains.tsv
+set views_dir                      $build_dir/views
+
+# ============================================================================
+# Scan stitching
+# ============================================================================
+
+# Chains 0 to 6 hold the core domain, chain 7 the AHB domain. Each root is
+# the clock mux whose output clocks the domain in both modes.
+set scan(core_chains)              {0 1 2 3 4 5 6}
+set scan(ahb_chain)                7
+set scan(core_root)                u_core_clk_mux
+set scan(ahb_root)                 u_ahb_clk_mux
+set scan(in_port)                  scan_in
+set scan(out_port)                 scan_out
+set scan(enable_port)              scan_en
+set scan(first_stage)              {^stage1(_reg)?$}
+set scan(port_gate)                sg13g2_and2_2
+set scan(enable_buffer)            sg13g2_buf_2
+set scan(tie_low)                  {sg13g2_tielo L_LO}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts(buffers)                   {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts(root_buffer)               sg13g2_buf_8
+set cts(cluster_size)              $fanout_limit
+set cts(cluster_diameter)          60
+set cts(buffer_distance)           200
+set cts(wire_layer)                Metal4
+
+# SRAM clock pins are tapped this far ahead of the flops at their pins, so
+# the read paths gain the time and the input hold is met without delay cells.
+set cts(macro_lead_ns)             1.0
+set cts(macro_lead_tolerance_ns)   0.15
+set cts(macro_clock_pins)          {A_CLK A_BIST_CLK}
+set cts(delay_cell)                sg13g2_dlygate4sd3_1
+
+set repair(setup_margin)           0.05
+set repair(hold_margin)            0.05
+set repair(max_buffer_percent)     20
+set repair(max_utilization)        70
+
+# ============================================================================
+# Decap and spares
+# ============================================================================
+
+set decap(cells)                   {sg13g2_decap_8 sg13g2_decap_4}
+set decap(share)                   0.055
+
+# One group every 280 um in x and y keeps every site within 200 um of a
+# group (half the diagonal of a 280 um square is 198 um).
+set spare(pitch)                   280.0
+set spare(reach)                   200.0
+set spare(group) {
+    nand  sg13g2_nand2_1
+    nor   sg13g2_nor2_1
+    inv0  sg13g2_inv_1
+    inv1  sg13g2_inv_1
+    flop0 sg13g2_dfrbp_1
+    flop1 sg13g2_dfrbp_1
+    gate  sg13g2_lgcp_1
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Light adjustments on Metal2 and Metal3 keep room for pin access. The
+# SRAM channels carry the returning raster data on Metal3 and Metal5 and
+# need all the capacity that those layers have.
+set route(adjustment) {
+    Metal2 0.15
+    Metal3 0.05
+    Metal4 0.0
+    Metal5 0.0
+}
+set route(congestion_iterations)   50
+set route(min_layer)               Metal2
+set route(max_layer)               Metal5
+set route(clock_min_layer)         Metal3
+set route(antenna_cell)            sg13g2_antennanp
+set route(antenna_iterations)      5
+set route(antenna_margin)          30
+set route(droute_passes)           64
+set route(rcx_rules)               $platform/rcx_patterns.rules
+
+# A run that keeps a database with overflow, to see where it lies
+set route(allow_congestion)        [setting_from_env WRANGEL_ALLOW_CONGESTION 0]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set fill(cells)                    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill(physical_cells)           [concat $fill(cells) $decap(cells)]
+
+# ============================================================================
+# Layout checks
+# ============================================================================
+
+set layout_check(max_utilization)  70.0
+set layout_check(min_decap_share)  0.05
+# The tree builder balances gated against free branches coarsely, about
+# 1 ns at the slow corner on the core tree, and repair absorbs that with
+# hold buffers. The bounds catch a branch left unbalanced.
+set layout_check(max_skew_ns)      {core_clk 1.2 ahb_hclk 1.0 tap_tck 1.0}
+set layout_check(macro_lead_ns)    {0.7 1.5}

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# layout_faults.tcl
+# Planted faults that check_layout must catch
+# ----------------------------------------------------------------------------
+
+set fault_block [ord::get_db_block]
+set fault_dbu   [$fault_block getDbUnitsPerMicron]
+
+# ============================================================================
+# Decap taken out of one row
+# ============================================================================
+
+set fault_decaps [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}}} [lmap inst [$fault_block getInsts] {
+    expr {[string match sg13g2_decap_* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+set fault_row [[[lindex $fault_decaps [expr {[llength $fault_decaps] / 2}]] getBBox] yMin]
+foreach inst $fault_decaps {
+    if {[[$inst getBBox] yMin] == $fault_row} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# ============================================================================
+# One spare group removed
+# ============================================================================
+
+foreach inst [$fault_block getInsts] {
+    if {[string match spare_0_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+
+# ============================================================================
+# Two west pins swapped
+# ============================================================================
+
+proc fault_pin_box {name} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string map {\\ ""} [$bterm getName]] eq $name} {
+            set bpin [lindex [$bterm getBPins] 0]
+            return [list $bpin [lindex [$bpin getBoxes] 0]]
+        }
+    }
+}
+lassign [fault_pin_box desc_valid] first_pin first_box
+lassign [fault_pin_box raster_ready] second_pin second_box
+set first_shape  [list [$first_box getTechLayer] [$first_box xMin] [$first_box yMin] [$first_box xMax] [$first_box yMax]]
+set second_shape [list [$second_box getTechLayer] [$second_box xMin] [$second_box yMin] [$second_box xMax] [$second_box yMax]]
+odb::dbBox_destroy $first_box
+odb::dbBox_destroy $second_box
+odb::dbBox_create $first_pin {*}$second_shape
+odb::dbBox_create $second_pin {*}$first_shape
+
+# ============================================================================
+# Late clock on one flop
+# ============================================================================
+
+# Six delay cells in front of one register's clock pin
+set fault_flop ""
+foreach inst [$fault_block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set fault_flop $inst
+        break
+    }
+}
+set fault_clock [$fault_flop findITerm CLK]
+set fault_net [$fault_clock getNet]
+set fault_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+for {set index 0} {$index < 6} {incr index} {
+    set cell [odb::dbInst_create $fault_block $fault_master fault_delay_$index]
+    $cell setLocation {*}[$fault_flop getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $fault_net
+    set fault_net [odb::dbNet_create $fault_block fault_delay_net_$index]
+    [$cell findITerm X] connect $fault_net
+}
+$fault_clock disconnect
+$fault_clock connect $fault_net
