@@ -48,7 +48,7 @@
     {
       "port": "ahb_hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "test_rst_n",

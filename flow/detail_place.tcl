@@ -85,7 +85,20 @@ foreach tie [list $synth(tie_high) $synth(tie_low)] {
                 }
             }
         }
+        # Each constant port gets a tie cell of its own, because ports that
+        # share one net read as outputs driven against each other
         if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            set ports [$net getBTerms]
+            foreach bterm [lrange $ports 1 end] {
+                $bterm disconnect
+                set port_inst [odb::dbInst_create $block $master ${kind}_port_$kept]
+                set port_net  [odb::dbNet_create $block ${kind}_port_net_$kept]
+                [$port_inst findITerm $port] connect $port_net
+                $bterm connect $port_net
+                $port_inst setLocation {*}[$inst getLocation]
+                $port_inst setPlacementStatus PLACED
+                incr kept
+            }
             incr kept
             continue
         }
