@@ -21,7 +21,7 @@ DR-1  A fixed reserve of four free entries renders    high     Each merge buffer
       2.0 samples per clock at one sample per                  count, and a beat passes only if every bank   ``scripts/entries_study.sh`` runs the
       column with four entries, and 0.89 at eight              it targets has as many free entries as the    workload at ``MERGE_ENTRIES`` = 4;
       samples per column without merging.                      hits it sends (plan 6.1).                     the no-merge case in
-                                                                                                             ``test=flags_nomerge``
+                                                                                                             ``test=flags``
 DR-2  A two-channel acquisition never issues if the   high     Channel enables, ``last``, issue only when    ``model/murphi/replay.m``;
       scheduler waits for four heads; picking among            every enabled and open channel has a valid    ``test=order``
       the heads present issues 1,000 before 900, and           head, a refill counts as not valid, ties to
