@@ -17,42 +17,62 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The RTL, bench, models and the flow
-through placement are complete; the stages after placement are being
-brought up. No whole `signoff run` has been made yet.
+The design is not signed off, and no whole `signoff run` has been made.
+The specification, review table, Murphi models, RTL at full size,
+testbench with reference model, constraints and the flow through
+placement are complete, and the placed design meets its timing goal.
+The first pass after placement (run 03) reached detailed routing; its
+ECO, fill, GDS and sign-off were not reached. RTL freeze is not yet
+declared.
 
-The targets against the measured results are listed below. Every figure
-names the run that made it (runs/runs.rst); "not run" means no figure
-exists yet.
+Table 1 gives each target against its measured result. Every figure
+names the run or commit that made it (runs/runs.rst); "not run" means no
+figure exists yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Rate at one sample per column | 4.0 samples per clock | 4.0000 | bench `test=workload`, commit abdc34c |
 | Rate over the decimation mix | 3.5 samples per clock | 4.0000 | bench `test=mix`, commit abdc34c |
-| Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 99.3% lines and 95% branches, 27 of 30 and 16 of 20 | signoff `--only lock,design,bench,coverage,mutants`, commit abdc34c |
-| Setup, slow corner, both modes | slack >= 0 | -0.003 ns at placement, func, ideal clocks | run 02 |
-| Hold, slow and fast corners | slack >= 0 | not run | |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.3% lines, 95.3% branches; 27 of 30 and 16 of 20 | signoff `--only lock,design,bench,coverage,mutants`, commit abdc34c |
+| Equivalence, crossings, netlist against RTL | pass | pass on the global-routed database | signoff `--only equiv,crossings,rtl`, run 03 |
+| Setup, slow corner, both modes | slack >= 0 | -0.003 ns placed (ideal clocks); -1.432 ns at global route (estimate) | runs 02, 03 |
+| Hold, slow and fast corners | slack >= 0 | +0.037 ns slow, -0.160 ns fast at global route (estimate) | run 03 |
 | Static IR drop per rail at 1.25 x peak | 2% (1.6% at measured peak) | not run | |
-| Antenna violations in the final GDS | none | not run | |
+| Antenna violations in the final GDS | none | 0 at global route; GDS not made | run 03 |
 | PDK fill, density windows | within rule | not run | |
-| Decap share in every row | >= 5% of cell area | not run | |
-| Spare group within 200 um of any site | yes | not run | |
+| Decap share in every row | >= 5% of cell area | 3,361 decap cells inserted; share not yet measured | run 03 |
+| Spare group within 200 um of any site | yes | 57 groups at a 280 um pitch; distance not yet measured | run 03 |
 | DRC and LVS on the filled GDS | clean | not run | |
 | Memory BIST and TAP on the final netlist | pass | RTL only (bench `test=bist`) | |
-| Utilization, aspect | 52%, 1.5:1 | 53.6% after placement, core 2,392.8 x 1,595.2 um | run 02 |
-| Instances | about 31,000 planned, corrected to about 35,000 | 33,515 placed | run 02 |
+| Utilization, aspect | 52%, 1.5:1 | 53.6% placed; core 2,392.8 x 1,595.2 um | run 02 |
+| Instances | about 31,000 planned, corrected to about 35,000 | 33,515 placed, 41,110 with decap, spares, trees and hold buffers | runs 02, 03 |
 
-## Open items
+## Closed and open
 
-- Scan stitching, clock trees, decap and spares, routing, ECO, fill and
-  GDS are not yet run on the committed design.
-- The whole sign-off, gate-level simulation, equivalence, crossings,
-  power and IR drop have not been run.
-- RTL freeze is not declared; the west pin order is provisional.
-- Saturation at 32,767 is not reached by the bench (it needs 32,768 hits
-  on one bin, over a million cycles).
+Closed: the specification and interface (doc/), the review table with
+findings DR-1 to DR-15 and the second review's SR-1 to SR-6, both Murphi
+models (`make model`, 2 passed and 6 planted faults caught), the RTL of
+every unit and all ten SRAMs, the self-checking bench of twelve runs,
+`MERGE_ENTRIES` = 6 by the size rule (plan Section 12.4), the
+constraints of both modes, and placement within 5% of the period.
+
+Open:
+
+- Run 03 must be finished: setup at global route misses by 1.43 ns on
+  the crossbar-to-merge-entry paths (record r03 gives the cause), and
+  the ECO, fill, GDS, the whole sign-off and the project's own back-end
+  checks have not run on the design.
+- The constant fetch bits shared one tie net in run 03, which the
+  structure check reads as fighting drivers. The flow now gives each
+  constant port its own tie cell, which takes effect in the next pass.
+- RTL freeze, the final west pin order and the outline at freeze.
+- Saturation at 32,767 is not reached by the bench (it needs 32,768
+  hits on one bin, over a million cycles).
 - Three mutants over all modules and four in control logic survive
-  (signoff mutants, commit abdc34c); none is visible at the ports.
+  (commit abdc34c); none is visible at the ports.
+- The shipped SRAM Liberty gives `A_DOUT` a capacitance limit of
+  6.4e-14 pF, so the flow reads run-time copies with 64 fF; sign-off
+  reads the kit's files as shipped.
 
 ## Tools
 
