@@ -61,8 +61,7 @@ proc tie_groups {loads limit span} {
 
 # Synthesis leaves one tie cell for each constant, mostly on the RESET_B
 # pins of flops without a reset. Its pins are shared out among new tie
-# cells, each at the centre of its group. A tie cell that drives a port
-# keeps the port alone.
+# cells, each at the centre of its group.
 set tie_report {}
 foreach tie [list $synth(tie_high) $synth(tie_low)] {
     lassign $tie master_name port
@@ -85,11 +84,11 @@ foreach tie [list $synth(tie_high) $synth(tie_low)] {
                 }
             }
         }
-        # Each constant port gets a tie cell of its own, because ports that
-        # share one net read as outputs driven against each other
-        if {$net ne "NULL" && [llength [$net getBTerms]]} {
-            set ports [$net getBTerms]
-            foreach bterm [lrange $ports 1 end] {
+        # Each constant port gets a tie cell and a net of its own. Ports that
+        # share one net read as outputs driven against each other, and the
+        # synthesized net carries the name of one of those ports.
+        if {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
                 $bterm disconnect
                 set port_inst [odb::dbInst_create $block $master ${kind}_port_$kept]
                 set port_net  [odb::dbNet_create $block ${kind}_port_net_$kept]
@@ -99,8 +98,6 @@ foreach tie [list $synth(tie_high) $synth(tie_low)] {
                 $port_inst setPlacementStatus PLACED
                 incr kept
             }
-            incr kept
-            continue
         }
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} {
