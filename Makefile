@@ -35,7 +35,7 @@ SETTINGS := flow/settings.tcl flow/queries.tcl flow/corners.tcl
 SDC      := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pins grid global_place place placed-image ci-flow \
-        check-floorplan check-floorplan-selftest model
+        check-floorplan check-floorplan-selftest model unit
 
 all: place
 
@@ -128,6 +128,10 @@ check-floorplan-selftest: global_place
 
 model:
 	bash model/murphi/run.sh
+
+unit:
+	bash scripts/bank_unit.sh
+	bash scripts/bank_unit.sh --bad
 
 # ============================================================================
 # Stages after placement
