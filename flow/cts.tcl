@@ -47,10 +47,6 @@ puts "SRAM clock pins held back: [llength $macro_clocks] macros"
 # Tree
 # ============================================================================
 
-# Clock wires are estimated on the layer that the tree is routed on
-foreach scene [sta::scenes] {
-    set_wire_rc -clock -layer $cts(wire_layer) -corner $scene
-}
 clock_tree_synthesis \
     -root_buf $cts(root_buffer) \
     -buf_list $cts(buffers) \

@@ -59,7 +59,6 @@ set cts(root_buffer)               sg13g2_buf_8
 set cts(cluster_size)              $fanout_limit
 set cts(cluster_diameter)          60
 set cts(buffer_distance)           200
-set cts(wire_layer)                Metal4
 
 # SRAM clock pins are tapped this far ahead of the flops at their pins, so
 # the read paths gain the time and the input hold is met without delay cells.

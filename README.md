@@ -66,8 +66,9 @@ Open:
   structure check reads as fighting drivers. The flow now gives each
   constant port its own tie cell, which takes effect in the next pass.
 - RTL freeze, the final west pin order and the outline at freeze.
-- Saturation at 32,767 is not reached by the bench (it needs 32,768
-  hits on one bin, over a million cycles).
+- Saturation at 32,767 is not reached by the top-level bench (it needs
+  32,768 hits on one bin, over a million cycles). The unit test of the
+  merge buffer and bank port (`make unit`, in CI) drives bins past it.
 - Three mutants over all modules and four in control logic survive
   (commit abdc34c); none is visible at the ports.
 - The shipped SRAM Liberty gives `A_DOUT` a capacitance limit of
@@ -88,9 +89,10 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the bench, coverage and mutants through `signoff`, the flow
-through global placement with its checks, the floorplan checks and
-their self-test, and the early sign-off on the placed database.
+It runs the bench, coverage and mutants through `signoff`, the unit
+test of the merge buffer and bank port, the flow through global
+placement with its checks, the floorplan checks and their self-test,
+and the early sign-off on the placed database.
 
 | Command | Result |
 |---|---|
@@ -98,6 +100,7 @@ their self-test, and the early sign-off on the placed database.
 | `make ci-flow` | synthesis through global placement with the CI checks |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make model` | both Murphi models (outside CI) |
+| `make unit` | merge buffer and bank port unit test, and its planted fault |
 | `scripts/entries_study.sh` | bench rates for each merge entry count |
 | `signoff run signoff/wrangel_ras.toml` | the whole sign-off |
 
