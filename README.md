@@ -21,8 +21,9 @@ The design is not signed off, and no whole `signoff run` has been made.
 The specification, review table, Murphi models, RTL at full size,
 testbench with reference model, constraints and the flow through
 placement are complete, and the placed design meets its timing goal.
-The first pass after placement (run 03) reached detailed routing; its
-ECO, fill, GDS and sign-off were not reached. RTL freeze is not yet
+The first pass after placement (run 03) reached a routed database with
+no router or antenna violation; its ECO stage failed, so fill, GDS, DRC,
+LVS, power and IR drop were not run. Every miss stands in signoff/pending. RTL freeze is not yet
 declared.
 
 Table 1 gives each target against its measured result. Every figure
@@ -34,11 +35,11 @@ figure exists yet.
 | Rate at one sample per column | 4.0 samples per clock | 4.0000 | bench `test=workload`, commit abdc34c |
 | Rate over the decimation mix | 3.5 samples per clock | 4.0000 | bench `test=mix`, commit abdc34c |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.3% lines, 95.3% branches; 27 of 30 and 16 of 20 | signoff `--only lock,design,bench,coverage,mutants`, commit abdc34c |
-| Equivalence, crossings, netlist against RTL | pass | pass on the global-routed database | signoff `--only equiv,crossings,rtl`, run 03 |
-| Setup, slow corner, both modes | slack >= 0 | -0.003 ns placed (ideal clocks); -1.432 ns at global route (estimate) | runs 02, 03 |
-| Hold, slow and fast corners | slack >= 0 | +0.037 ns slow, -0.160 ns fast at global route (estimate) | run 03 |
+| Equivalence, crossings, netlist against RTL | pass | equiv and crossings pass on the routed database; rtl on the global-routed one | signoff, run 03 |
+| Setup, slow corner, both modes | slack >= 0 | -0.003 ns placed (ideal clocks); -3.871 ns routed, before ECO | runs 02, 03 |
+| Hold, slow and fast corners | slack >= 0 | -0.528 ns slow, -0.250 ns fast, routed, before ECO | run 03 |
 | Static IR drop per rail at 1.25 x peak | 2% (1.6% at measured peak) | not run | |
-| Antenna violations in the final GDS | none | 0 at global route; GDS not made | run 03 |
+| Antenna violations in the final GDS | none | 0 on the routed database; GDS not made | run 03 |
 | PDK fill, density windows | within rule | not run | |
 | Decap share in every row | >= 5% of cell area | 3,361 decap cells inserted; share not yet measured | run 03 |
 | Spare group within 200 um of any site | yes | 57 groups at a 280 um pitch; distance not yet measured | run 03 |
@@ -58,9 +59,11 @@ constraints of both modes, and placement within 5% of the period.
 
 Open:
 
-- Run 03 must be finished: setup at global route misses by 1.43 ns on
-  the crossbar-to-merge-entry paths (record r03 gives the cause), and
-  the ECO, fill, GDS, the whole sign-off and the project's own back-end
+- Run 03 must be finished: routed setup misses by 3.87 ns on the
+  readout return and the crossbar-to-merge-entry paths, hold by 0.53 ns,
+  and slew, capacitance and clock limits fail (record r03 gives the
+  causes); the ECO stage stopped with RSZ-0074; fill, GDS, DRC, LVS,
+  power, IR drop, gate-level simulation and the project's own back-end
   checks have not run on the design.
 - The constant fetch bits shared one tie net in run 03, which the
   structure check reads as fighting drivers. The flow now gives each
