@@ -10,16 +10,27 @@
 # set_wire_rc without -corner leaves every scene at zero wire capacitance in
 # this OpenROAD, so the kit's values are applied to each scene by name.
 proc wire_rc_every_scene {} {
-    set file [open $::platform/setRC.tcl]
-    set lines [split [read $file] \n]
-    close $file
     foreach scene [sta::scenes] {
-        foreach line $lines {
-            if {[regexp {^\s*set_wire_rc\s} $line]} {
-                eval $line -corner $scene
-            }
+        foreach line [kit_rc_lines set_wire_rc] {
+            eval $line -corner $scene
         }
     }
+}
+
+# The kit's estimates, with the wire capacitance scaled to what extraction
+# of a routed database read
+proc kit_rc_lines {command} {
+    set lines {}
+    foreach line [split [exec cat $::platform/setRC.tcl] \n] {
+        if {![regexp "^\\s*$command\\s" $line]} {
+            continue
+        }
+        if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+            set line $head[expr {$value * $::route(estimate_cap_scale)}]$tail
+        }
+        lappend lines $line
+    }
+    return $lines
 }
 
 # ============================================================================
@@ -99,10 +110,8 @@ proc move_pin {iterm net} {
 proc load_mode {mode {spef ""}} {
     uplevel #0 source flow/corners.tcl
     wire_rc_every_scene
-    foreach line [split [exec cat $::platform/setRC.tcl] \n] {
-        if {[regexp {^\s*set_layer_rc\s} $line]} {
-            eval $line
-        }
+    foreach line [kit_rc_lines set_layer_rc] {
+        eval $line
     }
     set ::clock_tree_built 1
     if {$spef eq ""} {

@@ -56,8 +56,50 @@ clock_tree_synthesis \
     -distance_between_buffers $cts(buffer_distance) \
     -balance_levels \
     -apply_ndr none \
+    -delay_buffer_derate 0 \
     -dont_use_dummy_load
 repair_clock_nets
+
+# Clock gates count as macros to the tree builder, which then delays the
+# register tree to their own latency and leaves out the gated branch below
+# them. In run 03 that put the free-running registers 0.6 to 1.0 ns after
+# the gated ones, so no delay buffers are inserted for that balance.
+
+# ============================================================================
+# Fanout of tree buffers
+# ============================================================================
+
+# The builder's top level of a gated branch can drive 16 buffers. Loads
+# beyond the limit are regrouped by position under buffers of their own.
+set split_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $loads]
+    set groups [expr {int(ceil([llength $sorted] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group_pins {}
+        foreach iterm [lrange $sorted $first [expr {$first + $size - 1}]] {
+            lappend group_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell $cts(root_buffer) -load_pins $group_pins \
+            -buffer_name clkbuf_split_$split_index -net_name clknet_split_$split_index
+        incr split_index
+    }
+}
+puts "Tree buffers added for fanout: $split_index"
 
 # ============================================================================
 # Early SRAM taps
@@ -202,6 +244,49 @@ foreach tap $taps {
 }
 
 # ============================================================================
+# TAP clock
+# ============================================================================
+
+# In shift the chain ends are clocked by tap_tck through the core tree, and
+# share the port budget with the TAP's own registers. Delay cells ahead of
+# the TAP's tree bring it within reach of the core tree.
+proc mean_arrival {pins} {
+    set sum 0.0
+    set counted 0
+    foreach pin $pins {
+        set value [arrival $pin]
+        if {$value ne ""} {
+            set sum [expr {$sum + $value}]
+            incr counted
+        }
+    }
+    return [expr {$counted ? $sum / $counted : ""}]
+}
+
+estimate_parasitics -placement
+set tap_pins [get_pins -quiet -of_objects [get_cells -quiet u_tap_controller.*] -filter "name == CLK"]
+set core_pins [get_pins -quiet -of_objects [get_cells -quiet raster_data*_reg*] -filter "name == CLK"]
+set tap_net [[find_port $cts(tap_port)] getNet]
+set tap_loads {}
+foreach iterm [$tap_net getITerms] {
+    if {![string match *clk_mux* [[$iterm getInst] getName]]} {
+        lappend tap_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+set core_mean [mean_arrival $core_pins]
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set tap_mean [mean_arrival $tap_pins]
+    if {$tap_mean eq "" || $core_mean eq "" || $tap_mean >= $core_mean - $cts(tap_lag_ns)} {
+        break
+    }
+    insert_buffer -buffer_cell $cts(delay_cell) -load_pins $tap_loads \
+        -buffer_name tap_clock_delay_$round -net_name tap_clock_delay_$round
+}
+puts [format "TAP registers at %s ns, core port registers at %s ns, %d delay cells" \
+    $tap_mean $core_mean $round]
+
+# ============================================================================
 # Legalize and report
 # ============================================================================
 
@@ -218,6 +303,41 @@ foreach tap $taps {
 }
 close $report
 puts [exec cat $report_dir/cts_macro_taps.txt]
+
+# Registers behind a clock gate against the free-running ones
+set gated_pins {}
+set free_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gated 0
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {gcp_} $master]} {
+            set gated 1
+            break
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            break
+        }
+        set net [[pin_of [$driver getInst] A] getNet]
+    }
+    if {$gated} {
+        lappend gated_pins $pin
+    } else {
+        lappend free_pins $pin
+    }
+}
+set balance [open $report_dir/cts_balance.txt w]
+puts $balance [format "%-14s %8s %10s" Registers Count "Mean (ns)"]
+puts $balance [format "%-14s %8d %10.3f" gated [llength $gated_pins] [mean_arrival $gated_pins]]
+puts $balance [format "%-14s %8d %10.3f" free-running [llength $free_pins] [mean_arrival $free_pins]]
+puts $balance [format "%-14s %8d %10.3f" TAP [llength $tap_pins] [mean_arrival $tap_pins]]
+close $balance
+puts [exec cat $report_dir/cts_balance.txt]
 
 report_clock_skew > $report_dir/cts_skew.txt
 report_clock_latency > $report_dir/cts_latency.txt

@@ -52,9 +52,26 @@ if {!$failing} {
 
 # Cells that exist now stay where they are, so only new and resized cells
 # are legalized and only their nets are routed again
+proc connections {block} {
+    set result [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]
+        dict set result [$net getName] [lsort $pins]
+    }
+    return $result
+}
+
+# Pin swaps and new buffers change a net's pins without moving a cell, so
+# the connections are compared as well as the cells
+set connected_before [connections $block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -65,9 +82,17 @@ set_routing_layers -signal $route(min_layer)-$route(max_layer) \
 foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The resizer builds new nets from the global routes when those are its
+# source, and a routed database keeps none (RSZ-0074). Placement estimates
+# serve the nets it changes, the extracted SPEF all others.
+estimate_parasitics -placement
+read_spef $::build_dir/eco_${mode}_before.spef
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.0
+if {$mode eq "func"} {
+    repair_design -max_utilization $repair(max_utilization)
+}
+repair_timing -setup -setup_margin 0.0 -max_utilization $repair(max_utilization)
+repair_timing -hold -hold_margin 0.0 -max_utilization $repair(max_utilization)
 detailed_placement
 
 set touched {}
@@ -76,7 +101,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
     set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
     }
@@ -84,6 +109,23 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             lappend touched $net
+        }
+    }
+}
+dict for {name net_pins} [connections $block] {
+    if {![dict exists $connected_before $name] || [dict get $connected_before $name] ne $net_pins} {
+        lappend touched [$block findNet $name]
+    }
+}
+# The router's own pin access to the SRAM pins leaves jogs that it reads
+# back as non-orthogonal wires (DRT-1010), so those nets are routed again
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend touched $net
+            }
         }
     }
 }

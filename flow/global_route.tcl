@@ -41,6 +41,31 @@ estimate_parasitics -global_routing
 report_scenes $report_dir/global_route_timing.txt
 
 # ============================================================================
+# Repair on the global routes
+# ============================================================================
+
+# Long nets are first seen at their routed length here, and detailed
+# routing and extraction only add to it, so setup is repaired with margin.
+repair_design -max_utilization $repair(max_utilization) \
+    -slew_margin $repair(route_slew_margin) -cap_margin $repair(route_cap_margin)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$congestion_flag
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $repair(route_setup_margin) \
+    -max_utilization $repair(max_utilization) -repair_tns 100
+repair_timing -hold -hold_margin $repair(hold_margin) \
+    -max_buffer_percent $repair(max_buffer_percent) \
+    -max_utilization $repair(max_utilization)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$congestion_flag
+
+estimate_parasitics -global_routing
+report_scenes $report_dir/global_route_repair_timing.txt
+
+# ============================================================================
 # Antennas
 # ============================================================================
 

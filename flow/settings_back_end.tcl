@@ -67,10 +67,21 @@ set cts(macro_lead_tolerance_ns)   0.15
 set cts(macro_clock_pins)          {A_CLK A_BIST_CLK}
 set cts(delay_cell)                sg13g2_dlygate4sd3_1
 
+# The TAP's registers may trail the core port registers by this much, well
+# inside the 1.5 ns port budget of tap_tck
+set cts(tap_port)                  tap_tck
+set cts(tap_lag_ns)                0.6
+
 set repair(setup_margin)           0.05
 set repair(hold_margin)            0.05
 set repair(max_buffer_percent)     20
 set repair(max_utilization)        70
+
+# At global route. Run 03 lost 1.3 ns of setup from the global-route
+# estimate to extraction on its worst paths.
+set repair(route_setup_margin)     0.3
+set repair(route_slew_margin)      20
+set repair(route_cap_margin)       20
 
 # ============================================================================
 # Decap and spares
@@ -115,6 +126,11 @@ set route(antenna_iterations)      5
 set route(antenna_margin)          30
 set route(droute_passes)           64
 set route(rcx_rules)               $platform/rcx_patterns.rules
+
+# Extraction of run 03 read 1.23 times the global-route estimate of wire
+# capacitance over 648 nets longer than 150 um, and 1.4 times over those
+# longer than 600 um. Estimates from the tree on carry that factor.
+set route(estimate_cap_scale)      1.3
 
 # A run that keeps a database with overflow, to see where it lies
 set route(allow_congestion)        [setting_from_env WRANGEL_ALLOW_CONGESTION 0]

@@ -7,14 +7,16 @@ include = "signoff/wrangel_ras.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The database checked; -D stage=6_placed judges the placed checkpoint
+# The database checked; -D stage=6_placed judges the placed checkpoint,
+# and -D build=FOLDER a copy of the flow's results elsewhere
 [vars]
+build = "build/wrangel_ras"
 stage = "15_final"
 
 [files]
-synth = "build/wrangel_ras/1_synth.v"
-odb   = "build/wrangel_ras/$stage.odb"
-gds   = "build/wrangel_ras/15_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/$stage.gds"
 
 # ------------------------------------------------------------------
 # Modes
