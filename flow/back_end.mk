@@ -143,14 +143,21 @@ check-scan-shift: view_netlist
 check-reset-x: view_netlist
 	bash scripts/check_reset_x.sh $(VIEWS)/$(DESIGN).v $(SIM)/reset_x
 
+# Both corners run before the verdict
 check-layout: final
+	@mkdir -p $(BUILD)/reports
+	@failed=0; \
 	for corner in slow fast; do \
-	    WRANGEL_CORNER=$$corner $(OPENROAD) scripts/check_layout.tcl 2>&1 \
-	        | tee $(BUILD)/reports/check_layout_$$corner.txt; \
-	done
+	    WRANGEL_CORNER=$$corner $(OPENROAD) scripts/check_layout.tcl \
+	        > $(BUILD)/reports/check_layout_$$corner.txt 2>&1 || failed=1; \
+	    grep -q '^check_layout: all passed' $(BUILD)/reports/check_layout_$$corner.txt || failed=1; \
+	    grep -E '^(pass|FAIL|note|check_layout|Error)' $(BUILD)/reports/check_layout_$$corner.txt; \
+	done; \
+	exit $$failed
 
 # Each check must fail on a copy of the final design with planted faults
 check-scan-shift-selftest: final
+	@mkdir -p $(SIM) $(BUILD)/logs
 	WRANGEL_CHECK_DB=$(BUILD)/15_final.odb WRANGEL_FAULTY_NETLIST=$(SIM)/scan_faults.v \
 	    $(OPENROAD) tests/cases/scan_chain_faults.tcl > $(BUILD)/logs/scan_faults.log 2>&1
 	@if bash scripts/check_scan_shift.sh $(SIM)/scan_faults.v $(BUILD)/scan_chains.tsv \
@@ -166,6 +173,7 @@ check-scan-shift-selftest: final
 	@echo "check_scan_shift failed on both broken chains, as it must"
 
 check-reset-x-selftest: final
+	@mkdir -p $(SIM) $(BUILD)/logs
 	WRANGEL_CHECK_DB=$(BUILD)/15_final.odb WRANGEL_FAULTY_NETLIST=$(SIM)/reset_faults.v \
 	    $(OPENROAD) tests/cases/reset_x_faults.tcl > $(BUILD)/logs/reset_faults.log 2>&1
 	@if bash scripts/check_reset_x.sh $(SIM)/reset_faults.v $(SIM)/reset_faults \
@@ -179,6 +187,7 @@ check-reset-x-selftest: final
 	@echo "check_reset_x failed on the unreset register, as it must"
 
 check-layout-selftest: final
+	@mkdir -p $(BUILD)/logs
 	@if WRANGEL_CHECK_FAULTS=tests/cases/layout_faults.tcl $(OPENROAD) scripts/check_layout.tcl \
 	        > $(BUILD)/logs/check_layout_faults.log 2>&1; then \
 	    echo "check_layout passed a layout with planted faults"; \
@@ -186,7 +195,11 @@ check-layout-selftest: final
 	fi
 	@grep -E '^FAIL' $(BUILD)/logs/check_layout_faults.log
 	@for item in decap spare_distance pin_order clock_skew; do \
-	    grep -q "^FAIL $$item" $(BUILD)/logs/check_layout_faults.log \
-	        || { echo "check_layout missed the $$item fault"; exit 1; }; \
+	    grep -q "^planted $$item" $(BUILD)/logs/check_layout_faults.log \
+	        || { echo "the $$item fault was not planted"; exit 1; }; \
+	done
+	@grep '^planted ' $(BUILD)/logs/check_layout_faults.log | while read -r _ item detail; do \
+	    grep "^FAIL $$item" $(BUILD)/logs/check_layout_faults.log | grep -qF -- "$$detail" \
+	        || { echo "check_layout missed the $$item fault $$detail"; exit 1; }; \
 	done
 	@echo "check_layout failed on every planted fault, as it must"

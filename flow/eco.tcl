@@ -117,8 +117,15 @@ dict for {name net_pins} [connections $block] {
         lappend touched [$block findNet $name]
     }
 }
-# The router's own pin access to the SRAM pins leaves jogs that it reads
-# back as non-orthogonal wires (DRT-1010), so those nets are routed again
+# The router's own access to the SRAM pins and to the ports leaves jogs
+# that it reads back as non-orthogonal wires (DRT-1010), so those nets are
+# routed again
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+    }
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         foreach iterm [$inst getITerms] {

@@ -10,6 +10,7 @@ source flow/back_end_procs.tcl
 
 set check_db   [setting_from_env WRANGEL_CHECK_DB $checkpoint(final)]
 set corner     [setting_from_env WRANGEL_CORNER slow]
+set_thread_count $threads
 read_db $check_db
 
 # A file of deliberate faults, applied before the checks, shows that they
@@ -103,35 +104,33 @@ foreach span $row_spans {
     set share [expr {[dict exists $decap_width $span] ? double([dict get $decap_width $span]) / [dict get $logic $span] : 0.0}]
     set least [expr {min($least, $share)}]
     if {$share < $layout_check(min_decap_share)} {
-        lappend short [format "y %.2f x %.2f" [expr {double([lindex $span 0]) / $dbu}] [expr {double([lindex $span 1]) / $dbu}]]
+        lappend short [list $share [format "y %.2f x %.2f (%.1f%%)" \
+            [expr {double([lindex $span 0]) / $dbu}] [expr {double([lindex $span 1]) / $dbu}] [expr {100 * $share}]]]
     }
 }
+set short [lmap row [lsort -real -index 0 $short] {lindex $row 1}]
 check decap [expr {[llength $short] == 0}] \
     [format "least decap share %.1f%% of a row's cell width, at least %.0f%%, %d rows short %s" \
-        [expr {100 * $least}] [expr {100 * $layout_check(min_decap_share)}] [llength $short] [lrange $short 0 3]]
+        [expr {100 * $least}] [expr {100 * $layout_check(min_decap_share)}] [llength $short] [join [lrange $short 0 3] ", "]]
 
 # ============================================================================
 # Spare groups
 # ============================================================================
 
-# Each group is taken at the centre of its cells. Every row is sampled each
-# 10 um, its ends included.
+# Each group is taken at the centre of its cells
 set groups [dict create]
+set group_masters [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {
         lassign [centre $inst] x y
         dict lappend groups $group [list $x $y]
+        dict lappend group_masters $group [[$inst getMaster] getName]
     }
 }
 set points {}
 set complete 0
 dict for {group cells} $groups {
-    set masters {}
-    foreach inst [$block getInsts] {
-        if {[string match ${group}_* [$inst getName]]} {
-            lappend masters [[$inst getMaster] getName]
-        }
-    }
+    set masters [dict get $group_masters $group]
     if {[llength [lsearch -all -inline -not -glob $masters sg13g2_tie*]] == [llength $spare(group)] / 2} {
         incr complete
     }
@@ -146,23 +145,44 @@ dict for {group cells} $groups {
 check spare_groups [expr {$complete == [dict size $groups] && $complete > 0}] \
     "$complete complete spare groups of [dict size $groups]"
 
-set farthest 0.0
-set where ""
+proc nearest_group {x y} {
+    set nearest 1e18
+    foreach point $::points {
+        set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+    }
+    return $nearest
+}
+
+# Site centres along every row, first each 10 um and then site by site
+# around any sample within half a step of the worst. The distance changes
+# no faster than the position, so the finer pass finds the true worst site.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set step [expr {10 * $dbu}]
+set samples {}
 foreach span $row_spans {
     lassign $span y x0 x1
-    set samples {}
-    for {set x $x0} {$x < $x1} {incr x $step} {
-        lappend samples $x
+    set y [expr {$y + $site_height / 2}]
+    for {set x [expr {$x0 + $site_width / 2}]} {$x < $x1} {incr x $step} {
+        lappend samples [list $x $y [nearest_group $x $y] $x0 $x1]
     }
-    lappend samples $x1
-    foreach x $samples {
-        set nearest 1e18
-        foreach point $points {
-            set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
-        }
-        if {$nearest > $farthest} {
-            set farthest $nearest
+    set x [expr {$x1 - $site_width / 2}]
+    lappend samples [list $x $y [nearest_group $x $y] $x0 $x1]
+}
+set coarse [tcl::mathfunc::max 0.0 {*}[lmap sample $samples {lindex $sample 2}]]
+set farthest 0.0
+set where ""
+foreach sample $samples {
+    lassign $sample centre_x y distance x0 x1
+    if {$distance < $coarse - $step / 2} {
+        continue
+    }
+    set first [expr {$x0 + $site_width / 2 + max(0, ($centre_x - $step / 2 - $x0) / $site_width) * $site_width}]
+    set last  [expr {min($x1 - $site_width / 2, $centre_x + $step / 2)}]
+    for {set x $first} {$x <= $last} {incr x $site_width} {
+        set distance [nearest_group $x $y]
+        if {$distance > $farthest} {
+            set farthest $distance
             set where [format "(%.1f, %.1f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
     }
@@ -177,6 +197,21 @@ check spare_distance [expr {$farthest <= $spare(reach)}] \
 # ============================================================================
 
 set order [pin_order $pins(order_file)]
+set listed [concat {*}[dict values $order]]
+set signals 0
+set unlisted {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signals
+    if {[plain_name $bterm] ni $listed} {
+        lappend unlisted [plain_name $bterm]
+    }
+}
+check pin_list [expr {[llength $unlisted] == 0}] \
+    "[llength $unlisted] of $signals signal ports missing from $pins(order_file) [lrange $unlisted 0 3]"
+
 dict for {edge ports} $order {
     set off {}
     set along {}
@@ -195,8 +230,14 @@ dict for {edge ports} $order {
     }
     check pin_side [expr {[llength $off] == 0}] \
         "[llength $off] of [llength $ports] $edge pins off their edge [lrange $off 0 3]"
-    check pin_order [expr {$along eq [lsort -integer $along]}] \
-        "$edge pins in the order of $pins(order_file)"
+    set misplaced {}
+    for {set index 1} {$index < [llength $along]} {incr index} {
+        if {[lindex $along $index] <= [lindex $along $index-1]} {
+            lappend misplaced [lindex $ports $index]
+        }
+    }
+    check pin_order [expr {[llength $misplaced] == 0}] \
+        "$edge pins in the order of $pins(order_file), [llength $misplaced] out of order [lrange $misplaced 0 3]"
 }
 
 # ============================================================================
@@ -220,8 +261,9 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $route(rcx_rules)
-    write_spef $build_dir/check_layout.spef
-    read_spef $build_dir/check_layout.spef
+    set spef $build_dir/check_layout_$corner[expr {$faults eq "" ? "" : "_faults"}].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     wire_rc_every_scene
     estimate_parasitics -placement
@@ -229,32 +271,39 @@ if {$routed} {
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 
+# A register behind an inverted clock sees the falling clock edge first at
+# its pin, so its falling arrival is the earlier one. Its latency counts
+# from that edge. A fixed threshold at half the period cannot be used,
+# because the core tree is deeper than half its period at the slow corner.
 set latencies [dict create]
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[[sta::sta_to_db_master [get_lib_cells -of_objects $cell]] isBlock]} {
         continue
     }
-    set value [arrival $pin]
-    if {$value eq ""} {
+    set rise [arrival $pin]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise eq ""} {
         continue
     }
-    # A register on the inverted clock counts from the falling edge
     foreach clock [get_property $pin clocks] {
-        set half [expr {[get_property $clock period] / 2.0}]
-        dict lappend latencies [get_name $clock] [expr {$value >= $half ? $value - $half : $value}]
+        set value $rise
+        if {$fall ni {"" INF -INF} && $fall < $rise} {
+            set value [expr {$rise - [get_property $clock period] / 2.0}]
+        }
+        dict lappend latencies [get_name $clock] [list $value [string map {\\ ""} [get_full_name $cell]]]
     }
 }
-set clock_report {}
 foreach clock [lsort [dict keys $latencies]] {
-    set values [dict get $latencies $clock]
-    set low  [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
+    set flops [lsort -real -index 0 [dict get $latencies $clock]]
+    lassign [lindex $flops 0] low earliest
+    lassign [lindex $flops end] high latest
+    set values [lmap flop $flops {lindex $flop 0}]
     set mean [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
     set limit [dict get $layout_check(max_skew_ns) $clock]
     check clock_skew [expr {$high - $low <= $limit}] \
-        [format "%s at %s: %d flops, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, at most %.2f" \
-            $clock $corner [llength $values] $low $high $mean [expr {$high - $low}] $limit]
+        [format "%s at %s: %d flops, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, at most %.2f, earliest %s, latest %s" \
+            $clock $corner [llength $values] $low $high $mean [expr {$high - $low}] $limit $earliest $latest]
 }
 
 set leads {}

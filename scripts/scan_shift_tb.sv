@@ -56,6 +56,7 @@ module scan_shift_tb;
 
     integer          length      [0:CHAINS-1];
     integer          errors      [0:CHAINS-1];
+    integer          unknown     [0:CHAINS-1];
     integer          first_error [0:CHAINS-1];
     reg [15:0]       state       [0:CHAINS-1];
     reg [LONGEST-1:0] sent       [0:CHAINS-1];
@@ -84,6 +85,7 @@ module scan_shift_tb;
             longest = (length[chain] > longest) ? length[chain] : longest;
             state[chain] = 16'hace1 + 16'(chain * 977);
             errors[chain] = 0;
+            unknown[chain] = 0;
             first_error[chain] = -1;
         end
 
@@ -109,6 +111,8 @@ module scan_shift_tb;
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if (compared[chain] && scan_out[chain] !== expected[chain]) begin
                     errors[chain] = errors[chain] + 1;
+                    if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1)
+                        unknown[chain] = unknown[chain] + 1;
                     if (first_error[chain] < 0)
                         first_error[chain] = cycle;
                 end
@@ -125,8 +129,8 @@ module scan_shift_tb;
                 $display("SCAN chain %0d: %0d flops, pattern returned in order", chain, length[chain]);
                 passed++;
             end else begin
-                $display("SCAN FAIL chain %0d: %0d flops expected, %0d wrong bits from cycle %0d",
-                         chain, length[chain], errors[chain], first_error[chain]);
+                $display("SCAN FAIL chain %0d: %0d flops expected, %0d wrong bits (%0d unknown) from cycle %0d",
+                         chain, length[chain], errors[chain], unknown[chain], first_error[chain]);
                 failed++;
             end
         end

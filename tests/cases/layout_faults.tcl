@@ -21,17 +21,32 @@ foreach inst $fault_decaps {
         odb::dbInst_destroy $inst
     }
 }
+puts [format "planted decap y %.2f" [expr {double($fault_row) / $fault_dbu}]]
 
 # ============================================================================
 # One spare group removed
 # ============================================================================
 
+# The group's own tie nets are removed with it, because the SPEF reader
+# rejects a routed net without pins
+set fault_nets {}
 foreach inst [$fault_block getInsts] {
     if {[string match spare_0_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend fault_nets [$iterm getNet]
+            }
+        }
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
     }
 }
+foreach net [lsort -unique $fault_nets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "planted spare_distance"
 
 # ============================================================================
 # Two west pins swapped
@@ -53,6 +68,7 @@ odb::dbBox_destroy $first_box
 odb::dbBox_destroy $second_box
 odb::dbBox_create $first_pin {*}$second_shape
 odb::dbBox_create $second_pin {*}$first_shape
+puts "planted pin_order raster_ready"
 
 # ============================================================================
 # Late clock on one flop
@@ -79,3 +95,4 @@ for {set index 0} {$index < 6} {incr index} {
 }
 $fault_clock disconnect
 $fault_clock connect $fault_net
+puts "planted clock_skew [string map {\\ {}} [$fault_flop getName]]"
