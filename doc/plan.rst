@@ -503,6 +503,17 @@ and a die of 2,416.80 by 1,617.84 um with a margin of 11 to 12 um for the
 pins. The floorplan stage derives the outline in this way from every
 synthesis, and the power sources of the sign-off follow the die.
 
+At RTL freeze the outline is derived in the same way from the
+standard-cell area of the routed database of the first full pass (run
+04), which holds the scan flops, clock trees, repair and hold buffers,
+tie cells, spares and antenna diodes, and no fill or decap: 688,703 um2
+over 37,832 cells. The core is (1,444,101 + 688,703) / 0.52 =
+4,101,546 um2, which gives 437 rows of 3.78 um (1,651.86 um) by
+5,163 sites of 0.48 um (2,478.24 um) at 1.5:1, and a die of 2,502.24
+by 1,674.54 um with the same pin margins. The power sources then stand
+at x = 250.22, 750.67, 1,251.12, 1,751.57 and 2,252.02 um. Run 04 was
+placed on the earlier outline, at 55.9% utilization.
+
 11.2 Macro placement
 --------------------
 

@@ -14,8 +14,15 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 01    ae48932      placement        -1.398   -16.674  -        -          -     49,299      2,189,521
 02    0477717      placement        -0.003   -0.005   +0.069   0.100 (1)  -     33,515      2,054,412
 03    211b3c4      detailed route   -3.871   -1438    -0.528   0          0 (2) 41,110      -
+04    211b3c4 (3)  filled GDS       -3.871   -1438    -0.528   0          2 (4) 37,832 (5)  688,700 (6)
+05    77e2d8b      global route     -0.936   -197.3   +0.095   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
 (2) Router violations; the GDS was not made, so DRC did not run.
 Run 03 timing is sign-off's, on the routed database before ECO.
+(3) The routed database of run 03, with filler cells, the GDS and fill of
+commit 08c91bf; the ECO stage failed. (4) Two rules, both the
+global density of Activ and Metal2. (5) Cells with no fill, decap or
+antenna diodes, sign-off's placed_cells. (6) Sign-off's cell_area_um2.
+Run 05 timing is the flow's estimate on the global routes after repair.
