@@ -10,7 +10,7 @@ SHELL         := bash
 DESIGN        := wrangel_ras
 RTL           ?= rtl
 MERGE_ENTRIES ?=
-CELL_AREA     ?= measured
+CELL_AREA     ?= frozen
 ABC           ?=
 THREADS       ?= 8
 
@@ -116,7 +116,7 @@ check-floorplan-selftest: global_place
 	    exit 1; \
 	fi
 	@grep -E '^FAIL' $(BUILD)/logs/check_floorplan_faults.log
-	@for item in orientation gap pin; do \
+	@for item in orientation gap pin outline; do \
 	    grep -q "^FAIL $$item" $(BUILD)/logs/check_floorplan_faults.log \
 	        || { echo "check_floorplan missed the $$item fault"; exit 1; }; \
 	done

@@ -187,3 +187,21 @@ proc macro_flops {inst} {
     }
     return [lsort -unique $clock_pins]
 }
+
+# ============================================================================
+# Names
+# ============================================================================
+
+# Ports whose name another net carries: a netlist writer names a net after
+# the port it is on, so such a net reads as the port (run 04: a shared tie
+# net named scan_out[0])
+proc misnamed_port_nets {block} {
+    set misnamed {}
+    foreach bterm [$block getBTerms] {
+        set net [$block findNet [$bterm getName]]
+        if {$net ne "NULL" && [$bterm getNet] ne $net} {
+            lappend misnamed [$bterm getName]
+        }
+    }
+    return $misnamed
+}

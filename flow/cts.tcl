@@ -102,10 +102,193 @@ foreach net [$block getNets] {
 puts "Tree buffers added for fanout: $split_index"
 
 # ============================================================================
+# Leaf balance
+# ============================================================================
+
+# The builder balances a gated branch against the free-running tree only
+# on average: run 05 had merge-entry branches 0.8 ns ahead of the
+# registers that launch into them. Each leaf net (the net at the clock
+# pins of registers) whose mean arrival is ahead of its clock's target
+# gets buffers ahead of its driver, so that the driver keeps its load and
+# its slew. The target is a high percentile of the leaves of that clock,
+# weighted by registers, so that the tree's latency grows little.
+set_propagated_clock [all_clocks]
+
+proc register_clock_pins {} {
+    return [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
+}
+
+# Leaf nets by clock: dict clock -> dict net name -> list of pins
+proc leaf_nets {} {
+    set leaves [dict create]
+    foreach pin [register_clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0} {
+            continue
+        }
+        set clock [get_property [lindex $clocks 0] full_name]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        dict lappend leaves $clock [$net getName] $pin
+    }
+    return $leaves
+}
+
+proc leaf_means {pins_by_net} {
+    set means {}
+    dict for {name pins} $pins_by_net {
+        set sum 0.0
+        set counted 0
+        foreach pin $pins {
+            set value [arrival $pin]
+            if {$value ne ""} {
+                set sum [expr {$sum + $value}]
+                incr counted
+            }
+        }
+        if {$counted} {
+            lappend means [list $name [expr {$sum / $counted}] $counted]
+        }
+    }
+    return $means
+}
+
+# The value below which the given share of registers lies
+proc weighted_percentile {means share} {
+    set total 0
+    foreach entry $means {
+        incr total [lindex $entry 2]
+    }
+    set seen 0
+    foreach entry [lsort -real -index 1 $means] {
+        incr seen [lindex $entry 2]
+        if {$seen >= $share * $total} {
+            return [lindex $entry 1]
+        }
+    }
+    return [lindex [lsort -real -index 1 $means] end 1]
+}
+
+# ============================================================================
+# Slew at the clock pins
+# ============================================================================
+
+# Sign-off holds clock pins to 150 ps at the typical corner (run 04: 284.68
+# ps on a bank port register behind a clock gate). A leaf whose slew at
+# the slow corner passes the flow's bound gets the strongest buffer as its
+# driver, or one after a clock gate, which the kit has only in size 1.
+set slew_fixed 0
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set worst [dict create]
+    foreach pin [concat [register_clock_pins] [get_pins -quiet -of_objects [all_macros] -filter "name == A_CLK"]] {
+        set value [get_property $pin slew_max]
+        if {$value eq "" || $value eq "INF"} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $value} {
+            dict set worst $name $value
+        }
+    }
+    set changed 0
+    dict for {name value} $worst {
+        if {$value <= $cts(leaf_slew_ns)} {
+            continue
+        }
+        set net [$block findNet $name]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_buf_[124]$} $master]} {
+            replace_cell [$cell getName] $cts(root_buffer)
+        } elseif {[regexp {gcp_|^sg13g2_dlygate} $master]} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            insert_buffer -buffer_cell $cts(root_buffer) -load_pins $loads \
+                -buffer_name clkslew_$slew_fixed -net_name clknet_slew_$slew_fixed
+        } else {
+            puts [format "Clock slew: %s at %.3f ns, driven by %s, left" $name $value $master]
+            continue
+        }
+        incr slew_fixed
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+puts "Clock slew: $slew_fixed leaves given a stronger driver"
+
+set balance_index 0
+set balance_log {}
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    dict for {clock pins_by_net} [leaf_nets] {
+        set means [leaf_means $pins_by_net]
+        set target [weighted_percentile $means $cts(balance_percentile)]
+        set early 0
+        foreach entry $means {
+            lassign $entry name mean count
+            set deficit [expr {$target - $cts(balance_tolerance_ns) - $mean}]
+            if {$deficit <= 0} {
+                continue
+            }
+            incr early
+            set net [$block findNet $name]
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set input A
+            } elseif {[regexp {gcp_} $master]} {
+                set input CLK
+            } else {
+                continue
+            }
+            # Two thirds of the deficit a round, so that no leaf overshoots
+            set count [expr {max(1, int(0.67 * ($deficit + $cts(balance_tolerance_ns)) / $cts(balance_step_ns)))}]
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $cts(balance_buffer) \
+                    -load_pins [get_pins [$cell getName]/$input] \
+                    -buffer_name clkbal_$balance_index -net_name clknet_bal_$balance_index
+                incr balance_index
+                incr inserted
+            }
+        }
+        lappend balance_log [format "round %d %-10s target %.3f ns, %d of %d leaves early" \
+            $round $clock $target $early [llength $means]]
+    }
+    if {$inserted == 0} {
+        break
+    }
+}
+foreach line $balance_log {
+    puts "Leaf balance: $line"
+}
+puts "Leaf balance: $balance_index buffers"
+
+# ============================================================================
 # Early SRAM taps
 # ============================================================================
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Tree nets from a register up to the root, leaf first, with the arrival at
@@ -274,17 +457,34 @@ foreach iterm [$tap_net getITerms] {
     }
 }
 set core_mean [mean_arrival $core_pins]
+set tap_cells 0
 for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set tap_mean [mean_arrival $tap_pins]
-    if {$tap_mean eq "" || $core_mean eq "" || $tap_mean >= $core_mean - $cts(tap_lag_ns)} {
+    if {$tap_mean eq "" || $core_mean eq ""} {
         break
     }
-    insert_buffer -buffer_cell $cts(delay_cell) -load_pins $tap_loads \
-        -buffer_name tap_clock_delay_$round -net_name tap_clock_delay_$round
+    set deficit [expr {$core_mean - $cts(tap_lag_ns) - $tap_mean}]
+    if {$deficit <= $cts(balance_tolerance_ns)} {
+        break
+    }
+    # Delay cells for the bulk, buffers of the balance step for the rest
+    if {$deficit > 3 * $cts(tap_delay_cell_ns)} {
+        set cell $cts(delay_cell)
+        set count [expr {int(0.67 * $deficit / $cts(tap_delay_cell_ns))}]
+    } else {
+        set cell $cts(balance_buffer)
+        set count [expr {max(1, int(0.67 * $deficit / $cts(balance_step_ns)))}]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $cell -load_pins $tap_loads \
+            -buffer_name tap_clock_delay_$tap_cells -net_name tap_clock_delay_$tap_cells
+        set tap_loads [get_pins tap_clock_delay_$tap_cells/A]
+        incr tap_cells
+    }
 }
 puts [format "TAP registers at %s ns, core port registers at %s ns, %d delay cells" \
-    $tap_mean $core_mean $round]
+    $tap_mean $core_mean $tap_cells]
 
 # ============================================================================
 # Legalize and report

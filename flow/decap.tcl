@@ -156,6 +156,16 @@ if {[llength $forced]} {
 }
 puts "Decap cells added: $added, [llength $forced] of them in rows that were full"
 
+# Later legalizations (repair at global route, antenna diodes, the ECO)
+# must not move a decap out of its row: in run 04 two rows fell to 3.8%
+# and 4.8% after antenna repair. The share is set above the 5% check for
+# the cells that those stages add to a row.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $decap(cells)} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # ============================================================================
 # Supplies and save
 # ============================================================================

@@ -45,3 +45,4 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 write_db $checkpoint(route)
+write_def $checkpoint(route_def)

@@ -13,9 +13,28 @@ set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
 set output [expr {$mode eq "func" ? $checkpoint(eco_func) : $checkpoint(eco)}]
-read_db [expr {$mode eq "func" ? $checkpoint(route) : $checkpoint(eco_func)}]
+set output_def [file rootname $output].def
+
+# The routed design is read from its DEF, not its database: read back from
+# a database, the router takes its own off-grid access wires at the SRAM
+# pins and ports for non-orthogonal wires and stops (DRT-1010, run 03), as
+# in OpenROAD issue 3385, where the same routes read from DEF pass.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def [expr {$mode eq "func" ? $checkpoint(route_def) : $checkpoint(eco_func_def)}]
 file mkdir $report_dir
 set block [ord::get_db_block]
+
+# DEF keeps no do-not-touch flag: the spares and their ties get it back,
+# the spare flops aside, as in the spares stage
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # ============================================================================
 # Extracted timing
@@ -43,6 +62,7 @@ foreach scene [sta::scenes] {
 if {!$failing} {
     puts "ECO: no setup or hold miss in $mode at either corner, the database is kept"
     write_db $output
+    write_def $output_def
     exit
 }
 
@@ -117,25 +137,6 @@ dict for {name net_pins} [connections $block] {
         lappend touched [$block findNet $name]
     }
 }
-# The router's own access to the SRAM pins and to the ports leaves jogs
-# that it reads back as non-orthogonal wires (DRT-1010), so those nets are
-# routed again
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched $net
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend touched $net
-            }
-        }
-    }
-}
 set touched [lsort -unique $touched]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
@@ -156,3 +157,4 @@ check_antennas -report_file $report_dir/eco_antenna.rpt
 read_spef [extract eco_${mode}_after]
 report_scenes $report_dir/eco_${mode}_after.txt
 write_db $output
+write_def $output_def

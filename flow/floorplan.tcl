@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
     }
 }
 set measured_area $cell_area
-if {$floorplan(cell_area_um2) ne "measured"} {
+if {$floorplan(cell_area_um2) ni {measured frozen}} {
     set cell_area $floorplan(cell_area_um2)
 }
 
@@ -106,6 +106,14 @@ set width_step  [expr {5 * $site_width}]
 set core_width  [expr {round($core_width / $width_step) * $width_step}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
+# The outline at freeze replaces the derived one; the derivation is still
+# printed, to show how far the netlist has moved from it
+set derived_core [format "%.2f x %.2f" $core_width $core_height]
+if {$floorplan(cell_area_um2) eq "frozen"} {
+    lassign $floorplan(core_size) core_width core_height
+    set core_area [expr {$core_width * $core_height}]
+}
+
 lassign $floorplan(die_margin) margin_x margin_y
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -116,9 +124,17 @@ set derivation [list \
     [format "Macro area          %12.0f um2 (%d macros)" $macro_area [llength [all_macros]]] \
     [format "Cell area measured  %12.0f um2 (after scan replacement)" $measured_area] \
     [format "Cell area used      %12.0f um2" $cell_area] \
-    [format "Core area           %12.0f um2 = (macros + cells) / %.2f" $core_area $floorplan(utilization)] \
+    [format "Core area           %12.0f um2 (target utilization %.2f)" $core_area $floorplan(utilization)] \
     [format "Core                %8.2f x %.2f um (%.1f:1, rows of %.2f um)" $core_width $core_height $floorplan(aspect) $row_height] \
-    [format "Die                 %8.2f x %.2f um" $die_width $die_height]]
+    [format "Die                 %8.2f x %.2f um" $die_width $die_height] \
+    [format "Outline             %s (derived core %s um)" $floorplan(cell_area_um2) $derived_core] \
+    [format "Utilization         %12.2f%% of the core by the measured cells" \
+        [expr {100.0 * ($macro_area + $measured_area) / ($core_width * $core_height)}]]]
+if {$floorplan(cell_area_um2) eq "frozen"
+    && (abs($die_width - [lindex $floorplan(die_size) 0]) > 0.001
+        || abs($die_height - [lindex $floorplan(die_size) 1]) > 0.001)} {
+    error "the frozen core and margins give a die of $die_width x $die_height um, not $floorplan(die_size)"
+}
 foreach line $derivation {
     puts $line
 }

@@ -30,20 +30,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the feed taps count from the die's
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
 set core_x0   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set period    [expr {$die_width / 5}]
+# Pitches and offsets on the manufacturing grid of 5 nm: the die at freeze
+# (2,502.24 um) gives a fifth of 500.448 um, which pdngen refuses (PDN-0191)
+proc on_grid {value} {
+    return [expr {round($value / 0.005) * 0.005}]
+}
+set period    [on_grid [expr {$die_width / 5}]]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $grid(followpin_width) -followpins
 
 # Trunks under the chip's feed taps at (2i+1)W/10, VSS 40 um east of VDD
 add_pdn_stripe -grid core -layer TopMetal1 -width $grid(trunk_width) \
-    -pitch $period -offset [expr {$die_width / 10 - $core_x0}] -starts_with POWER \
+    -pitch $period -offset [on_grid [expr {$die_width / 10 - $core_x0}]] -starts_with POWER \
     -spacing [expr {$grid(trunk_pair) - $grid(trunk_width)}] -extend_to_boundary
 
 # Narrow straps at the other twentieths of the width
 foreach position {1 3 4} {
     add_pdn_stripe -grid core -layer TopMetal1 -width $grid(strap_width) \
-        -pitch $period -offset [expr {$position * $die_width / 20 - $core_x0}] -starts_with POWER \
+        -pitch $period -offset [on_grid [expr {$position * $die_width / 20 - $core_x0}]] -starts_with POWER \
         -spacing [expr {$grid(strap_pair) - $grid(strap_width)}]
 }
 

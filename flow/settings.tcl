@@ -34,13 +34,28 @@ set cell_lef      $platform/lef/sg13g2_stdcell.lef
 set site          CoreSite
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
+# Liberty views are the kit's own, the files that sign-off reads: the
+# platform's copies are an older revision of the cells (0.1.3 against
+# 0.1.4) and write the SRAMs' A_DOUT capacitance limit as "6.4e-14" where
+# the kit has 0.064 pF. Layout views (LEF) stay the platform's.
+set pdk_root      [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set kit_cell_lib  $pdk_root/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set kit_sram_lib  $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
 set macro_lefs {}
-set slow_libs  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set slow_libs  [list $kit_cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs  [list $kit_cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs   [list $kit_cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach master $macro_masters {
     lappend macro_lefs $platform/lef/$master.lef
-    lappend slow_libs  $platform/lib/${master}_slow_1p08V_125C.lib
-    lappend fast_libs  $platform/lib/${master}_fast_1p32V_m55C.lib
+    lappend slow_libs  $kit_sram_lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs  $kit_sram_lib/${master}_fast_1p32V_m55C.lib
+    lappend typ_libs   $kit_sram_lib/${master}_typ_1p20V_25C.lib
+}
+foreach lib [concat $slow_libs $fast_libs $typ_libs] {
+    if {![file exists $lib]} {
+        error "missing Liberty view $lib"
+    }
 }
 
 # ============================================================================
@@ -92,9 +107,16 @@ set floorplan(utilization)   0.52
 set floorplan(aspect)        1.5
 set floorplan(die_margin)    {12.0 11.34}
 
-# A cell area in um2 here replaces the one measured on the netlist. With
-# 640000 the core is 2,450 by 1,635 um.
-set floorplan(cell_area_um2) [setting_from_env WRANGEL_CELL_AREA measured]
+# The outline at RTL freeze (plan Section 11.1): 52% utilization over
+# 1,444,101 um2 of macros and 688,703 um2 of routed standard cells gives a
+# core of 2,478.24 by 1,651.86 um (5,163 sites by 437 rows) and, with the
+# margins above, a die of 2,502.24 by 1,674.54 um. With
+# WRANGEL_CELL_AREA=frozen (the default) the floorplan takes this outline;
+# "measured" derives it from the cell area of the netlist, and a number in
+# um2 from that area, as in the merge-entry study.
+set floorplan(cell_area_um2) [setting_from_env WRANGEL_CELL_AREA frozen]
+set floorplan(core_size)     {2478.24 1651.86}
+set floorplan(die_size)      {2502.24 1674.54}
 
 # Macro columns, south to north. The space below each macro follows from the
 # orientations: pin edges that face each other share a bank-port channel,

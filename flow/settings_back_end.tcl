@@ -20,6 +20,8 @@ set checkpoint(repair)             $build_dir/10_repair.odb
 set checkpoint(physical)           $build_dir/11_decap.odb
 set checkpoint(groute)             $build_dir/12_global_route.odb
 set checkpoint(route)              $build_dir/13_route.odb
+set checkpoint(route_def)          $build_dir/13_route.def
+set checkpoint(eco_func_def)       $build_dir/14_eco_func.def
 set checkpoint(eco_func)           $build_dir/14_eco_func.odb
 set checkpoint(eco)                $build_dir/14_eco.odb
 set checkpoint(final)              $build_dir/15_final.odb
@@ -60,6 +62,20 @@ set cts(cluster_size)              $fanout_limit
 set cts(cluster_diameter)          60
 set cts(buffer_distance)           200
 
+# Leaf balance after the tree: leaves more than the tolerance ahead of
+# the percentile of their clock's leaves get buffers of about the step
+# each ahead of their driver. The skew budget is 5% of the core period
+# (0.43 ns) in the plan's setup budget.
+set cts(balance_rounds)            5
+set cts(balance_percentile)        0.9
+set cts(balance_tolerance_ns)      0.08
+set cts(balance_step_ns)           0.10
+set cts(balance_buffer)            sg13g2_buf_2
+
+# Slew bound at the clock pins at the slow corner, for sign-off's 150 ps at
+# the typical corner (about 1.5 times slower at the slow one)
+set cts(leaf_slew_ns)              0.20
+
 # SRAM clock pins are tapped this far ahead of the flops at their pins, so
 # the read paths gain the time and the input hold is met without delay cells.
 set cts(macro_lead_ns)             1.0
@@ -67,10 +83,13 @@ set cts(macro_lead_tolerance_ns)   0.15
 set cts(macro_clock_pins)          {A_CLK A_BIST_CLK}
 set cts(delay_cell)                sg13g2_dlygate4sd3_1
 
-# The TAP's registers may trail the core port registers by this much, well
-# inside the 1.5 ns port budget of tap_tck
+# In shift the TAP's registers and the core port registers share tap_tck,
+# and sign-off holds the port registers of a clock within 300 ps of their
+# mean (run 04: 3.003 ns apart). The TAP's tree is delayed to the core port
+# registers' mean.
 set cts(tap_port)                  tap_tck
-set cts(tap_lag_ns)                0.6
+set cts(tap_lag_ns)                0.0
+set cts(tap_delay_cell_ns)         0.6
 
 set repair(setup_margin)           0.05
 set repair(hold_margin)            0.05
@@ -88,7 +107,7 @@ set repair(route_cap_margin)       20
 # ============================================================================
 
 set decap(cells)                   {sg13g2_decap_8 sg13g2_decap_4}
-set decap(share)                   0.055
+set decap(share)                   0.065
 
 # One group every 280 um in x and y keeps every site within 200 um of a
 # group (half the diagonal of a 280 um square is 198 um).
@@ -148,8 +167,10 @@ set fill(physical_cells)           [concat $fill(cells) $decap(cells)]
 
 set layout_check(max_utilization)  70.0
 set layout_check(min_decap_share)  0.05
-# The tree builder balances gated against free branches coarsely, about
-# 1 ns at the slow corner on the core tree, and repair absorbs that with
-# hold buffers. The bounds catch a branch left unbalanced.
-set layout_check(max_skew_ns)      {core_clk 1.2 ahb_hclk 1.0 tap_tck 1.0}
+# Register skew at the slow corner within 5% of each clock's period, the
+# skew share of the setup budget in the plan (core_clk 8.51 ns, ahb_hclk
+# 16.67 ns); tap_tck, whose port registers sign-off holds within 300 ps of
+# their mean, within 0.6 ns. The SRAMs' early clocks are held apart to
+# their lead window.
+set layout_check(max_skew_ns)      {core_clk 0.43 ahb_hclk 0.83 tap_tck 0.6}
 set layout_check(macro_lead_ns)    {0.7 1.5}

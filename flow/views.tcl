@@ -9,6 +9,7 @@
 
 source flow/settings.tcl
 source flow/settings_back_end.tcl
+source flow/back_end_procs.tcl
 set_thread_count $threads
 
 set view   $::env(WRANGEL_VIEW)
@@ -40,6 +41,13 @@ switch $view {
         write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     }
     netlist {
+        # A net named after a port but not connected to it reads as that
+        # port in the netlist (run 04: a shared tie net named scan_out[0]),
+        # so the view is refused
+        set misnamed [misnamed_port_nets [ord::get_db_block]]
+        if {[llength $misnamed]} {
+            error "nets carry the names of ports they are not on: [join $misnamed {, }]"
+        }
         write_verilog -remove_cells $fill(physical_cells) $views_dir/$design.v
     }
     sdc {

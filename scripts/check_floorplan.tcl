@@ -40,21 +40,29 @@ proc microns {value} {
 # Utilization
 # ============================================================================
 
-# The outline holds the cells after scan replacement at exactly 52%. Rows
-# and sites round that by under half a point, and placement repair adds
-# buffers and tie cells for up to four points more, so 51.5% to 56% passes.
+# The outline at freeze holds the macros and the routed cells of run 04
+# (688,703 um2) at 52%. At placement the tree, repair buffers and decap
+# are not yet in, so the placed design lies 2 to 3 points lower (run 06:
+# 50.2%); 49% to 53% passes, and the old outline (55.9%) fails.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / [$core area]}]
-check utilization [expr {$utilization >= 51.5 && $utilization <= 56.0}] \
-    [format "%.2f%% of the core, target %.0f%% within 51.5%% to 56%%" $utilization [expr {100 * $floorplan(utilization)}]]
+check utilization [expr {$utilization >= 49.0 && $utilization <= 53.0}] \
+    [format "%.2f%% of the core, %.0f%% once routed, within 49%% to 53%% at placement" $utilization [expr {100 * $floorplan(utilization)}]]
 
+# The outline at RTL freeze, to the database unit, and its 1.5:1 shape
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check outline [expr {abs($aspect - $floorplan(aspect)) < 0.01}] \
-    [format "core %s x %s um, %.3f:1" [microns [$core dx]] [microns [$core dy]] $aspect]
+lassign $floorplan(core_size) frozen_core_x frozen_core_y
+lassign $floorplan(die_size)  frozen_die_x  frozen_die_y
+set frozen [expr {[$core dx] == round($frozen_core_x * $dbu) && [$core dy] == round($frozen_core_y * $dbu)
+                  && [$die dx] == round($frozen_die_x * $dbu) && [$die dy] == round($frozen_die_y * $dbu)}]
+check outline [expr {$frozen && abs($aspect - $floorplan(aspect)) < 0.01}] \
+    [format "core %s x %s um, %.3f:1, die %s x %s um; at freeze core %.2f x %.2f, die %.2f x %.2f" \
+        [microns [$core dx]] [microns [$core dy]] $aspect [microns [$die dx]] [microns [$die dy]] \
+        $frozen_core_x $frozen_core_y $frozen_die_x $frozen_die_y]
 
 # ============================================================================
 # Macros

@@ -88,3 +88,22 @@ min    = 4.0
 [[goal]]
 figure = "bench_mix_samples_per_clock"     # the workload's decimation mix
 min    = 3.5
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# 52% utilization over 1,444,101 um2 of macros and 688,703 um2 of
+# routed standard cells gives a core of 2,478.24 by 1,651.86 um and,
+# with the pin margins, a die of 2,502.24 by 1,674.54 um (4,190,101 um2)
+
+[[goal]]
+figure = "die_area_um2"
+min    = 4148000.0
+max    = 4232000.0
+
+[[goal]]
+figure = "die_aspect"                      # the 1.5:1 rectangle
+value  = "die_width_um / die_height_um"
+min    = 1.485
+max    = 1.515

@@ -107,18 +107,15 @@ reason = "only word transfers exist, and HTRANS[1] alone separates NONSEQ and SE
 # Peak power over the workload's accepted beats only, so that reset and
 # the initial clear do not dilute it. The ten taps of each rail are the
 # chip's TopMetal2 feeds at x = (2i+1)W/10 (VDD) and 40 um east (VSS) on
-# the north and south edges, for the die of 2,416.80 by 1,617.84 um.
+# the north and south edges, 1 um inside the die at RTL freeze of
+# 2,502.24 by 1,674.54 um (plan Section 11.1).
 [power]
 workload = "test=workload"
 from_ns  = "first_beat_ns"
 to_ns    = "last_beat_ns"
 
 [power.sources]
-VDD = [["TopMetal1",  241.68, 1.0], ["TopMetal1",  725.04, 1.0], ["TopMetal1", 1208.40, 1.0],
-       ["TopMetal1", 1691.76, 1.0], ["TopMetal1", 2175.12, 1.0],
-       ["TopMetal1",  241.68, 1616.84], ["TopMetal1",  725.04, 1616.84], ["TopMetal1", 1208.40, 1616.84],
-       ["TopMetal1", 1691.76, 1616.84], ["TopMetal1", 2175.12, 1616.84]]
-VSS = [["TopMetal1",  281.68, 1.0], ["TopMetal1",  765.04, 1.0], ["TopMetal1", 1248.40, 1.0],
-       ["TopMetal1", 1731.76, 1.0], ["TopMetal1", 2215.12, 1.0],
-       ["TopMetal1",  281.68, 1616.84], ["TopMetal1",  765.04, 1616.84], ["TopMetal1", 1248.40, 1616.84],
-       ["TopMetal1", 1731.76, 1616.84], ["TopMetal1", 2215.12, 1616.84]]
+VDD = [["TopMetal1", 250.22, 1.00], ["TopMetal1", 750.67, 1.00], ["TopMetal1", 1251.12, 1.00], ["TopMetal1", 1751.57, 1.00], ["TopMetal1", 2252.02, 1.00],
+       ["TopMetal1", 250.22, 1673.54], ["TopMetal1", 750.67, 1673.54], ["TopMetal1", 1251.12, 1673.54], ["TopMetal1", 1751.57, 1673.54], ["TopMetal1", 2252.02, 1673.54]]
+VSS = [["TopMetal1", 290.22, 1.00], ["TopMetal1", 790.67, 1.00], ["TopMetal1", 1291.12, 1.00], ["TopMetal1", 1791.57, 1.00], ["TopMetal1", 2292.02, 1.00],
+       ["TopMetal1", 290.22, 1673.54], ["TopMetal1", 790.67, 1673.54], ["TopMetal1", 1291.12, 1673.54], ["TopMetal1", 1791.57, 1673.54], ["TopMetal1", 2292.02, 1673.54]]

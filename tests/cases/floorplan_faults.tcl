@@ -21,3 +21,7 @@ odb::dbRow_create $block gap_row $site [$lower xMin] $y R0 HORIZONTAL 100 [$site
 set die [$block getDieArea]
 place_pin -pin_name desc_valid -layer Metal2 -pin_size {0.3 1.0} -force_to_die_boundary \
     -location [list [expr {[$die xMax] / 2000.0}] [expr {[$die yMax] / 1000.0}]]
+
+# The die of the outline before freeze (2,416.80 by 1,617.84 um)
+$block setDieArea [odb::Rect 0 0 [expr {round(2416.80 * [$block getDbUnitsPerMicron])}] \
+    [expr {round(1617.84 * [$block getDbUnitsPerMicron])}]]
