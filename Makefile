@@ -51,10 +51,12 @@ define stage
 	    echo "$(1): up to date"; \
 	else \
 	    echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	    start=$$(date +%s); \
 	    if ! $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
 	        tail -20 $(BUILD)/logs/$(1).log; \
 	        exit 1; \
 	    fi; \
+	    printf '%s\t%d\t%s\n' $(1) $$(( $$(date +%s) - start )) $(THREADS) >> $(BUILD)/stage_times.tsv; \
 	    tclsh flow/stale.tcl record $(BUILD)/$(1).hash $(2) $(3); \
 	fi
 endef

@@ -7,6 +7,13 @@ BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT  := klayout -b -r
 VIEWS    := $(BUILD)/views
+
+# Leaf balance target of the clock tree, for a trial run; empty takes the
+# setting
+BALANCE_PERCENTILE ?=
+ifneq ($(BALANCE_PERCENTILE),)
+export WRANGEL_BALANCE_PERCENTILE := $(BALANCE_PERCENTILE)
+endif
 SIM      := $(BUILD)/sim
 
 MACRO_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -18,7 +25,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 # The SRAM layouts hold empty bit-cell placeholders
 STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: scan spares cts repair decap global_route route eco final gds views back_end \
+.PHONY: scan spares cts repair decap global_route route eco final gds views back_end signoff \
         check-scan-shift check-reset-x check-layout check-back-end \
         check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
 
@@ -40,7 +47,7 @@ spares: scan
 
 cts: spares
 	$(call stage,cts,$(BUILD)/9_cts.odb,\
-	    $(BUILD)/8_spares.odb flow/cts.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/8_spares.odb flow/cts.tcl $(SETTINGS) $(BACK_END) $(SDC) value:balance$(BALANCE_PERCENTILE),\
 	    $(OPENROAD) flow/cts.tcl)
 
 # Functional mode first, then the shift mode's hold
@@ -203,3 +210,29 @@ check-layout-selftest: final
 	        || { echo "check_layout missed the $$item fault $$detail"; exit 1; }; \
 	done
 	@echo "check_layout failed on every planted fault, as it must"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off run on this build, recorded in runs/signoff.csv, and
+# the own checks. Every part runs before the verdict, and any failure
+# fails the target.
+SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD))
+
+signoff: gds views
+	@mkdir -p $(BUILD)/reports
+	@failed=0; \
+	start=$$(date +%s); \
+	signoff run signoff/wrangel_ras.toml -D build=$(BUILD) -j $(THREADS) --record \
+	    --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
+	printf 'signoff\t%d\t%s\n' $$(( $$(date +%s) - start )) $(THREADS) >> $(BUILD)/stage_times.tsv; \
+	tail -3 $(BUILD)/logs/signoff.log; \
+	for check in check-scan-shift check-reset-x check-layout; do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check BUILD=$(BUILD) > $(BUILD)/logs/$$check.log 2>&1 \
+	        || { failed=1; echo "$$check: FAIL, log in $(BUILD)/logs/$$check.log"; }; \
+	    printf '%s\t%d\t%s\n' $$check $$(( $$(date +%s) - start )) 1 >> $(BUILD)/stage_times.tsv; \
+	    tail -1 $(BUILD)/logs/$$check.log; \
+	done; \
+	exit $$failed

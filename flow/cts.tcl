@@ -233,6 +233,8 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "Clock slew: $slew_fixed leaves given a stronger driver"
 
+# A run may try another target share (WRANGEL_BALANCE_PERCENTILE)
+set cts(balance_percentile) [setting_from_env WRANGEL_BALANCE_PERCENTILE $cts(balance_percentile)]
 set balance_index 0
 set balance_log {}
 for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
