@@ -35,7 +35,7 @@ SETTINGS := flow/settings.tcl flow/queries.tcl flow/corners.tcl
 SDC      := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pins grid global_place place placed-image ci-flow \
-        check-floorplan check-floorplan-selftest model unit
+        check-floorplan check-floorplan-selftest check-port-names model unit
 
 all: place
 
@@ -123,6 +123,13 @@ check-floorplan-selftest: global_place
 	        || { echo "check_floorplan missed the $$item fault"; exit 1; }; \
 	done
 	@echo "check_floorplan failed on every planted fault, as it must"
+
+# The netlist view's port-name check, on the placed design and on a copy
+# with a planted misnamed net
+check-port-names: global_place
+	WRANGEL_CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/cases/port_net_names.tcl 2>&1 \
+	    | tee $(BUILD)/logs/port_net_names.log
+	@grep -q "^pass: the planted net" $(BUILD)/logs/port_net_names.log
 
 # ============================================================================
 # Models

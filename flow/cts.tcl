@@ -183,7 +183,13 @@ set slew_fixed 0
 for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
     set worst [dict create]
-    foreach pin [concat [register_clock_pins] [get_pins -quiet -of_objects [all_macros] -filter "name == A_CLK"]] {
+    set clock_pins [register_clock_pins]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend clock_pins {*}[get_pins -quiet [$inst getName]/A_CLK]
+        }
+    }
+    foreach pin $clock_pins {
         set value [get_property $pin slew_max]
         if {$value eq "" || $value eq "INF"} {
             continue

@@ -407,14 +407,15 @@ module bist_fault_tb;
             outcome = $sformatf("BIST NO RESULT %s: not done after %0d reads, status 0x%04h",
                                 case_name, polls, status);
         end else if ((status & ST_FAIL) == 0) begin
-            outcome = $sformatf("BIST PASS %s status 0x%04h fail_ram %s", case_name, status,
+            outcome = $sformatf("BIST PASS %s: status 0x%04h, fail_ram %s", case_name, status,
                                 fail_names(status[13:4]));
         end else begin
-            outcome = $sformatf("BIST FAIL detected %s status 0x%04h fail_ram %s", case_name, status,
+            outcome = $sformatf("BIST FAIL detected %s: status 0x%04h, fail_ram %s", case_name, status,
                                 fail_names(status[13:4]));
         end
-        $display("%s (%0d status reads, busy seen %0d, run ended by %0.0f ns)", outcome, polls,
-                 busy_seen, $realtime);
+        $display("%s; %s", outcome, fault_text);
+        $display("BIST status read %0d times after the start, busy seen %0d, last read ends at %0.0f ns",
+                 polls, busy_seen, $realtime);
 
         // A_DOUT holding
         hold_errors = u_hold_0.report() + u_hold_1.report() + u_hold_2.report() + u_hold_3.report() +

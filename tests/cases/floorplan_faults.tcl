@@ -23,5 +23,7 @@ place_pin -pin_name desc_valid -layer Metal2 -pin_size {0.3 1.0} -force_to_die_b
     -location [list [expr {[$die xMax] / 2000.0}] [expr {[$die yMax] / 1000.0}]]
 
 # The die of the outline before freeze (2,416.80 by 1,617.84 um)
-$block setDieArea [odb::Rect 0 0 [expr {round(2416.80 * [$block getDbUnitsPerMicron])}] \
-    [expr {round(1617.84 * [$block getDbUnitsPerMicron])}]]
+set old_die [odb::Rect]
+$old_die init 0 0 [expr {round(2416.80 * [$block getDbUnitsPerMicron])}] \
+    [expr {round(1617.84 * [$block getDbUnitsPerMicron])}]
+$block setDieArea $old_die
