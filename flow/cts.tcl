@@ -248,7 +248,12 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     set inserted 0
     dict for {clock pins_by_net} [leaf_nets] {
         set means [leaf_means $pins_by_net]
-        set target [weighted_percentile $means $cts(balance_percentile)]
+        # The target is set in the first round: one taken again in every
+        # round climbs as the early leaves arrive
+        if {![info exists balance_target($clock)]} {
+            set balance_target($clock) [weighted_percentile $means $cts(balance_percentile)]
+        }
+        set target $balance_target($clock)
         set early 0
         foreach entry $means {
             lassign $entry name mean count
@@ -386,8 +391,9 @@ proc macro_arrival {tap} {
 }
 
 # A tap that came out late moves up the tree, one that came out early gets
-# delay cells in front of the macro
-for {set round 0} {$round < 4} {incr round} {
+# delay cells in front of the macro. A late tap moves up
+# by as much as it is late: balance buffers make many short levels.
+for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set moved 0
     set updated {}
@@ -397,8 +403,12 @@ for {set round 0} {$round < 4} {incr round} {
         set path  [dict get $tap path]
         if {$value ne "" && $value > [dict get $tap target] + $cts(macro_lead_tolerance_ns)
                 && $level < [llength $path] - 1} {
+            set late [expr {$value - [dict get $tap target]}]
+            set here [lindex $path $level 1]
             incr level
-            while {$level < [llength $path] - 1 && [net_loads [lindex $path $level 0]] >= $fanout_limit} {
+            while {$level < [llength $path] - 1
+                   && ([net_loads [lindex $path $level 0]] >= $fanout_limit
+                       || ($here ne "" && [lindex $path $level 1] ne "" && [lindex $path $level 1] > $here - $late))} {
                 incr level
             }
             set buffer [dict get $tap buffer]
@@ -411,6 +421,7 @@ for {set round 0} {$round < 4} {incr round} {
         lappend updated $tap
     }
     set taps $updated
+    puts "SRAM taps: round $round, $moved moved up"
     if {$moved == 0} {
         break
     }
@@ -487,7 +498,6 @@ for {set round 0} {$round < 8} {incr round} {
     for {set k 0} {$k < $count} {incr k} {
         insert_buffer -buffer_cell $cell -load_pins $tap_loads \
             -buffer_name tap_clock_delay_$tap_cells -net_name tap_clock_delay_$tap_cells
-        set tap_loads [get_pins tap_clock_delay_$tap_cells/A]
         incr tap_cells
     }
 }

@@ -39,6 +39,13 @@ module bist_fault_tb;
     localparam logic [15:0] ST_DONE        = 16'h0002;
     localparam logic [15:0] ST_REFUSED     = 16'h0004;
     localparam logic [15:0] ST_FAIL        = 16'h0008;
+    localparam logic [11:0] REG_STATUS     = 12'h008;
+    localparam logic [11:0] REG_COMMAND    = 12'h00C;
+    localparam logic [11:0] REG_TMPL_ADDR  = 12'h030;
+    localparam logic [11:0] REG_TMPL_LO    = 12'h034;
+    localparam logic [11:0] REG_TMPL_HI    = 12'h038;
+    localparam int          TMPL_WRITES    = 8;
+    localparam int          QUARTER_WORDS  = 1024;
 
     // ------------------------------------------------------------------------
     // Clocks, resets and ports
@@ -52,6 +59,13 @@ module bist_fault_tb;
     logic test_rst_n  = 1'b0;
     logic tap_tms     = 1'b1;
     logic tap_tdi     = 1'b0;
+
+    logic        raster_ready = 1'b0;
+    logic        ahb_hsel     = 1'b0;
+    logic [11:0] ahb_haddr    = 12'd0;
+    logic [1:0]  ahb_htrans   = 2'd0;
+    logic        ahb_hwrite   = 1'b0;
+    logic [31:0] ahb_hwdata   = 32'd0;
 
     wire        desc_ready;
     wire        fetch_valid;
@@ -93,15 +107,15 @@ module bist_fault_tb;
         .sample_ready  (sample_ready),
         .sample_data   (32'd0),
         .raster_valid  (raster_valid),
-        .raster_ready  (1'b0),
+        .raster_ready  (raster_ready),
         .raster_data   (raster_data),
-        .ahb_hsel      (1'b0),
-        .ahb_haddr     (12'd0),
-        .ahb_htrans    (2'd0),
-        .ahb_hwrite    (1'b0),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
         .ahb_hsize     (3'd2),
-        .ahb_hwdata    (32'd0),
-        .ahb_hready    (1'b1),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hreadyout),
         .ahb_hrdata    (ahb_hrdata),
         .ahb_hreadyout (ahb_hreadyout),
         .ahb_hresp     (ahb_hresp),
@@ -303,6 +317,74 @@ module bist_fault_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // AHB and raster port
+    // ------------------------------------------------------------------------
+
+    string traffic_error = "";
+    int    raster_words  = 0;
+    int    raster_nonzero = 0;
+
+    // The slave is alone on the bus, so HREADY is its own HREADYOUT. Inputs
+    // change 1 ns after a rising HCLK, outputs are read 1 ns before one.
+    task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output logic error);
+        int waits;
+        @(posedge ahb_hclk);
+        #1;
+        ahb_hsel   = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = write;
+        ahb_haddr  = address;
+        @(posedge ahb_hclk);
+        #1;
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hwdata = wdata;
+        waits      = 0;
+        forever begin
+            #(2.0 * AHB_HALF - 2.0);
+            rdata = ahb_hrdata;
+            error = ahb_hresp;
+            if (ahb_hreadyout === 1'b1 || waits > 8) break;
+            waits++;
+            @(posedge ahb_hclk);
+            #1;
+        end
+        if (ahb_hreadyout !== 1'b1 && traffic_error == "")
+            traffic_error = $sformatf("AHB transfer to %h never ended", address);
+    endtask
+
+    task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
+        logic [31:0] rdata;
+        logic        error;
+        ahb_transfer(1'b1, address, wdata, rdata, error);
+        if (error !== 1'b0 && traffic_error == "")
+            traffic_error = $sformatf("AHB write of %h to %h ended with ERROR", wdata, address);
+    endtask
+
+    // Wait until STATUS shows the bits of mask equal to value
+    task automatic ahb_wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit);
+        logic [31:0] rdata;
+        logic        error;
+        int          reads;
+        reads = 0;
+        do begin
+            ahb_transfer(1'b0, REG_STATUS, 32'd0, rdata, error);
+            reads++;
+        end while ((rdata & mask) !== value && reads < limit);
+        if ((rdata & mask) !== value && traffic_error == "")
+            traffic_error = $sformatf("STATUS %h, waited for %h under mask %h", rdata, value, mask);
+    endtask
+
+    always @(posedge core_clk) begin
+        if (raster_valid === 1'b1 && raster_ready === 1'b1) begin
+            raster_words++;
+            if (raster_data !== 64'd0) raster_nonzero++;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -317,6 +399,7 @@ module bist_fault_tb;
     int          hold_errors;
     string       outcome;
     string       fault_text;
+    string       traffic_text;
 
     task automatic finish_case(input string verdict);
         $display("%s", verdict);
@@ -417,6 +500,32 @@ module bist_fault_tb;
         $display("BIST status read %0d times after the start, busy seen %0d, last read ends at %0.0f ns",
                  polls, busy_seen, $realtime);
 
+        // Functional traffic after the run: template writes and a readout
+        // of quarter plane 0, so that every macro sees functional writes
+        // and the banks functional reads under the hold check
+        ahb_wait_status(32'h3, 32'h1, 200);
+        for (int w = 0; w < TMPL_WRITES; w++) begin
+            ahb_write(REG_TMPL_ADDR, 32'(w * 37));
+            ahb_write(REG_TMPL_LO, 32'h0f0f_0000 + 32'(w));
+            ahb_write(REG_TMPL_HI, 32'h7f7f_0000 + 32'(w));
+            ahb_wait_status(32'h8, 32'h0, 200);
+        end
+        raster_ready = 1'b1;
+        ahb_write(REG_COMMAND, 32'd0);
+        ahb_wait_status(32'h4, 32'h0, 2000);
+        repeat (8) @(posedge core_clk);
+        raster_ready = 1'b0;
+        if (raster_words != QUARTER_WORDS && traffic_error == "")
+            traffic_error = $sformatf("readout sent %0d words, expected %0d", raster_words, QUARTER_WORDS);
+        // After a run the raster is zero; a stuck bank bit may show in it
+        if (raster_nonzero != 0 && fault_ram < 2 && traffic_error == "")
+            traffic_error = $sformatf("%0d of %0d raster words after the run are not zero",
+                                      raster_nonzero, raster_words);
+        traffic_text = "ok";
+        if (traffic_error != "") traffic_text = traffic_error;
+        $display("TRAFFIC %s: %0d template writes, readout of %0d words (%0d not zero), %s, ends at %0.0f ns",
+                 case_name, TMPL_WRITES, raster_words, raster_nonzero, traffic_text, $realtime);
+
         // A_DOUT holding
         hold_errors = u_hold_0.report() + u_hold_1.report() + u_hold_2.report() + u_hold_3.report() +
                       u_hold_4.report() + u_hold_5.report() + u_hold_6.report() + u_hold_7.report() +
@@ -437,6 +546,8 @@ module bist_fault_tb;
             finish_case($sformatf("CASE WRONG %s: no finished run, status 0x%04h", case_name, status));
         if (hold_errors != 0)
             finish_case($sformatf("CASE WRONG %s: A_DOUT changed without a read", case_name));
+        if (traffic_error != "")
+            finish_case($sformatf("CASE WRONG %s: traffic after the run: %s", case_name, traffic_error));
         if (expect_fail && fault_ram < 0) begin
             if ((status & ST_FAIL) == 0)
                 finish_case($sformatf("CASE WRONG %s: expected a fail, status 0x%04h", case_name, status));

@@ -12,15 +12,17 @@
 # A_DOUT must read BIST fail naming that SRAM alone. Every case also checks
 # that no macro's A_DOUT changes without a read.
 #
-# --selftest runs the same cases with the expectations inverted, and a
-# netlist that does not exist; each must make this script exit non-zero.
-# --invert is the inverted run that the self-test calls.
+# --selftest runs three bad inputs, each of which must make this script exit
+# non-zero: the cases with their expectations inverted (--invert), a run
+# time copy of the kit's SRAM model whose writes load A_DOUT
+# (--write-through), and a netlist that does not exist.
 set -uo pipefail
 
 mode=check
 case "${1:-}" in
     --selftest) mode=selftest; shift ;;
     --invert)   mode=invert;   shift ;;
+    --write-through) mode=write_through; shift ;;
 esac
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
     echo "usage: $0 [--selftest] rtl|NETLIST [WORK]"
@@ -66,6 +68,19 @@ if [ "$mode" = selftest ]; then
         echo "SELFTEST MISSED: inverted run exits $status with $wrong cases wrong and $right as expected"
     fi
 
+    echo "SELFTEST SRAM model whose writes load A_DOUT"
+    bash "$root/scripts/check_bist_faults.sh" --write-through "$source_arg" "$work/selftest/write_through" \
+        > "$work/selftest/write_through.log" 2>&1
+    status=$?
+    sed 's/^/    /' "$work/selftest/write_through.log"
+    wrong=$(grep -c '^WRONG .*A_DOUT changed without a read' "$work/selftest/write_through.log")
+    if [ "$status" -ne 0 ] && [ "$wrong" -eq 4 ]; then
+        echo "SELFTEST caught: write-through model exits $status with 4 of 4 cases failing the hold check"
+        caught=$((caught + 1))
+    else
+        echo "SELFTEST MISSED: write-through model exits $status with $wrong cases failing the hold check"
+    fi
+
     echo "SELFTEST missing netlist"
     bash "$root/scripts/check_bist_faults.sh" "$work/selftest/no_such_netlist.v" "$work/selftest/missing" > "$work/selftest/missing.log" 2>&1
     status=$?
@@ -77,11 +92,11 @@ if [ "$mode" = selftest ]; then
         echo "SELFTEST MISSED: missing netlist exits $status"
     fi
 
-    if [ "$caught" -eq 2 ]; then
-        echo "BIST FAULTS SELFTEST PASS $tag: 2 of 2 bad inputs made the check fail"
+    if [ "$caught" -eq 3 ]; then
+        echo "BIST FAULTS SELFTEST PASS $tag: 3 of 3 bad inputs made the check fail"
         exit 0
     fi
-    echo "BIST FAULTS SELFTEST FAIL $tag: $caught of 2 bad inputs made the check fail"
+    echo "BIST FAULTS SELFTEST FAIL $tag: $caught of 3 bad inputs made the check fail"
     exit 1
 fi
 
@@ -116,6 +131,16 @@ rm -f "$work"/*.log "$work/bist_fault.vvp" "$work/obj/sim"
 for model in "${models[@]}" "$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"; do
     [ -s "$model" ] || give_up "missing $model"
 done
+
+# Planted fault for the self-test: a copy of the kit's core model in which
+# a write loads the read register as a write-through does
+if [ "$mode" = write_through ]; then
+    cp "${models[2]}" "$work/core_write_through.v"
+    pattern="if (REN_MUX==1'b1) begin"
+    [ "$(grep -cF "$pattern" "$work/core_write_through.v")" -eq 1 ] || give_up "planted fault does not apply"
+    sed -i "s/if (REN_MUX==1'b1) begin/if (1'b1) begin/" "$work/core_write_through.v"
+    models[2]=$work/core_write_through.v
+fi
 
 # Cell models from the kit's Liberty, as the scan shift check builds them
 if ! yosys -q -p "read_liberty -ignore_miss_func $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
