@@ -427,23 +427,27 @@ for {set round 0} {$round < 6} {incr round} {
     }
 }
 
+# Buffers of the balance step go ahead of the tap buffer, which keeps
+# driving the macro: a delay cell there overshot by up to 0.7 ns
+set tap_delays 0
 foreach tap $taps {
-    set name [[dict get $tap inst] getName]
-    set tap_net [dict get $tap net]
-    for {set round 0} {$round < 8} {incr round} {
+    set buffer_input [get_pins [[dict get $tap buffer] getName]/A]
+    for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
         set value [macro_arrival $tap]
-        if {$value eq "" || $value >= [dict get $tap target] - $cts(macro_lead_tolerance_ns)} {
+        set excess [expr {$value eq "" ? 0 : [dict get $tap target] - $value}]
+        if {$excess <= $cts(macro_lead_tolerance_ns)} {
             break
         }
-        set loads {}
-        foreach pin $cts(macro_clock_pins) {
-            lappend loads [get_pins $name/$pin]
+        set count [expr {max(1, int(0.67 * $excess / $cts(balance_step_ns)))}]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_buffer -buffer_cell $cts(balance_buffer) -load_pins $buffer_input \
+                -buffer_name macro_clock_delay_$tap_delays -net_name macro_clock_delay_$tap_delays
+            incr tap_delays
         }
-        insert_buffer -buffer_cell $cts(delay_cell) -load_pins $loads \
-            -buffer_name [$tap_net getName]_delay_$round -net_name [$tap_net getName]_delay_$round
     }
 }
+puts "SRAM taps: $tap_delays delay buffers"
 
 # ============================================================================
 # TAP clock

@@ -31,7 +31,6 @@ module bist_fault_tb;
     localparam int  POLL_IDLE   = 100;
     localparam int  POLL_LIMIT  = 60;
 
-    localparam logic [3:0]  IR_IDCODE      = 4'b0001;
     localparam logic [3:0]  IR_BIST_START  = 4'b1000;
     localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
     localparam logic [31:0] IDCODE_VALUE   = 32'h0A51_0001;
@@ -401,9 +400,12 @@ module bist_fault_tb;
     string       fault_text;
     string       traffic_text;
 
+    // Under Verilator a run ends with its time step, so the caller is held
+    // here and prints nothing after its verdict
     task automatic finish_case(input string verdict);
         $display("%s", verdict);
         $finish;
+        #1;
     endtask
 
     initial begin
@@ -628,11 +630,13 @@ module dout_hold_check #(
 
     function automatic int report();
         string first;
+        string counts;
         first = "";
         if (errors != 0) first = $sformatf(", first seen at %0.1f ns", first_error);
-        $display("HOLD %s functional writes %0d, reads %0d; BIST writes %0d, reads %0d; held over %0d writes; changed after %0d reads (%0d BIST); %0d changes without a read%s",
-                 NAME, func_writes, func_reads, bist_writes, bist_reads, write_held, read_moved,
-                 bist_moved, errors, first);
+        counts = $sformatf("functional writes %0d, reads %0d; BIST writes %0d, reads %0d",
+                           func_writes, func_reads, bist_writes, bist_reads);
+        $display("HOLD %s %s; held over %0d writes; changed after %0d reads (%0d BIST); %0d changes without a read%s",
+                 NAME, counts, write_held, read_moved, bist_moved, errors, first);
         return errors;
     endfunction
 

@@ -48,8 +48,8 @@ esac
 cd "$root"
 
 # ----------------------------------------------------------------------------
-# Self-test: the script itself must fail on wrong expectations and on a
-# missing input
+# Self-test: the script itself must fail on wrong expectations, on an SRAM
+# model that breaks the hold, and on a missing input
 # ----------------------------------------------------------------------------
 
 if [ "$mode" = selftest ]; then

@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# checklist.py
+# Specification targets against a sign-off run
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import math
+import re
+import subprocess
+import sys
+import textwrap
+from pathlib import Path
+
+MODES = ["func", "shift"]
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+RAILS = ["VDD", "VSS"]
+IR_LIMIT_PCT = 1.6
+DIE_UM = (2502.24, 1674.54)
+CORE_UM = (2478.24, 1651.86)
+OUTLINE_TOLERANCE_UM = 0.005
+MAX_UTILIZATION_PCT = 70.0
+SCAN_CHAINS = 8
+RESET_OUTPUTS = 15
+
+# Rules of the kit's density deck, and the fill rules of the main deck
+DENSITY_RULE = re.compile(r"^(AFil\.g\d?|GFil\.g|M\d\.[jk]|TM[12]\.[cd]|LBE\.i|DEN\.BND\.\d|\w*Fil\.\w+)$")
+
+NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
+
+
+class Malformed(Exception):
+    pass
+
+
+# ============================================================================
+# Sign-off report
+# ============================================================================
+
+def load_report(path):
+    if not path.is_file():
+        raise Malformed(f"{path}: no such file")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise Malformed(f"{path}: not JSON ({error})")
+    if not isinstance(report, dict):
+        raise Malformed(f"{path}: not an object")
+    for key, kind in (("name", str), ("verdict", str), ("checks", dict), ("figures", dict), ("not_run", list)):
+        if not isinstance(report.get(key), kind):
+            raise Malformed(f"{path}: '{key}' is missing or not a {kind.__name__}")
+    if report.get("early"):
+        raise Malformed(f"{path}: an early run judges no layout")
+    if report["verdict"] not in ("PASS", "OPEN", "PARTIAL", "FAIL"):
+        raise Malformed(f"{path}: unknown verdict {report['verdict']!r}")
+    for name, check in report["checks"].items():
+        if not isinstance(check, dict) or check.get("status") not in ("pass", "fail", "error", "open", "n/a"):
+            raise Malformed(f"{path}: check {name} has no known status")
+        if not isinstance(check.get("items"), list):
+            raise Malformed(f"{path}: check {name} has no item list")
+        for item in check["items"]:
+            if not (isinstance(item, dict) and isinstance(item.get("name"), str)
+                    and item.get("status") in ("pass", "fail", "error") and isinstance(item.get("text"), str)):
+                raise Malformed(f"{path}: check {name} has an item without name, status and text: {item!r}")
+    for name, value in report["figures"].items():
+        if not isinstance(value, (int, float)) or isinstance(value, bool) or not math.isfinite(value):
+            raise Malformed(f"{path}: figure {name} is not a number: {value!r}")
+    return report
+
+
+def item_of(report, check, name):
+    """The item, or None where the check did not run or has no such item."""
+    found = report["checks"].get(check)
+    if found is None:
+        return None
+    for item in found["items"]:
+        if item["name"] == name:
+            return item
+    return None
+
+
+def leading_number(item, unit, where):
+    match = re.match(rf"\s*({NUMBER})\s*{re.escape(unit)}", item["text"])
+    if not match:
+        raise Malformed(f"{where}: cannot read a value in {unit} from {item['text']!r}")
+    return float(match.group(1))
+
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+def read_log(path):
+    if not path.is_file():
+        raise Malformed(f"{path}: no such file")
+    return path.read_text(errors="replace").splitlines()
+
+
+def check_layout_items(path):
+    lines = read_log(path)
+    if any(line.startswith("Applying the faults") for line in lines):
+        raise Malformed(f"{path}: a run with planted faults")
+    items = {}
+    verdict = None
+    for line in lines:
+        if line.startswith(("pass ", "FAIL ")):
+            match = re.match(r"^(pass|FAIL) (\w+): (.*)$", line)
+            if not match:
+                raise Malformed(f"{path}: unreadable line {line!r}")
+            items.setdefault(match.group(2), []).append((match.group(1) == "pass", match.group(3)))
+        elif line.startswith("check_layout:"):
+            if not re.match(r"^check_layout: (all passed|\d+ failed)$", line):
+                raise Malformed(f"{path}: unreadable line {line!r}")
+            verdict = line
+    if verdict is None:
+        raise Malformed(f"{path}: check_layout did not finish")
+    return items
+
+
+def summary(path, prefix):
+    lines = read_log(path)
+    found = [re.match(r"^(\d+) passed, (\d+) failed$", line) for line in lines]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        raise Malformed(f"{path}: {len(found)} summary lines, not one")
+    failures = [line for line in lines if line.startswith(f"{prefix} FAIL")]
+    return int(found[0].group(1)), int(found[0].group(2)), failures
+
+
+# ============================================================================
+# Rows
+# ============================================================================
+
+class Row:
+    def __init__(self, target, limit):
+        self.target = target
+        self.limit = limit
+        self.measured = "not measured"
+        self.source = "-"
+        self.verdict = "not measured"
+
+    def judge(self, measured, source, ok):
+        self.measured = measured
+        self.source = source
+        self.verdict = "met" if ok else "not met"
+
+
+def signoff_item_row(row, report, check, name, source, value_of, bound):
+    """A row judged on one sign-off item. bound(value) must agree with the item's status."""
+    item = item_of(report, check, name)
+    where = f"report.json {check}/{name}"
+    if item is None:
+        return row
+    if item["status"] == "error":
+        row.measured = f"not measured ({item['text']})"
+        return row
+    value, text = value_of(item, where)
+    ok = bound(value)
+    if ok != (item["status"] == "pass"):
+        raise Malformed(f"{where}: status {item['status']} disagrees with the figure {value}")
+    row.judge(text, source, ok)
+    return row
+
+
+def slack_rows(report, source):
+    rows = []
+    for kind in ("setup", "hold"):
+        for mode in MODES:
+            for corner in CORNERS:
+                row = Row(f"{kind.capitalize()}, {mode}, {corner}", "slack >= 0 ns")
+
+                def value_of(item, where):
+                    value = leading_number(item, "ns", where)
+                    return value, f"{value:.3f} ns"
+                rows.append(signoff_item_row(row, report, "slack", f"{kind}/{mode}/{corner}", source, value_of,
+                                             lambda value: value >= 0))
+    return rows
+
+
+def ir_rows(report, source):
+    rows = []
+    for rail in RAILS:
+        row = Row(f"Static IR drop, {rail}", f"<= {IR_LIMIT_PCT}% at the workload power")
+
+        def value_of(item, where):
+            match = re.match(rf"\s*({NUMBER}) % \(at most ({NUMBER})\), ({NUMBER}) mV at (\S+)", item["text"])
+            if not match:
+                raise Malformed(f"{where}: cannot read the drop from {item['text']!r}")
+            if float(match.group(2)) != IR_LIMIT_PCT:
+                raise Malformed(f"{where}: judged at {match.group(2)}%, the specification's limit is {IR_LIMIT_PCT}%")
+            text = f"{float(match.group(1)):.3f}% ({match.group(3)} mV at {match.group(4)})"
+            if "power_mw" in report["figures"]:
+                text += f", {report['figures']['power_mw']:.2f} mW"
+            return float(match.group(1)), text
+        rows.append(signoff_item_row(row, report, "ir", f"drop/{rail}", source, value_of,
+                                     lambda value: value <= IR_LIMIT_PCT))
+    return rows
+
+
+def antenna_row(report, source):
+    row = Row("Antenna violations", "none")
+
+    def value_of(item, where):
+        match = re.match(r"\s*(\d+) nets break an antenna rule", item["text"])
+        if not match:
+            raise Malformed(f"{where}: cannot read a count from {item['text']!r}")
+        return int(match.group(1)), f"{match.group(1)} nets"
+    return signoff_item_row(row, report, "antenna", "nets", source, value_of, lambda value: value == 0)
+
+
+def deck_rows(report, source):
+    density = Row("Fill and density", "no density or fill rule broken")
+    drc = Row("DRC, filled GDS with spares", "no marker")
+    lvs = Row("LVS, filled GDS with spares", "clean")
+
+    check = report["checks"].get("drc")
+    if check is not None:
+        deck = [item for item in check["items"] if item["name"] == "deck"]
+        if check["status"] == "error" or not deck or deck[0]["status"] != "pass":
+            texts = [item["text"] for item in check["items"] if item["status"] == "error"]
+            drc.measured = density.measured = f"not measured ({'; '.join(texts) or 'the deck did not run'})"
+        else:
+            if "density" not in deck[0]["text"]:
+                density.measured = "not measured (the run had no density deck)"
+            rules = [item for item in check["items"] if item["name"].startswith("rule/")]
+            for item in rules:
+                if item["status"] == "pass":
+                    raise Malformed(f"report.json drc/{item['name']}: a rule item that passes")
+            dense = [item["name"][5:] for item in rules if DENSITY_RULE.match(item["name"][5:])]
+            if density.measured == "not measured":
+                density.judge(", ".join(dense) or "none broken", source, not dense)
+            count = report["figures"].get("drc_violations")
+            if count is None:
+                raise Malformed("report.json: the drc check ran but gives no drc_violations figure")
+            failed = [item["name"][5:] for item in rules]
+            drc.judge(f"{int(count)} markers" + (f" ({', '.join(failed)})" if failed else ""), source,
+                      check["status"] == "pass")
+
+    check = report["checks"].get("lvs")
+    if check is not None:
+        top = [item for item in check["items"] if item["name"].startswith("top/")]
+        if check["status"] == "error" or not top:
+            texts = [item["text"] for item in check["items"] if item["status"] == "error"]
+            lvs.measured = f"not measured ({'; '.join(texts) or 'no comparison'})"
+        else:
+            missed = [item["name"] for item in check["items"] if item["status"] != "pass"]
+            lvs.judge(f"{len(missed)} items differ" + (f" ({', '.join(missed[:4])})" if missed else ""), source,
+                      check["status"] == "pass")
+    return [density, drc, lvs]
+
+
+def gate_row(report, source):
+    row = Row("BIST and TAP, final netlist", "bench test=bist passes")
+    item = item_of(report, "gatesim", "final/test=bist")
+    if item is None:
+        return row
+    if item["status"] == "error":
+        row.measured = f"not measured ({item['text']})"
+        return row
+    row.judge(item["text"], source, item["status"] == "pass")
+    return row
+
+
+def throughput_rows(report, source):
+    rows = []
+    for figure, target, least in (("bench_peak_samples_per_clock", "Rate, one sample per column", 4.0),
+                                  ("bench_mix_samples_per_clock", "Rate, decimation mix", 3.5)):
+        row = Row(target, f">= {least} samples per clock")
+        if figure in report["figures"]:
+            value = report["figures"][figure]
+            row.judge(f"{value:.4f}", source, value >= least)
+        rows.append(row)
+    return rows
+
+
+def outline_rows(report, layout, source):
+    rows = []
+    figures = report["figures"]
+    for name, size in (("die", DIE_UM), ("core", CORE_UM)):
+        row = Row(f"Outline, {name}", f"{size[0]:,.2f} x {size[1]:,.2f} um")
+        keys = [f"{name}_width_um", f"{name}_height_um"]
+        if all(key in figures for key in keys):
+            width, height = (figures[key] for key in keys)
+            ok = abs(width - size[0]) <= OUTLINE_TOLERANCE_UM and abs(height - size[1]) <= OUTLINE_TOLERANCE_UM
+            row.judge(f"{width:,.2f} x {height:,.2f} um", source, ok)
+        rows.append(row)
+
+    row = Row("Utilization", f"<= {MAX_UTILIZATION_PCT:.0f}% of the core")
+    found = layout.get("utilization")
+    if found:
+        ok, text = found[0]
+        match = re.match(rf"({NUMBER})% of the core", text)
+        if not match:
+            raise Malformed(f"check_layout utilization: cannot read {text!r}")
+        value = float(match.group(1))
+        if ok != (value <= MAX_UTILIZATION_PCT):
+            raise Malformed(f"check_layout utilization: {text!r} judged {'pass' if ok else 'FAIL'}")
+        measured = f"{value:.2f}%"
+        if "utilisation_pct" in figures:
+            measured += f" (sign-off {figures['utilisation_pct']:.2f}%)"
+        row.judge(measured, source, ok)
+    rows.append(row)
+    return rows
+
+
+def layout_rows(layout, source):
+    rows = []
+    for item, target, limit, pattern in (
+            ("decap", "Decap in every row", ">= 5% of a row's cell width",
+             rf"least decap share ({NUMBER})%.*?(\d+) rows short"),
+            ("spare_distance", "Spare group distance", "<= 200 um from any site",
+             rf"spare group ({NUMBER}) um")):
+        row = Row(target, limit)
+        found = layout.get(item)
+        if found:
+            ok, text = found[0]
+            match = re.search(pattern, text)
+            if not match:
+                raise Malformed(f"check_layout {item}: cannot read {text!r}")
+            measured = f"least {match.group(1)}%, {match.group(2)} rows short" if item == "decap" \
+                else f"{float(match.group(1)):.1f} um"
+            row.judge(measured, source, ok)
+        rows.append(row)
+    return rows
+
+
+def sim_rows(scan, reset, source):
+    row = Row("Scan shift, every chain", f"{SCAN_CHAINS} chains flush")
+    if scan:
+        passed, failed, failures = scan
+        if passed + failed != SCAN_CHAINS:
+            raise Malformed(f"scan_shift.log: {passed + failed} chains, not {SCAN_CHAINS}")
+        row.judge(f"{passed} of {SCAN_CHAINS}" + (f" ({failures[0]})" if failures else ""), source,
+                  failed == 0 and not failures)
+    rows = [row]
+
+    row = Row("Control outputs after reset", "none unknown")
+    if reset:
+        passed, failed, failures = reset
+        if passed + failed != RESET_OUTPUTS:
+            raise Malformed(f"reset_x.log: {passed + failed} outputs, not {RESET_OUTPUTS}")
+        row.judge(f"{failed} of {RESET_OUTPUTS} unknown", source, failed == 0 and not failures)
+    rows.append(row)
+    return rows
+
+
+def all_rows(report, layout, scan, reset, source):
+    rows = slack_rows(report, source)
+    rows += ir_rows(report, source)
+    rows.append(antenna_row(report, source))
+    rows += deck_rows(report, source)
+    rows += layout_rows(layout, source)
+    rows.append(gate_row(report, source))
+    rows += sim_rows(scan, reset, source)
+    rows += throughput_rows(report, source)
+    rows += outline_rows(report, layout, source)
+    return rows
+
+
+# ============================================================================
+# Document
+# ============================================================================
+
+WIDTHS = (30, 24, 34, 16, 12)
+
+
+def table(rows):
+    rule = " ".join("=" * width for width in WIDTHS)
+    lines = [rule, " ".join(f"{title:<{width}}" for title, width in zip(
+        ("Target", "Limit", "Measured", "Run", "Verdict"), WIDTHS)).rstrip(), rule]
+    for row in rows:
+        if len(row.target) > WIDTHS[0]:
+            raise Malformed(f"target name too long for the table: {row.target}")
+        cells = [[row.target]] + [textwrap.wrap(text, width) or [""] for text, width in zip(
+            (row.limit, row.measured, row.source, row.verdict), WIDTHS[1:])]
+        for index in range(max(len(cell) for cell in cells)):
+            parts = [cell[index] if index < len(cell) else "" for cell in cells]
+            lines.append(" ".join(f"{part:<{width}}" for part, width in zip(parts, WIDTHS)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def write(path, rows, origin, verdict_text):
+    met = sum(row.verdict == "met" for row in rows)
+    missed = sum(row.verdict == "not met" for row in rows)
+    unmeasured = sum(row.verdict == "not measured" for row in rows)
+    lines = [
+        f".. Generated by scripts/checklist.py {origin}. Do not edit.",
+        "",
+        "=========================================",
+        "Wrangel-RAS Sign-off Checklist",
+        "=========================================",
+        "",
+        "1 Targets",
+        "=========",
+        "",
+        "Each target of the specification is given in Table 1 with the figure",
+        "that a run measured, the run and commit that measured it, and its",
+        "verdict. A target that no run has measured is not met.",
+        "",
+        f"Of {len(rows)} targets, {met} are met, {missed} are not met and {unmeasured} are not measured.",
+        "",
+        "Table 1. Targets.",
+        "",
+        *table(rows),
+        "",
+        "2 Sign-off verdict",
+        "==================",
+        "",
+        *textwrap.wrap(verdict_text, 72),
+        "",
+    ]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the sign-off checklist.")
+    parser.add_argument("--report", type=Path, help="build/signoff/NAME/report.json")
+    parser.add_argument("--build", type=Path, help="the flow's folder of the run, with reports/ and sim/")
+    parser.add_argument("--run", help="the run's name in runs/runs.rst, such as 07")
+    parser.add_argument("--commit", help="the commit that the run built")
+    parser.add_argument("--none", action="store_true", help="no run yet: every target is not measured")
+    parser.add_argument("--out", type=Path, default=Path("doc/checklist.rst"))
+    args = parser.parse_args()
+
+    if args.none:
+        if args.report or args.build:
+            parser.error("--none takes no run")
+        empty = {"checks": {}, "figures": {}}
+        write(args.out, all_rows(empty, {}, None, None, "-"), "with --none, before any run",
+              "No sign-off run of the routed layout has been made.")
+        print(f"checklist: {args.out}, no run")
+        return 0
+
+    if not (args.report and args.build and args.run and args.commit):
+        parser.error("--report, --build, --run and --commit are needed, or --none")
+    try:
+        found = subprocess.run(["git", "rev-parse", "--short", "--verify", f"{args.commit}^{{commit}}"],
+                               capture_output=True, text=True)
+        if found.returncode != 0:
+            raise Malformed(f"{args.commit} is no commit of this repository")
+        commit = found.stdout.strip()
+        report = load_report(args.report)
+        source = f"run {args.run} ({commit})"
+        layout = check_layout_items(args.build / "reports/check_layout_slow.txt")
+        check_layout_items(args.build / "reports/check_layout_fast.txt")
+        scan = summary(args.build / "sim/scan_shift/scan_shift.log", "SCAN")
+        reset = summary(args.build / "sim/reset_x/reset_x.log", "RESET")
+        rows = all_rows(report, layout, scan, reset, source)
+    except Malformed as error:
+        print(f"checklist: FAIL {error}", file=sys.stderr)
+        return 1
+
+    skipped = ", ".join(report["not_run"]) or "none"
+    verdict_text = (f"The sign-off run {report['name']} (run {args.run}, commit {commit}) ended in SIGNOFF "
+                    f"{report['verdict']}. Checks not run: {skipped}.")
+    write(args.out, rows, f"from {args.report} and {args.build}", verdict_text)
+    print(f"checklist: {args.out}, {sum(row.verdict == 'met' for row in rows)} of {len(rows)} targets met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
