@@ -35,7 +35,7 @@ SETTINGS := flow/settings.tcl flow/queries.tcl flow/corners.tcl
 SDC      := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pins grid global_place place placed-image ci-flow \
-        check-floorplan check-floorplan-selftest check-port-names model unit
+        check-floorplan check-floorplan-selftest check-port-names check-bist-faults model unit
 
 all: place
 
@@ -130,6 +130,14 @@ check-port-names: global_place
 	WRANGEL_CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/cases/port_net_names.tcl 2>&1 \
 	    | tee $(BUILD)/logs/port_net_names.log
 	@grep -q "^pass: the planted net" $(BUILD)/logs/port_net_names.log
+
+# Memory BIST through the TAP, fault-free and with a stuck read bit on a
+# bank, the descriptor and the template SRAM, on the RTL and the synthesized
+# netlist, and the same check failing on three bad inputs
+check-bist-faults: synth
+	bash scripts/check_bist_faults.sh rtl $(BUILD)/bist_faults/rtl
+	bash scripts/check_bist_faults.sh $(BUILD)/1_synth.v $(BUILD)/bist_faults/synth
+	bash scripts/check_bist_faults.sh --selftest rtl $(BUILD)/bist_faults/selftest
 
 # ============================================================================
 # Models

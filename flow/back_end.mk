@@ -26,7 +26,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 .PHONY: scan spares cts repair decap global_route route eco final gds views back_end signoff \
-        check-scan-shift check-reset-x check-layout check-back-end \
+        check-scan-shift check-reset-x check-layout check-bist-faults-final check-back-end \
         check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
 
 back_end: gds views
@@ -142,10 +142,13 @@ view_liberty_%: final
 # Checks
 # ============================================================================
 
-check-back-end: check-scan-shift check-reset-x check-layout
+check-back-end: check-scan-shift check-reset-x check-layout check-bist-faults-final
 
 check-scan-shift: view_netlist
 	bash scripts/check_scan_shift.sh $(VIEWS)/$(DESIGN).v $(BUILD)/scan_chains.tsv $(SIM)/scan_shift
+
+check-bist-faults-final: view_netlist
+	bash scripts/check_bist_faults.sh $(VIEWS)/$(DESIGN).v $(SIM)/bist_faults
 
 check-reset-x: view_netlist
 	bash scripts/check_reset_x.sh $(VIEWS)/$(DESIGN).v $(SIM)/reset_x
@@ -228,7 +231,7 @@ signoff: gds views
 	    --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
 	printf 'signoff\t%d\t%s\n' $$(( $$(date +%s) - start )) $(THREADS) >> $(BUILD)/stage_times.tsv; \
 	tail -3 $(BUILD)/logs/signoff.log; \
-	for check in check-scan-shift check-reset-x check-layout; do \
+	for check in check-scan-shift check-reset-x check-layout check-bist-faults-final; do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$check BUILD=$(BUILD) > $(BUILD)/logs/$$check.log 2>&1 \
 	        || { failed=1; echo "$$check: FAIL, log in $(BUILD)/logs/$$check.log"; }; \
