@@ -590,7 +590,34 @@ hold and 0.05 ns of uncertainty), so some hold buffers remain there. If
 the tree cannot be built this way, about 2,800 SRAM input pins need hold
 buffers.
 
-11.6 Power and IR drop
+11.6 Register skew
+------------------
+
+The core register paths have about 0.45 ns of slack at placement with
+ideal clocks, which leaves about 5% of each period to the skew between
+registers of one clock. Table 11 gives the skew targets at the slow
+corner, which the tree is built to and scripts/check_layout.tcl holds.
+The SRAM clock pins are not counted, since they lead by design.
+
+Table 11. Register skew targets at the slow corner.
+
+=========== =========== ==============
+Clock       Period      Skew target
+=========== =========== ==============
+core_clk    8.511 ns    0.43 ns
+ahb_hclk    16.667 ns   0.83 ns
+tap_tck     50.0 ns     0.6 ns
+=========== =========== ==============
+
+The tap_tck target is set by the port registers rather than the period,
+because the TAP and the chain ends share the test clock in scan shift
+and must stay within 300 ps of their mean there. The tree builder
+balances the branches behind clock gates against the free-running tree
+only on average, so the flow adds buffers ahead of each leaf driver that
+is early against a percentile of its clock's leaves, and delays the
+TAP's tree to the mean of the core port registers.
+
+11.7 Power and IR drop
 ----------------------
 
 An access costs about 69 pJ to read and 80 pJ to write a 512x64 word
@@ -651,10 +678,10 @@ its rate as ``FIGURE mix_samples_per_clock``. The rate must be at least
 ``MERGE_ENTRIES`` is the number of entries of each merge buffer, within
 4 to 12. It is set to the value whose layout comes nearest 31,000
 instances among those at which the workload reaches 4.0 and the mix 3.5.
-Table 11 gives the study that set it, from the bench and from placement
+Table 12 gives the study that set it, from the bench and from placement
 with the flow of run 02.
 
-Table 11. Merge entries study.
+Table 12. Merge entries study.
 
 ======= ========= ====== ========== ==========
 Entries Workload  Mix    No merge   Instances
