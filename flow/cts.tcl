@@ -155,6 +155,26 @@ proc leaf_means {pins_by_net} {
     return $means
 }
 
+# The clock gate above a leaf net, through tree buffers, or ""
+proc gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {gcp_} $master]} {
+            return $cell
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return ""
+        }
+        set net [[pin_of $cell A] getNet]
+    }
+    return ""
+}
+
 # The value below which the given share of registers lies
 proc weighted_percentile {means share} {
     set total 0
@@ -254,14 +274,46 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
             set balance_target($clock) [weighted_percentile $means $cts(balance_percentile)]
         }
         set target $balance_target($clock)
+
+        # A clock gate whose leaves are all early is delayed itself, so
+        # that its enable check moves with its registers
+        set gate_leaves [dict create]
+        set deficits [dict create]
+        foreach entry $means {
+            lassign $entry name mean count
+            dict set deficits $name [expr {$target - $cts(balance_tolerance_ns) - $mean}]
+            set gate [gate_above [$block findNet $name]]
+            if {$gate ne ""} {
+                dict lappend gate_leaves [$gate getName] $name
+            }
+        }
+        set done {}
+        dict for {gate names} $gate_leaves {
+            set common [tcl::mathfunc::min {*}[lmap name $names {dict get $deficits $name}]]
+            if {$common <= 0} {
+                continue
+            }
+            set count [expr {max(1, int(0.67 * ($common + $cts(balance_tolerance_ns)) / $cts(balance_step_ns)))}]
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $cts(balance_buffer) -load_pins [get_pins $gate/CLK] \
+                    -buffer_name clkbal_$balance_index -net_name clknet_bal_$balance_index
+                incr balance_index
+                incr inserted
+            }
+            lappend done {*}$names
+        }
+
         set early 0
         foreach entry $means {
             lassign $entry name mean count
-            set deficit [expr {$target - $cts(balance_tolerance_ns) - $mean}]
+            set deficit [dict get $deficits $name]
             if {$deficit <= 0} {
                 continue
             }
             incr early
+            if {$name in $done} {
+                continue
+            }
             set net [$block findNet $name]
             set driver [driver_of $net]
             if {$driver eq ""} {
