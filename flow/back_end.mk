@@ -26,6 +26,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 .PHONY: scan spares cts repair decap global_route route eco final gds views back_end signoff \
+        pin-table pin-table-selftest ir-report checklist checklist-selftest \
         check-scan-shift check-reset-x check-layout check-bist-faults-final check-back-end \
         check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
 
@@ -109,34 +110,87 @@ gds: final
 # ============================================================================
 
 # One session for each view, and for each corner of the timing views
-VIEW_STAGES := lef netlist sdc_func sdc_shift spef_slow spef_fast liberty_slow liberty_fast
+VIEW_STAGES := lef netlist netlist_supply sdc_func sdc_shift spef_slow spef_typ spef_fast \
+               liberty_slow liberty_typ liberty_fast
+VIEW_DB         ?= $(BUILD)/15_final.odb
+VIEW_PARASITICS ?= extracted
+VIEW_NEEDS      := $(if $(filter $(BUILD)/15_final.odb,$(VIEW_DB)),final)
+VIEW_RUN        := WRANGEL_VIEW_DB=$(VIEW_DB) WRANGEL_VIEW_PARASITICS=$(VIEW_PARASITICS) $(OPENROAD) flow/views.tcl
 
-views: $(addprefix view_,$(VIEW_STAGES))
+views: $(addprefix view_,$(VIEW_STAGES)) pin-table
 
-view_lef: final
+view_lef: $(VIEW_NEEDS)
 	$(call stage,view_lef,$(VIEWS)/$(DESIGN).lef,\
-	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END),\
-	    WRANGEL_VIEW=lef $(OPENROAD) flow/views.tcl)
+	    $(VIEW_DB) flow/views.tcl $(SETTINGS) $(BACK_END),\
+	    WRANGEL_VIEW=lef $(VIEW_RUN))
 
-view_netlist: final
+view_netlist: $(VIEW_NEEDS)
 	$(call stage,view_netlist,$(VIEWS)/$(DESIGN).v,\
-	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END),\
-	    WRANGEL_VIEW=netlist $(OPENROAD) flow/views.tcl)
+	    $(VIEW_DB) flow/views.tcl $(SETTINGS) $(BACK_END),\
+	    WRANGEL_VIEW=netlist $(VIEW_RUN))
 
-view_sdc_%: final
+view_netlist_supply: $(VIEW_NEEDS)
+	$(call stage,view_netlist_supply,$(VIEWS)/$(DESIGN)_supply.v,\
+	    $(VIEW_DB) flow/views.tcl $(SETTINGS) $(BACK_END),\
+	    WRANGEL_VIEW=netlist_supply $(VIEW_RUN))
+
+view_sdc_%: $(VIEW_NEEDS)
 	$(call stage,view_sdc_$*,$(VIEWS)/$(DESIGN)_$*.sdc,\
-	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END) $(SDC),\
-	    WRANGEL_VIEW=sdc WRANGEL_MODE=$* $(OPENROAD) flow/views.tcl)
+	    $(VIEW_DB) flow/views.tcl $(SETTINGS) $(BACK_END) $(SDC) value:$(VIEW_PARASITICS),\
+	    WRANGEL_VIEW=sdc WRANGEL_MODE=$* $(VIEW_RUN))
 
-view_spef_%: final
+view_spef_%: $(VIEW_NEEDS)
 	$(call stage,view_spef_$*,$(VIEWS)/$(DESIGN)_$*.spef,\
-	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END),\
-	    WRANGEL_VIEW=spef WRANGEL_CORNER=$* $(OPENROAD) flow/views.tcl)
+	    $(VIEW_DB) flow/views.tcl $(SETTINGS) $(BACK_END),\
+	    WRANGEL_VIEW=spef WRANGEL_CORNER=$* $(VIEW_RUN))
 
-view_liberty_%: final
+view_liberty_%: $(VIEW_NEEDS)
 	$(call stage,view_liberty_$*,$(VIEWS)/$(DESIGN)_$*.lib,\
-	    $(BUILD)/15_final.odb flow/views.tcl $(SETTINGS) $(BACK_END) $(SDC),\
-	    WRANGEL_VIEW=liberty WRANGEL_CORNER=$* $(OPENROAD) flow/views.tcl)
+	    $(VIEW_DB) flow/views.tcl $(SETTINGS) $(BACK_END) $(SDC) value:$(VIEW_PARASITICS),\
+	    WRANGEL_VIEW=liberty WRANGEL_CORNER=$* $(VIEW_RUN))
+
+pin-table: $(VIEW_NEEDS)
+	$(call stage,pin_table,$(VIEWS)/$(DESIGN)_pins.rst,\
+	    $(VIEW_DB) scripts/pin_table.tcl flow/pin_order.txt $(SETTINGS) $(BACK_END),\
+	    WRANGEL_PIN_DB=$(VIEW_DB) $(OPENROAD) scripts/pin_table.tcl)
+
+# The check must fail on a west order with two pins swapped
+pin-table-selftest: $(VIEW_NEEDS)
+	@mkdir -p $(BUILD)/logs
+	@sed -e '/^west   desc_valid$$/{h;d}' -e '/^west   desc_ready$$/G' flow/pin_order.txt \
+	    > $(BUILD)/logs/pin_order_swapped.txt
+	@if WRANGEL_PIN_DB=$(VIEW_DB) WRANGEL_PIN_ORDER=$(BUILD)/logs/pin_order_swapped.txt \
+	        WRANGEL_PIN_TABLE=$(BUILD)/logs/pins_swapped.rst $(OPENROAD) scripts/pin_table.tcl \
+	        > $(BUILD)/logs/pin_table_swapped.log 2>&1; then \
+	    echo "pin_table passed a swapped west order"; \
+	    exit 1; \
+	fi
+	@grep '^FAIL pin_order' $(BUILD)/logs/pin_table_swapped.log
+	@echo "pin_table failed on the swapped west order, as it must"
+
+SIGNOFF_RUN ?= build/signoff/$(notdir $(BUILD))
+
+ir-report:
+	python3 scripts/ir_report.py $(SIGNOFF_RUN)
+
+checklist:
+	$(if $(RUN_NAME),,$(error RUN_NAME and RUN_COMMIT name the run that the checklist reports))
+	python3 scripts/checklist.py --report $(SIGNOFF_RUN)/report.json --build $(BUILD) \
+	    --run $(RUN_NAME) --commit $(RUN_COMMIT)
+
+# The checklist must fail on a malformed report
+checklist-selftest:
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/checklist.py --report tests/cases/checklist_report.json \
+	    --build tests/cases/checklist_build --run test --commit HEAD --out $(BUILD)/logs/checklist_test.rst
+	@if python3 scripts/checklist.py --report tests/cases/checklist_broken_report.json \
+	        --build tests/cases/checklist_build --run test --commit HEAD \
+	        --out $(BUILD)/logs/checklist_broken.rst 2> $(BUILD)/logs/checklist_broken.log; then \
+	    echo "checklist passed a malformed report"; \
+	    exit 1; \
+	fi
+	@grep FAIL $(BUILD)/logs/checklist_broken.log
+	@echo "checklist failed on the malformed report, as it must"
 
 # ============================================================================
 # Checks
@@ -221,7 +275,7 @@ check-layout-selftest: final
 # The whole sign-off run on this build, recorded in runs/signoff.csv, and
 # the own checks. Every part runs before the verdict, and any failure
 # fails the target.
-SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD))
+SIGNOFF_OUT ?= $(SIGNOFF_RUN)
 
 signoff: gds views
 	@mkdir -p $(BUILD)/reports

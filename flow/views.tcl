@@ -3,16 +3,13 @@
 # Hand-off views from the final database
 # ----------------------------------------------------------------------------
 
-# WRANGEL_VIEW picks one view a session: lef, netlist, netlist_supply, sdc,
-# spef or liberty. SPEF and Liberty take WRANGEL_CORNER (slow, typ or fast)
-# and load that corner alone, so that no view mixes corners. SDC takes
-# WRANGEL_MODE.
-
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
 set_thread_count $threads
 
+# One view a session. A timing view loads its corner alone, so that no
+# view mixes corners.
 set view        $::env(WRANGEL_VIEW)
 set corner      [setting_from_env WRANGEL_CORNER slow]
 set mode        [setting_from_env WRANGEL_MODE func]
@@ -53,10 +50,9 @@ proc load_corner {corner} {
     }
 }
 
-# The kit ships one set of extraction rules. Sign-off times the slow corner
-# at 1.12 times the extracted capacitance and the fast one at 0.88, so each
-# SPEF carries that factor in its capacitance unit.
-set cap_scale {slow 1.12 typ 1.0 fast 0.88}
+# The kit ships one set of extraction rules, so the SPEF of every corner
+# carries the nominal RC. Sign-off times the slow corner with maximum and
+# the fast one with minimum RC, which these views do not carry.
 
 # Placement estimates serve only to try the timing views before a routed
 # database exists. They go to the timer directly, write no SPEF and carry
@@ -74,7 +70,12 @@ proc load_parasitics {corner} {
         return
     }
 
+    # Other views extract for themselves into a file of their own, since
+    # make runs them beside the SPEF view
     set spef $::views_dir/${::design}_$corner.spef
+    if {$::view ne "spef"} {
+        set spef $::views_dir/${::view}_[pid].spef
+    }
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::route(rcx_rules)
     write_spef $spef.raw
@@ -88,14 +89,13 @@ proc load_parasitics {corner} {
     if {[string first "*D_NET" $text] < 0} {
         error "extraction of $::view_db found no routed net; a view needs a routed database"
     }
-    set scale [dict get $::cap_scale $corner]
-    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
-        error "$spef.raw has no capacitance unit of 1 PF to scale"
-    }
     set file [open $spef w]
     puts -nonewline $file $text
     close $file
     read_spef $spef
+    if {$::view ne "spef"} {
+        file delete $spef
+    }
 }
 
 # ============================================================================
@@ -119,6 +119,66 @@ proc add_header {path open close about} {
         puts $file "$open $line$close"
     }
     puts -nonewline $file $body
+    close $file
+}
+
+# ============================================================================
+# Liberty clean-up
+# ============================================================================
+
+# write_timing_model orders a pin's timing groups differently from run to
+# run, which a rebuilt view must not do, so they are sorted. It also writes
+# the supply ports as inputs, which become pg_pins on a voltage map.
+proc tidy_liberty {path} {
+    set file [open $path]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+
+    set out     {}
+    set blocks  {}
+    set block   {}
+    set depth   0
+    set skip    0
+    foreach line $lines {
+        if {$skip} {
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth == 0} {
+                set skip 0
+            }
+            continue
+        }
+        if {[llength $block] || [regexp {^\s*timing\(\) \{$} $line]} {
+            lappend block $line
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth == 0} {
+                lappend blocks [join $block \n]
+                set block {}
+            }
+            continue
+        }
+        if {[llength $blocks]} {
+            lappend out {*}[lsort $blocks]
+            set blocks {}
+        }
+        if {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{$} $line -> indent net]} {
+            set type [expr {$net eq "VDD" ? "primary_power" : "primary_ground"}]
+            lappend out "${indent}pg_pin(\"$net\") \{" "$indent  voltage_name : $net;" \
+                "$indent  pg_type : $type;" "$indent\}"
+            set depth 1
+            set skip 1
+            continue
+        }
+        lappend out $line
+        if {[regexp {^(\s*)nom_voltage\s*:\s*([\d.]+);} $line -> indent volts]} {
+            lappend out "${indent}voltage_map (VDD, $volts);" "${indent}voltage_map (VSS, 0.0);"
+        }
+    }
+    if {[llength $block] || $skip} {
+        error "$path ends inside a group"
+    }
+
+    set file [open $path w]
+    puts $file [join $out \n]
     close $file
 }
 
@@ -213,7 +273,7 @@ switch $view {
         set misses [lef_misses $lef]
         if {[llength $misses]} {
             file rename -force $lef $lef.incomplete
-            error "write_abstract_lef left out: [join $misses {; }] (file kept as $lef.incomplete)"
+            error "the abstract is incomplete: [join $misses {; }] (kept as $lef.incomplete)"
         }
         add_header $lef "#" "" "abstract of the block"
     }
@@ -264,6 +324,7 @@ switch $view {
         read_sdc $sdc(func)
         set lib $views_dir/${design}_$corner.lib
         write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $lib
+        tidy_liberty $lib
         add_header $lib "/*" " */" "timing model of mode func at the $corner corner"
     }
 }

@@ -164,17 +164,28 @@ def signoff_item_row(row, report, check, name, source, value_of, bound):
 
 
 def slack_rows(report, source):
+    """Worst of the register and port items of each kind, mode and corner"""
     rows = []
     for kind in ("setup", "hold"):
         for mode in MODES:
             for corner in CORNERS:
                 row = Row(f"{kind.capitalize()}, {mode}, {corner}", "slack >= 0 ns")
-
-                def value_of(item, where):
-                    value = leading_number(item, "ns", where)
-                    return value, f"{value:.3f} ns"
-                rows.append(signoff_item_row(row, report, "slack", f"{kind}/{mode}/{corner}", source, value_of,
-                                             lambda value: value >= 0))
+                rows.append(row)
+                items = [item for item in (item_of(report, "slack", f"{prefix}{kind}/{mode}/{corner}")
+                                           for prefix in ("", "output_")) if item]
+                if not items:
+                    continue
+                untimed = [item["text"] for item in items if item["status"] == "error" or item["text"] == "no path is timed"]
+                if untimed:
+                    row.measured = f"not measured ({'; '.join(untimed)})"
+                    continue
+                values = []
+                for item in items:
+                    value = leading_number(item, "ns", f"report.json slack/{item['name']}")
+                    if (value >= 0) != (item["status"] == "pass"):
+                        raise Malformed(f"report.json slack/{item['name']}: status {item['status']} at {value} ns")
+                    values.append(value)
+                row.judge(f"{min(values):.3f} ns", source, min(values) >= 0)
     return rows
 
 
@@ -234,7 +245,7 @@ def deck_rows(report, source):
             if count is None:
                 raise Malformed("report.json: the drc check ran but gives no drc_violations figure")
             failed = [item["name"][5:] for item in rules]
-            drc.judge(f"{int(count)} markers" + (f" ({', '.join(failed)})" if failed else ""), source,
+            drc.judge(f"{int(count)} marker{'' if int(count) == 1 else 's'}" + (f" ({', '.join(failed)})" if failed else ""), source,
                       check["status"] == "pass")
 
     check = report["checks"].get("lvs")
@@ -362,7 +373,7 @@ def all_rows(report, layout, scan, reset, source):
 # Document
 # ============================================================================
 
-WIDTHS = (30, 24, 34, 16, 12)
+WIDTHS = (30, 24, 34, 18, 12)
 
 
 def table(rows):
@@ -397,7 +408,7 @@ def write(path, rows, origin, verdict_text):
         "",
         "Each target of the specification is given in Table 1 with the figure",
         "that a run measured, the run and commit that measured it, and its",
-        "verdict. A target that no run has measured is not met.",
+        "verdict. A target that no run has measured is written as not measured.",
         "",
         f"Of {len(rows)} targets, {met} are met, {missed} are not met and {unmeasured} are not measured.",
         "",
@@ -430,7 +441,8 @@ def main():
             parser.error("--none takes no run")
         empty = {"checks": {}, "figures": {}}
         write(args.out, all_rows(empty, {}, None, None, "-"), "with --none, before any run",
-              "No sign-off run of the routed layout has been made.")
+              "No report.json of a sign-off run was given, so no target is measured here. "
+              "Run 04, the last whole sign-off run, is recorded in runs/r04_full_pass.rst.")
         print(f"checklist: {args.out}, no run")
         return 0
 
