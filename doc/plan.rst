@@ -479,8 +479,11 @@ A start comes from the TAP (Section 5 of the *Wrangel-RAS Interface
 Specification*). It is taken only while the core is idle: every ring and
 head empty, nothing in flight, the pipeline empty, no readout pending or
 running, no template write pending and the reset clear done. Otherwise
-it is refused and the refusal is shown in the BIST status. The west
-ports are not ready during a run. At its end the ring pointers, heads,
+it is refused and the refusal is shown in the BIST status. A start that
+arrives during a run is decided by the same rule when the run ends. A
+template write posted during a run is written after it, and it still
+counts as pending at that decision. The west ports are not ready during
+a run. At its end the ring pointers, heads,
 merge buffers and issued counts are cleared, every channel is open, the
 raster is zero, and the templates are zero until they are loaded again.
 The configuration copy is kept.
@@ -704,3 +707,86 @@ the layout, because the measured logic is larger than the first
 estimate of Table 5 in the plan's first issue (26,000 logic cells): at
 six entries Yosys maps about 26,000 logic cells, and placement adds
 repair buffers for the fanout limit of 8 and shared tie cells.
+
+12.5 Surviving mutants
+----------------------
+
+Sign-off draws mutants of the RTL and runs the testbench on each. Table
+13 lists the mutants that survived the draw and the answer to each. Two
+are caught by checks in the named runs. The others are explained below.
+
+Table 13. Surviving mutants.
+
+====================== ========================= ================================= ===============
+File and line          Instance                  Change                            Answer
+====================== ========================= ================================= ===============
+``clock_gate.sv`` 13   bank 7 merge entry 1 gate ``CLK`` inverted                  explained below
+``wrangel_ras.sv`` 202 ``core_idle``             ``~tmpl_write_pending`` held at 1 ``test=bist``
+``sram_256x64.sv`` 24  template SRAM             bit 6 of ``A_BIST_ADDR`` inverted explained below
+``hit_crossbar.sv`` 95 bank 2 beat copy gate     ``~freeze`` held at 1             explained below
+``ahb_regs.sv`` 549    ``config_low_seen``       reset removed                     ``test=ahb``
+``scheduler.sv`` 433   ``command_served``        reset removed                     explained below
+``ahb_regs.sv`` 597    ``command_withdrawn``     ``command_low_seen`` held at 1    explained below
+====================== ========================= ================================= ===============
+
+**Merge entry clock.** With the clock inverted at ``.CLK (clk),`` of
+``clock_gate.sv``, the gate's latch is open while ``core_clk`` is high,
+and the entry registers load at the falling edge in the middle of the
+cycle what they would load at the next rising edge. Every input of the
+entry comes from registers that change only on rising edges, so the
+values are the same and appear half a cycle early. Three places read
+the entry. The match compare masks it with ``entry_open``, and an entry
+that is newly allocated is not valid in that cycle, while a merged entry
+keeps its word. The entry's own next value is loaded only at its next
+falling edge. The drain register loads only when the head entry is
+released, and a released entry is neither merged into nor allocated in
+that cycle. No register outside the entry can therefore load another
+value.
+
+**BIST address of the template SRAM.** With bit 6 inverted at
+``.A_BIST_ADDR (bist_addr),`` of ``sram_256x64.sv``, every BIST access
+to the template SRAM goes to another word of the 256, and no functional
+access changes. Each March element then visits the same words in
+another order, and each descending element is still the exact reverse
+of the ascending ones. A fault-free SRAM returns at every read what the
+earlier elements wrote to that word, so no collar flag changes, and the
+run leaves every word zero. Nothing else reaches the template SRAM
+during a run, because the west ports are closed and template writes
+wait for its end. Only a defective SRAM could answer the two orders
+differently.
+
+**Beat copy of bank 2.** With ``~freeze`` held at 1 in
+``.enable (~freeze & (|target[b])),`` of ``hit_crossbar.sv``, the beat
+copy of bank 2 also loads during a freeze, from the beat that the lanes
+hold behind the frozen one. The merge buffer of bank 2 sees the change
+only if both beats send it hits. Two consecutive beats of a segment
+share a bank only as the two beats of one column at decim 3, and the
+last beat of a segment lies in banks 4 to 7 while the first beat of the
+next lies in banks 0 to 3. The first beat of a column at decim 3 never
+freezes, because it needs four free entries and its bank holds at most
+two. At decim 0 and 1 a bank receives no more than one hit every two
+cycles on average, which its port drains as they come. At decim 2 and 3
+a bank's next column comes seven or more beats after its last one, and
+by then its port has drained all but at most two entries.
+
+**Served command flag.** With ``command_served <= 1'b0;`` removed from
+the reset branch in ``scheduler.sv``, the flag still loads
+``command_valid & (command_served | (clear_served & serve_command))``
+at every edge and
+is read only as ``command_valid & ~command_served``. ``command_valid``
+is reset together with it and stays low for at least two edges after
+the release, while the command receiver waits for its synchronizer to
+settle. The first edge after the release therefore loads zero, and
+before that edge every read is masked, so the flag always holds the
+value of the reset design.
+
+**Command acknowledge.** With ``command_low_seen`` held at 1 in
+``assign command_withdrawn = command_low_seen | ~command_request_seen;``
+of ``ahb_regs.sv``, the receiver does not acknowledge a command when it
+finishes. The request is still high in the next cycle, so the receiver
+takes it as a request already seen and acknowledges it then. The
+handshake ends one core cycle later, and ``COMMAND_BUSY`` falls zero or
+one HCLK cycle later than it would. This can be seen at the ports, but
+the interface specification gives no bound on the latency of a
+crossing, so the testbench does not check it and the mutant remains a
+survivor within the bar of the control-logic draw.

@@ -1641,6 +1641,7 @@ module wrangel_ras_tb;
 
     task automatic run_bist();
         logic [31:0] value;
+        logic [31:0] status;
         logic [15:0] bist;
         logic        tdo;
         longint      low_before;
@@ -1679,6 +1680,13 @@ module wrangel_ras_tb;
         bist_start();
         bist_status(bist);
         if (bist !== BIST_BUSY) fail($sformatf("BIST status %h just after a start while idle", bist));
+
+        // a second start during the run is decided at its end, behind a
+        // template write that the run holds back
+        write_template_word_posted(3 * 32 + 9, band(70, 90));
+        bist_start();
+        read_status(status);
+        if (!(status & TEMPLATE_BUSY)) fail("template write landed during a BIST run");
         polls = 0;
         do begin
             tap_idle(100);
@@ -1686,9 +1694,12 @@ module wrangel_ras_tb;
             polls++;
             if (polls > 40) fail("BIST run never ends");
         end while (bist & BIST_BUSY);
-        if (bist !== BIST_DONE) fail($sformatf("BIST status %h at the end of a run", bist));
+        if (bist !== (BIST_DONE | BIST_REFUSED))
+            fail($sformatf("BIST status %h at the end of a run with a start and a template write behind it", bist));
         if (ready_low_max < 5120) fail($sformatf("descriptor port not ready for only %0d cycles of a BIST run", ready_low_max));
         model.bist_end();
+        model.write_template(3 * 32 + 9, band(70, 90));
+        wait_status(TEMPLATE_BUSY, 32'h0, 200, "template write held back by a BIST run");
 
         // the run empties every head, so nothing issues until descriptors arrive
         seen = fetches_seen;
@@ -1703,7 +1714,7 @@ module wrangel_ras_tb;
         tap_check_idcode();
         wait_cycles(50);
         bist_status(bist);
-        if (bist !== BIST_DONE) fail($sformatf("BIST status %h after TAP reset", bist));
+        if (bist !== (BIST_DONE | BIST_REFUSED)) fail($sformatf("BIST status %h after TAP reset", bist));
 
         // templates are zero until loaded; raster and queues are clear
         ready_low_max = 0;
@@ -1853,6 +1864,8 @@ module wrangel_ras_tb;
 
     task automatic run_ahb();
         logic [31:0] status;
+        longint      accepted;
+        longint      seen;
         logic [11:0] unmapped [7] = '{12'h024, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h400, 12'hFFC};
         logic [2:0]  sizes [5] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd7};
         watchdog_ns = 400000.0;
@@ -2027,6 +2040,34 @@ module wrangel_ras_tb;
         push(make_desc(1, 70, 0, 1'b1, 1, 2, 1'b1));
         wait_idle(5000);
         expect_log('{1}, "configuration copied after core reset");
+
+        // a copy raised during core reset is acknowledged without action, so
+        // with the AHB side held in reset the core keeps every channel disabled
+        core_reset_assert();
+        wait_status(CORE_READY, 32'h0, 100, "core_ready to fall");
+        reg_write(REG_CHAN_EN, 32'h1);
+        wait_cycles(10);
+        core_reset_release();
+        wait_status(CONFIG_BUSY, 32'h0, 100, "copy acknowledged during the clear");
+        read_status(status);
+        if (status & CORE_READY) fail("raster clear over before the AHB reset");
+        @(posedge ahb_hclk);
+        #(AHB_DRIVE);
+        ahb_hresetn = 1'b0;
+        on_ahb_reset();
+        accepted = descs_accepted;
+        seen     = fetches_seen;
+        push(make_desc(0, 80, 0, 1'b1, 1, 2, 1'b1));
+        `WAIT_CORE(descs_accepted > accepted, 2000, "descriptor port after the clear")
+        wait_cycles(300);
+        if (fetches_seen != seen) fail("segment issued on a copy requested before the core reset");
+        @(posedge ahb_hclk);
+        #(AHB_DRIVE);
+        ahb_hresetn = 1'b1;
+        set_enables(4'h1);
+        wait_idle(5000);
+        command_and_wait(1);
+        expect_log('{1}, "copy requested during core reset");
     endtask
 
     // ========================================================================
