@@ -270,6 +270,14 @@ the template is in the FIFO or in the lanes, then takes one template SRAM cycle,
 for which the lanes freeze for one beat, and the buffer frees. The wait
 is therefore bounded by the segments already in flight, at most five.
 
+The lanes read each template word once and keep using ``A_DOUT`` until
+the next read. This relies on the kit's SRAM, whose read data changes
+only on a clock edge with ``A_MEN`` and ``A_REN`` high on the selected
+port (functional or BIST) and holds through writes, which the design
+never issues with ``A_REN`` high. The BIST fault check
+(scripts/check_bist_faults.sh) asserts this hold on all ten SRAMs in
+every case.
+
 6 Merge buffers and bank ports
 ==============================
 
