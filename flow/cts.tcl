@@ -155,10 +155,6 @@ proc leaf_means {pins_by_net} {
     return $means
 }
 
-proc net_loads {net} {
-    return [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
-}
-
 # The clock gate above a leaf net, through tree buffers, or ""
 proc gate_above {net} {
     while {$net ne "NULL"} {
@@ -262,102 +258,6 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 puts "Clock slew: $slew_fixed leaves given a stronger driver"
-
-# Tree nets above a net, nearest first, each with the arrival at its
-# driver's output and that driver. The walk stops at a clock gate, so that
-# no register is moved out of its gated branch.
-proc tree_ancestors {net} {
-    set result {}
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            break
-        }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        lappend result [list $net [arrival [get_pins [$cell getName]/[[$driver getMTerm] getName]]] $cell]
-        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-            break
-        }
-        set net [[pin_of $cell A] getNet]
-    }
-    return $result
-}
-
-# Late leaves: the driver of a leaf more than the tolerance after the
-# target is moved up the tree by its lateness, to a net that can take
-# one more load. Run 07 had crossbar registers 0.85 ns after the merge
-# entries they feed at global route.
-set cts(balance_percentile) [setting_from_env WRANGEL_BALANCE_PERCENTILE $cts(balance_percentile)]
-set pulled 0
-for {set round 0} {$round < 2} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
-    dict for {clock pins_by_net} [leaf_nets] {
-        set means [leaf_means $pins_by_net]
-        if {![info exists balance_target($clock)]} {
-            set balance_target($clock) [weighted_percentile $means $cts(balance_percentile)]
-        }
-        set target $balance_target($clock)
-        foreach entry $means {
-            lassign $entry name mean count
-            set late [expr {$mean - $target - $cts(balance_tolerance_ns)}]
-            if {$late <= 0} {
-                continue
-            }
-            set driver [driver_of [$block findNet $name]]
-            if {$driver eq ""} {
-                continue
-            }
-            set cell [$driver getInst]
-            set master [[$cell getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-                set input [pin_of $cell A]
-            } elseif {[regexp {gcp_} $master]} {
-                set input [pin_of $cell CLK]
-            } else {
-                continue
-            }
-            set above [tree_ancestors [$input getNet]]
-            if {[llength $above] < 2} {
-                continue
-            }
-            set here [lindex $above 0 1]
-            set chosen ""
-            foreach level [lrange $above 1 end] {
-                lassign $level net value
-                if {$value eq "" || $here eq ""} {
-                    break
-                }
-                if {[net_loads $net] < $fanout_limit} {
-                    set chosen $net
-                    if {$value <= $here - $late} {
-                        break
-                    }
-                }
-            }
-            if {$chosen ne ""} {
-                set old_net [$input getNet]
-                move_pin $input $chosen
-                incr moved
-
-                # A tree buffer left with no load goes
-                if {[net_loads $old_net] == 0} {
-                    set orphan [driver_of $old_net]
-                    if {$orphan ne "" && [regexp {^sg13g2_buf_} [[[$orphan getInst] getMaster] getName]]} {
-                        odb::dbInst_destroy [$orphan getInst]
-                        odb::dbNet_destroy $old_net
-                    }
-                }
-            }
-        }
-    }
-    incr pulled $moved
-    if {$moved == 0} {
-        break
-    }
-}
-puts "Leaf balance: $pulled late leaves moved up the tree"
 
 # A run may try another target share (WRANGEL_BALANCE_PERCENTILE)
 set cts(balance_percentile) [setting_from_env WRANGEL_BALANCE_PERCENTILE $cts(balance_percentile)]
@@ -484,6 +384,9 @@ proc tree_path {clock_pin} {
     return $path
 }
 
+proc net_loads {net} {
+    return [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+}
 
 set taps {}
 set tap_index 0
