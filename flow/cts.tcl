@@ -114,82 +114,7 @@ puts "Tree buffers added for fanout: $split_index"
 # weighted by registers, so that the tree's latency grows little.
 set_propagated_clock [all_clocks]
 
-proc register_clock_pins {} {
-    return [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
-}
-
-# Leaf nets by clock: dict clock -> dict net name -> list of pins
-proc leaf_nets {} {
-    set leaves [dict create]
-    foreach pin [register_clock_pins] {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 0} {
-            continue
-        }
-        set clock [get_property [lindex $clocks 0] full_name]
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        dict lappend leaves $clock [$net getName] $pin
-    }
-    return $leaves
-}
-
-proc leaf_means {pins_by_net} {
-    set means {}
-    dict for {name pins} $pins_by_net {
-        set sum 0.0
-        set counted 0
-        foreach pin $pins {
-            set value [arrival $pin]
-            if {$value ne ""} {
-                set sum [expr {$sum + $value}]
-                incr counted
-            }
-        }
-        if {$counted} {
-            lappend means [list $name [expr {$sum / $counted}] $counted]
-        }
-    }
-    return $means
-}
-
-# The clock gate above a leaf net, through tree buffers, or ""
-proc gate_above {net} {
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return ""
-        }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[regexp {gcp_} $master]} {
-            return $cell
-        }
-        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-            return ""
-        }
-        set net [[pin_of $cell A] getNet]
-    }
-    return ""
-}
-
-# The value below which the given share of registers lies
-proc weighted_percentile {means share} {
-    set total 0
-    foreach entry $means {
-        incr total [lindex $entry 2]
-    }
-    set seen 0
-    foreach entry [lsort -real -index 1 $means] {
-        incr seen [lindex $entry 2]
-        if {$seen >= $share * $total} {
-            return [lindex $entry 1]
-        }
-    }
-    return [lindex [lsort -real -index 1 $means] end 1]
-}
+source flow/clock_balance.tcl
 
 # ============================================================================
 # Slew at the clock pins
@@ -261,87 +186,9 @@ puts "Clock slew: $slew_fixed leaves given a stronger driver"
 
 # A run may try another target share (WRANGEL_BALANCE_PERCENTILE)
 set cts(balance_percentile) [setting_from_env WRANGEL_BALANCE_PERCENTILE $cts(balance_percentile)]
-set balance_index 0
-set balance_log {}
 for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     estimate_parasitics -placement
-    set inserted 0
-    dict for {clock pins_by_net} [leaf_nets] {
-        set means [leaf_means $pins_by_net]
-        # The target is set in the first round: one taken again in every
-        # round climbs as the early leaves arrive
-        if {![info exists balance_target($clock)]} {
-            set balance_target($clock) [weighted_percentile $means $cts(balance_percentile)]
-        }
-        set target $balance_target($clock)
-
-        # A clock gate whose leaves are all early is delayed itself, so
-        # that its enable check moves with its registers
-        set gate_leaves [dict create]
-        set deficits [dict create]
-        foreach entry $means {
-            lassign $entry name mean count
-            dict set deficits $name [expr {$target - $cts(balance_tolerance_ns) - $mean}]
-            set gate [gate_above [$block findNet $name]]
-            if {$gate ne ""} {
-                dict lappend gate_leaves [$gate getName] $name
-            }
-        }
-        set done {}
-        dict for {gate names} $gate_leaves {
-            set common [tcl::mathfunc::min {*}[lmap name $names {dict get $deficits $name}]]
-            if {$common <= 0} {
-                continue
-            }
-            set count [expr {max(1, int(0.67 * ($common + $cts(balance_tolerance_ns)) / $cts(balance_step_ns)))}]
-            for {set k 0} {$k < $count} {incr k} {
-                insert_buffer -buffer_cell $cts(balance_buffer) -load_pins [get_pins $gate/CLK] \
-                    -buffer_name clkbal_$balance_index -net_name clknet_bal_$balance_index
-                incr balance_index
-                incr inserted
-            }
-            lappend done {*}$names
-        }
-
-        set early 0
-        foreach entry $means {
-            lassign $entry name mean count
-            set deficit [dict get $deficits $name]
-            if {$deficit <= 0} {
-                continue
-            }
-            incr early
-            if {$name in $done} {
-                continue
-            }
-            set net [$block findNet $name]
-            set driver [driver_of $net]
-            if {$driver eq ""} {
-                continue
-            }
-            set cell [$driver getInst]
-            set master [[$cell getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-                set input A
-            } elseif {[regexp {gcp_} $master]} {
-                set input CLK
-            } else {
-                continue
-            }
-            # Two thirds of the deficit a round, so that no leaf overshoots
-            set count [expr {max(1, int(0.67 * ($deficit + $cts(balance_tolerance_ns)) / $cts(balance_step_ns)))}]
-            for {set k 0} {$k < $count} {incr k} {
-                insert_buffer -buffer_cell $cts(balance_buffer) \
-                    -load_pins [get_pins [$cell getName]/$input] \
-                    -buffer_name clkbal_$balance_index -net_name clknet_bal_$balance_index
-                incr balance_index
-                incr inserted
-            }
-        }
-        lappend balance_log [format "round %d %-10s target %.3f ns, %d of %d leaves early" \
-            $round $clock $target $early [llength $means]]
-    }
-    if {$inserted == 0} {
+    if {[balance_leaves $round clkbal] == 0} {
         break
     }
 }

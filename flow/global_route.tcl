@@ -41,6 +41,32 @@ estimate_parasitics -global_routing
 report_scenes $report_dir/global_route_timing.txt
 
 # ============================================================================
+# Clock balance on the global routes
+# ============================================================================
+
+# The tree was balanced on placement estimates, and its routed wires move
+# the leaves by up to 0.4 ns (run 07: merge entries 0.85 ns ahead of the
+# crossbar registers that feed them). Early leaves are balanced again on
+# the global routes.
+source flow/clock_balance.tcl
+set cts(balance_percentile) [setting_from_env WRANGEL_BALANCE_PERCENTILE $cts(balance_percentile)]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    if {[balance_leaves $round grbal] == 0} {
+        break
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$congestion_flag
+}
+foreach line $balance_log {
+    puts "Clock balance at global route: $line"
+}
+puts "Clock balance at global route: $balance_index buffers"
+estimate_parasitics -global_routing
+report_scenes $report_dir/global_route_balance_timing.txt
+
+# ============================================================================
 # Repair on the global routes
 # ============================================================================
 
