@@ -48,6 +48,9 @@ report_scenes $report_dir/global_route_timing.txt
 # the leaves by up to 0.4 ns (run 07: merge entries 0.85 ns ahead of the
 # crossbar registers that feed them). Early leaves are balanced again on
 # the global routes.
+# insert_buffer legalizes each new buffer, and the legalizer must have
+# been set up in this session (a division by zero otherwise)
+detailed_placement
 source flow/clock_balance.tcl
 set cts(balance_percentile) [setting_from_env WRANGEL_BALANCE_PERCENTILE $cts(balance_percentile)]
 for {set round 0} {$round < 3} {incr round} {
