@@ -13,6 +13,7 @@ MERGE_ENTRIES ?=
 CELL_AREA     ?= frozen
 ABC           ?=
 THREADS       ?= 8
+PLACE_DENSITY ?=
 
 # A merge entry count other than the RTL's builds in a folder of its own
 ifeq ($(MERGE_ENTRIES),)
@@ -27,6 +28,9 @@ export WRANGEL_RTL       := $(RTL)
 export WRANGEL_CELL_AREA := $(CELL_AREA)
 export WRANGEL_ABC       := $(ABC)
 export WRANGEL_THREADS   := $(THREADS)
+ifneq ($(PLACE_DENSITY),)
+export WRANGEL_PLACE_DENSITY := $(PLACE_DENSITY)
+endif
 export MERGE_ENTRIES
 export YOSYS_MAX_THREADS := $(THREADS)
 
@@ -83,7 +87,7 @@ grid: pins
 
 global_place: grid
 	$(call stage,global_place,$(BUILD)/5_global_place.odb,\
-	    $(BUILD)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC),\
+	    $(BUILD)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC) value:density$(PLACE_DENSITY),\
 	    $(OPENROAD) flow/global_place.tcl)
 
 place: global_place

@@ -222,7 +222,7 @@ set grid(macro_offset)     5.0
 # Placement
 # ============================================================================
 
-set place(density)           0.60
+set place(density)           [setting_from_env WRANGEL_PLACE_DENSITY 0.60]
 set place(padding)           1
 set place(report_paths)      20
 
