@@ -34,18 +34,19 @@ set cell_lef      $platform/lef/sg13g2_stdcell.lef
 set site          CoreSite
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-# Liberty views are the kit's own, the files that sign-off reads: the
-# platform's copies are an older revision of the cells (0.1.3 against
-# 0.1.4) and write the SRAMs' A_DOUT capacitance limit as "6.4e-14" where
-# the kit has 0.064 pF. Layout views (LEF) stay the platform's.
+# Liberty views are the files that sign-off reads: the platform's
+# standard cells (revision 0.1.3; the kit's 0.1.4 differs in capacitance
+# ranges and a few values) and the kit's SRAM views, which write the
+# A_DOUT capacitance limit as 0.064 pF where the platform's copies write
+# "6.4e-14". Layout views (LEF) are the platform's.
 set pdk_root      [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
-set kit_cell_lib  $pdk_root/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set cell_lib_dir  $platform/lib
 set kit_sram_lib  $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 set macro_lefs {}
-set slow_libs  [list $kit_cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs  [list $kit_cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set typ_libs   [list $kit_cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set slow_libs  [list $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs  [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs   [list $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach master $macro_masters {
     lappend macro_lefs $platform/lef/$master.lef
     lappend slow_libs  $kit_sram_lib/${master}_slow_1p08V_125C.lib
