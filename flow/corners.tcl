@@ -3,9 +3,8 @@
 # Slow and fast Liberty views
 # ----------------------------------------------------------------------------
 
-# The kit's views, as sign-off reads them (settings.tcl); the run-time
-# copies that rewrote the SRAMs' A_DOUT capacitance limit are no longer
-# needed, since the kit's files write it as 0.064 pF.
+# The views that sign-off reads (settings.tcl). The SRAM views are the
+# kit's, whose A_DOUT capacitance limit needs no run-time rewrite.
 define_corners slow fast
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
