@@ -77,10 +77,10 @@ route: global_route
 
 eco: route
 	$(call stage,eco_func,$(BUILD)/14_eco_func.odb,\
-	    $(BUILD)/13_route.def flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/13_route.def flow/eco.tcl flow/def_ext.py $(SETTINGS) $(BACK_END) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_shift,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_func.def flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/14_eco_func.def flow/eco.tcl flow/def_ext.py $(SETTINGS) $(BACK_END) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
 
 final: eco

@@ -15,16 +15,19 @@ set mode [setting_from_env WRANGEL_MODE func]
 set output [expr {$mode eq "func" ? $checkpoint(eco_func) : $checkpoint(eco)}]
 set output_def [file rootname $output].def
 
-# The routed design is read from its DEF, not its database: read back from
-# a database, the router takes its own off-grid access wires at the SRAM
-# pins and ports for non-orthogonal wires and stops (DRT-1010, run 03), as
-# in OpenROAD issue 3385, where the same routes read from DEF pass.
+# The router reads its own wire ends at off-grid SRAM pins and ports, which
+# carry an explicit extension, as non-orthogonal wires and stops (DRT-1010,
+# runs 03 and 07). The routed DEF is read with those ends rewritten to the
+# default extension and the same metal (flow/def_ext.py).
+set routed_def [expr {$mode eq "func" ? $checkpoint(route_def) : $checkpoint(eco_func_def)}]
+set eco_def $build_dir/eco_${mode}_input.def
+puts [exec python3 flow/def_ext.py $tech_lef $routed_def $eco_def]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_def [expr {$mode eq "func" ? $checkpoint(route_def) : $checkpoint(eco_func_def)}]
+read_def $eco_def
 file mkdir $report_dir
 set block [ord::get_db_block]
 
