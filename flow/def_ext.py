@@ -3,7 +3,7 @@
 # Routed DEF without explicit wire-end extensions
 # ----------------------------------------------------------------------------
 
-# python3 flow/def_ext.py TECH_LEF IN_DEF OUT_DEF
+# python3 flow/def_ext.py TECH_LEF IN_DEF OUT_DEF [NET_LIST]
 #
 # The detailed router ends its wires at off-grid SRAM pins and ports with
 # an explicit extension of 0 (for example "( * 1673700 0 )"). Read back for
@@ -86,13 +86,15 @@ def rewrite_path(layer, rest, extensions, counts):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: def_ext.py TECH_LEF IN_DEF OUT_DEF")
-    lef_file, in_file, out_file = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit("usage: def_ext.py TECH_LEF IN_DEF OUT_DEF [NET_LIST]")
+    lef_file, in_file, out_file = sys.argv[1:4]
+    changed = []
     dbu = None
     counts = {"ends": 0, "nets": 0}
     section = None
     net_changed = False
+    net_name = None
     with open(in_file) as source, open(out_file, "w") as target:
         for line in source:
             words = line.split()
@@ -107,7 +109,9 @@ def main():
                 if words[:1] == ["-"]:
                     if net_changed:
                         counts["nets"] += 1
+                        changed.append(net_name)
                     net_changed = False
+                    net_name = words[1]
                 match = PATH.match(line.rstrip("\n"))
                 if match:
                     rest = rewrite_path(match.group(2), match.group(3), extensions, counts)
@@ -117,6 +121,10 @@ def main():
             target.write(line)
     if net_changed:
         counts["nets"] += 1
+        changed.append(net_name)
+    if len(sys.argv) == 5:
+        with open(sys.argv[4], "w") as listing:
+            listing.write("".join(name + "\n" for name in changed))
     if dbu is None:
         raise SystemExit(f"def_ext.py: no UNITS line in {in_file}")
     print(f"def_ext.py: {counts['ends']} wire ends on {counts['nets']} nets written without extension")
