@@ -75,13 +75,18 @@ route: global_route
 	    $(BUILD)/12_global_route.odb flow/detail_route.tcl $(SETTINGS) $(BACK_END),\
 	    $(OPENROAD) flow/detail_route.tcl)
 
+# Repair on the extracted timing, func first and shift on its result, then
+# the repaired placement is routed again
 eco: route
 	$(call stage,eco_func,$(BUILD)/14_eco_func.odb,\
-	    $(BUILD)/13_route.def flow/eco.tcl flow/def_ext.py $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/13_route.odb flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
-	$(call stage,eco_shift,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_func.def flow/eco.tcl flow/def_ext.py $(SETTINGS) $(BACK_END) $(SDC),\
+	$(call stage,eco_shift,$(BUILD)/14_eco_repair.odb,\
+	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route.spef flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
+	    $(BUILD)/14_eco_repair.odb flow/eco_route.tcl $(SETTINGS) $(BACK_END),\
+	    $(OPENROAD) flow/eco_route.tcl)
 
 final: eco
 	$(call stage,final,$(BUILD)/15_final.odb,\

@@ -205,3 +205,32 @@ proc misnamed_port_nets {block} {
     }
     return $misnamed
 }
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Detailed route, then up to three rounds of antenna diodes, each of which
+# costs another pass of the router over the changed nets
+proc detail_route_with_antennas {} {
+    global route report_dir
+    set_routing_layers -signal Metal1-$route(max_layer)
+    detailed_route \
+        -droute_end_iter $route(droute_passes) \
+        -output_drc $report_dir/route_drc.rpt \
+        -verbose 1
+    for {set round 0} {$round < 3} {incr round} {
+        set violations [check_antennas -report_file $report_dir/antenna_$round.rpt]
+        puts "Antenna round $round: $violations nets in violation"
+        if {$violations == 0} {
+            break
+        }
+        repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations) \
+            -ratio_margin $route(antenna_margin)
+        connect_supplies
+        detailed_route \
+            -droute_end_iter $route(droute_passes) \
+            -output_drc $report_dir/route_drc.rpt \
+            -verbose 1
+    }
+}

@@ -20,9 +20,8 @@ set checkpoint(repair)             $build_dir/10_repair.odb
 set checkpoint(physical)           $build_dir/11_decap.odb
 set checkpoint(groute)             $build_dir/12_global_route.odb
 set checkpoint(route)              $build_dir/13_route.odb
-set checkpoint(route_def)          $build_dir/13_route.def
-set checkpoint(eco_func_def)       $build_dir/14_eco_func.def
 set checkpoint(eco_func)           $build_dir/14_eco_func.odb
+set checkpoint(eco_repair)         $build_dir/14_eco_repair.odb
 set checkpoint(eco)                $build_dir/14_eco.odb
 set checkpoint(final)              $build_dir/15_final.odb
 set checkpoint(def)                $build_dir/15_final.def
@@ -101,6 +100,10 @@ set repair(max_utilization)        70
 set repair(route_setup_margin)     0.3
 set repair(route_slew_margin)      20
 set repair(route_cap_margin)       20
+
+# On the extracted timing of the routed design, before it is routed again
+set repair(eco_setup_margin)       0.05
+set repair(eco_hold_margin)        0.05
 
 # ============================================================================
 # Decap and spares
