@@ -48,13 +48,8 @@ report_scenes $report_dir/eco_${mode}_before.txt
 # Repair
 # ============================================================================
 
-# Cells that exist stay where they are, so that only new and resized
-# cells are legalized
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+# The placement is legalized as a whole, since it is routed again after
+# the repair
 if {$mode eq "func"} {
     repair_design -max_utilization $repair(max_utilization)
 }
@@ -64,11 +59,6 @@ repair_timing -hold -hold_margin $repair(eco_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \
     -max_utilization $repair(max_utilization)
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 check_placement -verbose
 connect_supplies
 
