@@ -27,6 +27,11 @@ foreach net [$block getNets] {
 }
 puts "ECO route: wires of $destroyed nets removed"
 
+# Rows that received cells after the decap stage, some of which had no
+# decap at all in run 07, are topped up while the wires are out
+set decap_prefix decap_eco
+source flow/decap_rows.tcl
+
 set_routing_layers -signal $route(min_layer)-$route(max_layer) \
     -clock $route(clock_min_layer)-$route(max_layer)
 foreach {layer adjustment} $route(adjustment) {
