@@ -167,3 +167,84 @@ proc balance_leaves {round prefix} {
     }
     return $inserted
 }
+
+# ============================================================================
+# TAP tree
+# ============================================================================
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    set counted 0
+    foreach pin $pins {
+        set value [arrival $pin]
+        if {$value ne ""} {
+            set sum [expr {$sum + $value}]
+            incr counted
+        }
+    }
+    return [expr {$counted ? $sum / $counted : ""}]
+}
+
+# Registers of a clock that a port reaches or that reach a port, as the
+# port budget counts them, the TAP's own aside
+proc port_register_pins {clock} {
+    set cells [concat \
+        [get_fanout -from [all_inputs] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [lsort -unique $cells] -filter "name == CLK"] {
+        if {[string match u_tap_controller.* [get_full_name $pin]]} {
+            continue
+        }
+        foreach pin_clock [get_property $pin clocks] {
+            if {[get_property $pin_clock name] eq $clock} {
+                lappend pins $pin
+                break
+            }
+        }
+    }
+    return $pins
+}
+
+# Buffers ahead of the TAP's tree, on every load of the test clock port
+# but the clock muxes, until the TAP's registers reach the mean of the
+# port registers less the lag. Returns the buffers added.
+proc balance_tap_tree {target_pins prefix} {
+    global cts
+    set tap_pins [get_pins -quiet -of_objects [get_cells -quiet u_tap_controller.*] -filter "name == CLK"]
+    set tap_net [[find_port $cts(tap_port)] getNet]
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+        if {![string match *clk_mux* [[$iterm getInst] getName]]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set target [mean_arrival $target_pins]
+    set added 0
+    for {set round 0} {$round < 8} {incr round} {
+        set tap_mean [mean_arrival $tap_pins]
+        if {$tap_mean eq "" || $target eq ""} {
+            break
+        }
+        set deficit [expr {$target - $cts(tap_lag_ns) - $tap_mean}]
+        if {$deficit <= $cts(balance_tolerance_ns)} {
+            break
+        }
+        # Delay cells for the bulk, buffers of the balance step for the rest
+        if {$deficit > 3 * $cts(tap_delay_cell_ns)} {
+            set cell $cts(delay_cell)
+            set count [expr {int(0.67 * $deficit / $cts(tap_delay_cell_ns))}]
+        } else {
+            set cell $cts(balance_buffer)
+            set count [expr {max(1, int(0.67 * $deficit / $cts(balance_step_ns)))}]
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            insert_buffer -buffer_cell $cell -load_pins $loads \
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            incr added
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "TAP registers at %s ns, port registers at %s ns, %d cells added" $tap_mean $target $added]
+    return $added
+}

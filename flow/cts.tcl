@@ -353,59 +353,13 @@ puts "SRAM taps: $tap_delays delay buffers"
 # ============================================================================
 
 # In shift the chain ends are clocked by tap_tck through the core tree, and
-# share the port budget with the TAP's own registers. Delay cells ahead of
-# the TAP's tree bring it within reach of the core tree.
-proc mean_arrival {pins} {
-    set sum 0.0
-    set counted 0
-    foreach pin $pins {
-        set value [arrival $pin]
-        if {$value ne ""} {
-            set sum [expr {$sum + $value}]
-            incr counted
-        }
-    }
-    return [expr {$counted ? $sum / $counted : ""}]
-}
-
+# share the port budget with the TAP's own registers. The TAP's tree is
+# brought to the core port registers here, and to the shift mode's own
+# port registers in the shift repair.
 estimate_parasitics -placement
+balance_tap_tree [get_pins -quiet -of_objects [get_cells -quiet raster_data*_reg*] -filter "name == CLK"] \
+    tap_clock_delay
 set tap_pins [get_pins -quiet -of_objects [get_cells -quiet u_tap_controller.*] -filter "name == CLK"]
-set core_pins [get_pins -quiet -of_objects [get_cells -quiet raster_data*_reg*] -filter "name == CLK"]
-set tap_net [[find_port $cts(tap_port)] getNet]
-set tap_loads {}
-foreach iterm [$tap_net getITerms] {
-    if {![string match *clk_mux* [[$iterm getInst] getName]]} {
-        lappend tap_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-}
-set core_mean [mean_arrival $core_pins]
-set tap_cells 0
-for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics -placement
-    set tap_mean [mean_arrival $tap_pins]
-    if {$tap_mean eq "" || $core_mean eq ""} {
-        break
-    }
-    set deficit [expr {$core_mean - $cts(tap_lag_ns) - $tap_mean}]
-    if {$deficit <= $cts(balance_tolerance_ns)} {
-        break
-    }
-    # Delay cells for the bulk, buffers of the balance step for the rest
-    if {$deficit > 3 * $cts(tap_delay_cell_ns)} {
-        set cell $cts(delay_cell)
-        set count [expr {int(0.67 * $deficit / $cts(tap_delay_cell_ns))}]
-    } else {
-        set cell $cts(balance_buffer)
-        set count [expr {max(1, int(0.67 * $deficit / $cts(balance_step_ns)))}]
-    }
-    for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $cell -load_pins $tap_loads \
-            -buffer_name tap_clock_delay_$tap_cells -net_name tap_clock_delay_$tap_cells
-        incr tap_cells
-    }
-}
-puts [format "TAP registers at %s ns, core port registers at %s ns, %d delay cells" \
-    $tap_mean $core_mean $tap_cells]
 
 # ============================================================================
 # Legalize and report

@@ -21,6 +21,20 @@ file mkdir $report_dir
 report_scenes $report_dir/repair_${mode}_before.txt
 
 # ============================================================================
+# TAP tree
+# ============================================================================
+
+# In shift, the port registers of tap_tck (the chain ends) are clocked
+# through the core tree behind the clock mux, 2.5 ns later at slow than
+# in func (run 07: the TAP 2.915 ns before their mean). The TAP's tree is
+# delayed to their mean in this mode.
+if {$mode eq "shift"} {
+    source flow/clock_balance.tcl
+    detailed_placement
+    balance_tap_tree [port_register_pins $cts(tap_port)] tap_shift_delay
+}
+
+# ============================================================================
 # Electrical rules
 # ============================================================================
 
