@@ -16,6 +16,12 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 03    211b3c4      detailed route   -3.871   -1438    -0.528   0          0 (2) 41,110      -
 04    211b3c4 (3)  filled GDS       -3.871   -1438    -0.528   0          2 (4) 37,832 (5)  688,700 (6)
 05    77e2d8b      global route     -0.936   -197.3   +0.095   0          -     -           -
+06    1a71822      global route     -1.849   -605.9   -0.654   0 (7)      -     -           -
+07    c0f9028 (8)  filled GDS       -0.351   -3.32    -0.395   0          0     40,731      731,807
+08    2b66bbf      clock tree       -        -        -        -          -     -           -
+09    c0f9028 (8)  filled GDS       -0.841   -5.381   -0.462   0          0     41,270      739,782
+10    a8fc83b      clock tree       -2.804   -656.7   -0.361   -          -     -           -
+11    c0f9028      ECO route (9)    -        -        -        -          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -26,3 +32,12 @@ commit 08c91bf; the ECO stage failed. (4) Two rules, both the
 global density of Activ and Metal2. (5) Cells with no fill, decap or
 antenna diodes, sign-off's placed_cells. (6) Sign-off's cell_area_um2.
 Run 05 timing is the flow's estimate on the global routes after repair.
+(7) Before repair at global route; the repair then overflowed (GRT-0116).
+Run 06 timing is the flow's estimate on the global routes. Runs 06 to 10
+are recorded in r06_clock_balance.rst, runs 07, 09 and 11 in
+r07_routed.rst. (8) Final stage, GDS and fill of that commit on a routed
+database of earlier stages, without an ECO; timing is sign-off's. Run 09
+is the run recorded in runs/signoff.csv. (9) Detailed route of the ECO
+not finished at the stop. Runs 08 and 10 were stopped after the tree:
+run 08's register spread widened to 3.57-4.98 ns; run 10's figures are
+the flow's after the tree.
