@@ -26,7 +26,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 .PHONY: scan spares cts repair decap global_route route eco final gds views back_end signoff \
-        pin-table pin-table-selftest ir-report checklist checklist-selftest \
+        pin-table pin-table-selftest ir-report ir-report-selftest checklist checklist-selftest \
         check-scan-shift check-reset-x check-layout check-bist-faults-final check-back-end \
         check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
 
@@ -177,6 +177,19 @@ SIGNOFF_RUN ?= build/signoff/$(notdir $(BUILD))
 
 ir-report:
 	python3 scripts/ir_report.py $(SIGNOFF_RUN)
+
+# The IR report must fail when the tap currents miss the drawn current
+ir-report-selftest:
+	@mkdir -p $(BUILD)/logs/ir_report_test $(BUILD)/logs/ir_report_broken
+	python3 scripts/ir_report.py tests/cases/ir_report/good --die 60 80 \
+	    --out $(BUILD)/logs/ir_report_test/ir_report.rst
+	@if python3 scripts/ir_report.py tests/cases/ir_report/broken --die 60 80 \
+	        --out $(BUILD)/logs/ir_report_broken/ir_report.rst 2> $(BUILD)/logs/ir_report_broken.log; then \
+	    echo "ir_report passed a broken sign-off output"; \
+	    exit 1; \
+	fi
+	@grep '^FAIL ir_report' $(BUILD)/logs/ir_report_broken.log
+	@echo "ir_report failed on the broken sign-off output, as it must"
 
 checklist:
 	$(if $(RUN_NAME),,$(error RUN_NAME and RUN_COMMIT name the run that the checklist reports))

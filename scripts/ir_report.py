@@ -11,21 +11,19 @@ import math
 import re
 import struct
 import sys
-import tomllib
 import zlib
 from pathlib import Path
 
 RAILS = ["VDD", "VSS"]
-TAPS_PER_RAIL = 10
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 
-# A tap is taken as the square of a trunk's width around its point, as
-# sign-off places it, and its current as what leaves that square
-TAP_HALF_UM = 10.0
-TAP_REACH_UM = 50.0
+# Sign-off feeds a net at the boxes of ir/NET.tcl, which lie inside the die
+# and so are not centred on the points of power.sources. The grid nodes in
+# a box are the source, so a tap's current is what leaves them.
+SUM_TOLERANCE = 0.01
 MAP_BIN_UM = 10.0
 MAP_SCALE = 2
 WORST_POINTS = 10
@@ -83,29 +81,43 @@ def load_report(run):
             raise Unreadable(f"{path}: drop/{rail} is {item.get('status')} at {match[1]}% against {match[2]}%")
 
     notes = " ".join(check.get("notes", []))
+    counts = {}
     for rail in RAILS:
-        if f"{rail} at the {TAPS_PER_RAIL} points of power.sources" not in notes:
-            raise Unreadable(f"{path}: the ir check's notes do not say that {rail} was fed at its "
-                             f"{TAPS_PER_RAIL} power.sources: {notes!r}")
-    return report, drops, float(power)
+        match = re.search(rf"\b{rail} at the (\d+) points of power\.sources", notes)
+        if not match:
+            raise Unreadable(f"{path}: the ir check's notes do not say that {rail} was fed at "
+                             f"power.sources: {notes!r}")
+        counts[rail] = int(match[1])
+    return report, drops, float(power), counts
 
 
-def load_taps(config):
-    if not config.is_file():
-        raise Unreadable(f"{config}: no such file")
-    with open(config, "rb") as stream:
-        sources = tomllib.load(stream).get("power", {}).get("sources", {})
-    taps = {}
-    for rail in RAILS:
-        points = sources.get(rail)
-        if not isinstance(points, list) or len(points) != TAPS_PER_RAIL:
-            raise Unreadable(f"{config}: power.sources.{rail} does not hold {TAPS_PER_RAIL} taps")
-        for point in points:
-            if not (isinstance(point, list) and len(point) == 3 and isinstance(point[0], str)
-                    and all(isinstance(value, (int, float)) for value in point[1:])):
-                raise Unreadable(f"{config}: power.sources.{rail} holds {point!r}, not [layer, x, y]")
-        taps[rail] = [(layer, float(x), float(y)) for layer, x, y in points]
-    return taps
+def load_units(run):
+    path = run / "layout" / "final.def"
+    if not path.is_file():
+        raise Unreadable(f"{path}: no such file")
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+            if match:
+                return int(match[1])
+            if re.match(r"\s*(COMPONENTS|END\s+DESIGN)\b", line):
+                break
+    raise Unreadable(f"{path}: no UNITS DISTANCE MICRONS line")
+
+
+def load_sources(path, units):
+    """[(layer, x0, y0, x1, y1)] in um, the boxes that sign-off fed"""
+    if not path.is_file():
+        raise Unreadable(f"{path}: no such file")
+    lines = [line for line in path.read_text().splitlines() if line.startswith("set ::so::sources ")]
+    if len(lines) != 1:
+        raise Unreadable(f"{path}: {len(lines)} lines set ::so::sources, not one")
+    box = r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]'
+    rest = re.sub(box, "", lines[0])
+    if re.fullmatch(r"set ::so::sources \[list\s*\]", rest) is None:
+        raise Unreadable(f"{path}: cannot read ::so::sources: {lines[0][:200]!r}")
+    return [(layer, *(int(value) / units for value in corners))
+            for layer, *corners in re.findall(box, lines[0])]
 
 
 def read_rows(path, header):
@@ -139,41 +151,43 @@ def load_voltages(path, rail, volts):
     return worst
 
 
-def load_segments(path):
-    segments = []
+def tap_currents(path, sources, units):
+    """[(mA, nodes)] per source box, from the segments that leave the box"""
+    margin = 0.5 / units
+    cache = {}
+
+    def tap_of(node):
+        if node not in cache:
+            cache[node] = next((index for index, (layer, x0, y0, x1, y1) in enumerate(sources)
+                                if node[0] == layer and x0 - margin <= node[1] <= x1 + margin
+                                and y0 - margin <= node[2] <= y1 + margin), None)
+        return cache[node]
+
+    amps = [0.0] * len(sources)
+    rows = 0
     for line, row in read_rows(path, CURRENT_HEADER):
         where = f"{path}, line {line}"
-        segments.append(((row[0], number(row[1], where), number(row[2], where)),
-                         (row[3], number(row[4], where), number(row[5], where)),
-                         number(row[6], where)))
-    if not segments:
+        one = (row[0], number(row[1], where), number(row[2], where))
+        other = (row[3], number(row[4], where), number(row[5], where))
+        current = number(row[6], where)
+        rows += 1
+        if tap_of(one) != tap_of(other):
+            for node in (one, other):
+                if tap_of(node) is not None:
+                    amps[tap_of(node)] += abs(current)
+    if not rows:
         raise Unreadable(f"{path}: no rows")
-    return segments
+
+    nodes = [sum(1 for tap in cache.values() if tap == index) for index in range(len(sources))]
+    for (layer, x0, y0, x1, y1), count in zip(sources, nodes):
+        if not count:
+            raise Unreadable(f"{path}: no {layer} node in the source box ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
+    return [(1e3 * value, count) for value, count in zip(amps, nodes)]
 
 
 # ============================================================================
 # Figures
 # ============================================================================
-
-def tap_currents(taps, segments, source):
-    by_layer = {}
-    for segment in segments:
-        for node in segment[:2]:
-            by_layer.setdefault(node[0], set()).add(node)
-    found = []
-    for layer, x, y in taps:
-        nodes = by_layer.get(layer)
-        if not nodes:
-            raise Unreadable(f"{source}: no node on {layer}")
-        inside = {node for node in nodes if abs(node[1] - x) <= TAP_HALF_UM and abs(node[2] - y) <= TAP_HALF_UM}
-        nearest = min(nodes, key=lambda node: math.hypot(node[1] - x, node[2] - y))
-        distance = math.hypot(nearest[1] - x, nearest[2] - y)
-        if distance > TAP_REACH_UM:
-            raise Unreadable(f"{source}: the tap at {layer} ({x}, {y}) has no node within {TAP_REACH_UM} um")
-        inside = inside or {nearest}
-        amps = sum(abs(current) for one, other, current in segments if (one in inside) != (other in inside))
-        found.append((layer, x, y, distance, 1e3 * amps))
-    return found
 
 
 def write_png(path, pixels, width, height):
@@ -210,7 +224,8 @@ def drop_map(path, voltages, taps, die):
         for column in range(width * MAP_SCALE):
             x = column // MAP_SCALE
             pixels.append(colour(bins[(x, y)] / top) if (x, y) in bins else (90, 90, 90))
-    for _, x, y in taps:
+    for _, x0, y0, x1, y1 in taps:
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
         cx, cy = int(x / MAP_BIN_UM) * MAP_SCALE, (height - 1 - min(int(y / MAP_BIN_UM), height - 1)) * MAP_SCALE
         for dx in range(-3, 4):
             for dy in range(-3, 4):
@@ -235,7 +250,6 @@ def simple_table(titles, rows):
 def main():
     parser = argparse.ArgumentParser(description="Writes the IR drop excerpt of a sign-off run.")
     parser.add_argument("run", type=Path, help="build/signoff/NAME, with report.json and ir/")
-    parser.add_argument("--config", type=Path, default=Path("signoff/wrangel_ras.toml"))
     parser.add_argument("--volts", type=float, default=1.2, help="VDD at the corner of the power run")
     parser.add_argument("--die", type=float, nargs=2, default=(2502.24, 1674.54), metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--out", type=Path, help="default: RUN/ir_report.rst")
@@ -243,10 +257,17 @@ def main():
     out = args.out or args.run / "ir_report.rst"
 
     try:
-        report, drops, power = load_report(args.run)
-        taps = load_taps(args.config)
-        voltages, feeds, pictures = {}, {}, {}
+        out.parent.mkdir(parents=True, exist_ok=True)
+        report, drops, power, counts = load_report(args.run)
+        units = load_units(args.run)
+        drawn = power / args.volts
+        taps, voltages, feeds, pictures = {}, {}, {}, {}
         for rail in RAILS:
+            deck = args.run / "ir" / f"{rail}.tcl"
+            taps[rail] = load_sources(deck, units)
+            if len(taps[rail]) != counts[rail]:
+                raise Unreadable(f"{deck}: {len(taps[rail])} source boxes, and report.json notes "
+                                 f"{counts[rail]} points of power.sources")
             voltages[rail] = load_voltages(args.run / "ir" / f"{rail}.voltage.csv", rail, args.volts)
             stated = drops[rail]
             if stated["instance"] not in voltages[rail]:
@@ -255,12 +276,18 @@ def main():
             if abs(found - stated["mv"]) > max(0.006 * stated["mv"], 0.001):
                 raise Unreadable(f"{rail}: {stated['instance']} drops {found:.4g} mV in its voltage file "
                                  f"and {stated['mv']:g} mV in report.json; check --volts")
-            segments = load_segments(args.run / "ir" / f"{rail}.current.csv")
-            feeds[rail] = tap_currents(taps[rail], segments, f"{rail}.current.csv")
+            feeds[rail] = tap_currents(args.run / "ir" / f"{rail}.current.csv", taps[rail], units)
+
+            # Tap sum against the drawn current
+            total = sum(amps for amps, _ in feeds[rail])
+            if abs(total - drawn) > SUM_TOLERANCE * drawn:
+                raise Unreadable(f"{rail}: the taps of {rail}.current.csv sum to {total:.3f} mA, and "
+                                 f"{power:.2f} mW at {args.volts:g} V draws {drawn:.3f} mA")
+
             picture = out.parent / f"ir_map_{rail}.png"
             pictures[rail] = (picture, drop_map(picture, voltages[rail], taps[rail], args.die))
-    except Unreadable as error:
-        print(f"ir_report: FAIL {error}", file=sys.stderr)
+    except (Unreadable, OSError, UnicodeDecodeError, csv.Error) as error:
+        print(f"FAIL ir_report: {error}", file=sys.stderr)
         return 1
 
     lines = [
@@ -270,7 +297,9 @@ def main():
         "=" * len(f"Static IR drop of sign-off run {report.get('name')}"),
         "",
         f"The drop was solved by sign-off at the workload power of {power:.2f} mW, with",
-        f"each rail fed only at its {TAPS_PER_RAIL} taps of power.sources ({args.config}).",
+        "each rail fed only at its taps of power.sources, the boxes of ir/VDD.tcl and",
+        "ir/VSS.tcl. A tap's current is the sum over the segments of ir/NET.current.csv",
+        "that leave the grid nodes inside its box.",
         "Drops count from the rail's own supply level, VDD from "
         f"{args.volts:g} V and VSS from 0 V.",
         "",
@@ -291,12 +320,14 @@ def main():
                                for name, (drop, terminal, x, y) in worst])
     for rail in RAILS:
         number += 1
-        total = sum(feed[4] for feed in feeds[rail])
+        total = sum(amps for amps, _ in feeds[rail])
         lines += ["", f"Table {number}. Feed taps of {rail}, {total:.2f} mA in all against "
-                  f"{power / args.volts:.2f} mA drawn at {args.volts:g} V.", ""]
-        lines += simple_table(["Tap", "Layer", "x (um)", "y (um)", "Nearest node (um)", "Current (mA)"],
-                              [[index + 1, layer, f"{x:.2f}", f"{y:.2f}", f"{distance:.2f}", f"{amps:.3f}"]
-                               for index, (layer, x, y, distance, amps) in enumerate(feeds[rail])])
+                  f"{drawn:.2f} mA drawn at {args.volts:g} V.", ""]
+        lines += simple_table(["Tap", "Layer", "x (um)", "y (um)", "Nodes", "Current (mA)"],
+                              [[index + 1, layer, f"{x0:.3f} to {x1:.3f}", f"{y0:.2f} to {y1:.2f}", count,
+                                f"{amps:.3f}"]
+                               for index, ((layer, x0, y0, x1, y1), (amps, count))
+                               in enumerate(zip(taps[rail], feeds[rail]))])
     figure = 0
     for rail in RAILS:
         figure += 1
@@ -304,7 +335,6 @@ def main():
         lines += ["", f".. figure:: {picture.name}", "",
                   f"   Figure {figure}. {rail} drop in {MAP_BIN_UM:g} um bins, from blue at 0 to red at "
                   f"{top:.2f} mV. Grey bins hold no cell pin, and white squares mark the taps."]
-    out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
     print(f"ir_report: {out}, " + ", ".join(f"{rail} {drops[rail]['pct']:.4g}%" for rail in RAILS))
     return 0
