@@ -790,11 +790,31 @@ value of the reset design.
 
 **Command acknowledge.** With ``command_low_seen`` held at 1 in
 ``assign command_withdrawn = command_low_seen | ~command_request_seen;``
-of ``ahb_regs.sv``, the receiver does not acknowledge a command when it
-finishes. The request is still high in the next cycle, so the receiver
-takes it as a request already seen and acknowledges it then. The
-handshake ends one core cycle later, and ``COMMAND_BUSY`` falls zero or
-one HCLK cycle later than it would. This can be seen at the ports, but
-the interface specification gives no bound on the latency of a
-crossing, so the testbench does not check it and the mutant remains a
-survivor within the bar of the control-logic draw.
+of ``ahb_regs.sv``, the command receiver takes every finished command
+for a withdrawn one and does not acknowledge it at ``command_finish``.
+``command_valid`` still falls at the same edge, so the scheduler, the
+readout and the raster port see no change. In the next core cycle the
+request is still high and ``command_ack`` is low, so ``command_take``
+acknowledges the request as one already seen. It starts nothing,
+because ``command_low_seen`` was cleared by the take that started the
+command and only a low request sets it again. While the request stays
+high, the acknowledge of a finished command therefore rises one core
+cycle (8.5 ns) later, and nothing else in the receiver changes.
+
+At the ports, ``COMMAND_BUSY`` falls zero or one HCLK cycle later, and a
+``COMMAND`` write in that cycle gets ERROR, as the refusal rule of the
+interface specification requires while the bit reads 1. A core reset in
+the extra cycle reports the finished command as cancelled. The design
+does the same for a core reset that comes after the last word but before
+the AHB synchronizer has taken the acknowledge, and in both cases
+``COMMAND_BUSY`` still reads 1, so the command counts as pending. An AHB
+reset that drops the request around the finish can shorten or remove the
+acknowledge. In both designs the acknowledge falls at most three core
+cycles after the request, and it has left the AHB synchronizer before
+the AHB side, which waits three HCLK cycles after its reset, can raise a
+request again. The interface specification bounds ``COMMAND_BUSY`` only
+from below, by the last word of the readout, and gives no latency for a
+crossing. The limit of 8.5 ns in Section 8.2 applies to the data paths
+of the crossings and not to the handshake. No behaviour that the
+specifications fix differs, so the testbench has nothing to check, and
+the mutant remains a survivor within the bar of the control-logic draw.
