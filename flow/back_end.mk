@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
+ECO      := flow/settings_eco.tcl
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT  := klayout -b -r
 VIEWS    := $(BUILD)/views
@@ -79,13 +80,14 @@ route: global_route
 # the repaired placement is routed again
 eco: route
 	$(call stage,eco_func,$(BUILD)/14_eco_func.odb,\
-	    $(BUILD)/13_route.odb flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/13_route.odb flow/eco.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_shift,$(BUILD)/14_eco_repair.odb,\
-	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route.spef flow/eco.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route_slow.spef $(BUILD)/eco_route_fast.spef \
+	    flow/eco.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_repair.odb flow/eco_route.tcl $(SETTINGS) $(BACK_END),\
+	    $(BUILD)/14_eco_repair.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 
 final: eco

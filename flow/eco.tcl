@@ -13,45 +13,236 @@
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
+source flow/settings_eco.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
 read_db [expr {$mode eq "func" ? $checkpoint(route) : $checkpoint(eco_func)}]
 file mkdir $report_dir
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
 # Extracted timing
 # ============================================================================
 
-# The func session extracts the routed design. The shift session reads
-# that SPEF, and estimates the nets that the func session changed.
+# The func session extracts the routed design once, at nominal, and
+# writes a copy for each corner with sign-off's capacitance factor. The
+# shift session reads those copies, and estimates the nets that the func
+# session changed.
 set spef $build_dir/eco_route.spef
+proc corner_spef {corner} {
+    return [file rootname $::spef]_$corner.spef
+}
+
+# A copy of the SPEF with its capacitance unit scaled
+proc write_scaled_spef {from to factor} {
+    set in  [open $from r]
+    set out [open $to w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+            set scaled 1
+            break
+        }
+        puts $out $line
+        if {[string match "*NAME_MAP*" $line] || [string match "*D_NET*" $line]} {
+            break
+        }
+    }
+    if {!$scaled} {
+        close $in
+        close $out
+        error "No *C_UNIT line in the header of $from"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+}
+
 if {$mode eq "func"} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $route(rcx_rules)
     write_spef $spef
+    foreach {corner factor} $repair(eco_cap_scale) {
+        write_scaled_spef $spef [corner_spef $corner] $factor
+    }
 }
+
+proc read_corner_spefs {} {
+    estimate_parasitics -placement
+    foreach {corner factor} $::repair(eco_cap_scale) {
+        read_spef -corner $corner [corner_spef $corner]
+    }
+}
+
 uplevel #0 source flow/corners.tcl
 wire_rc_every_scene
 foreach line [kit_rc_lines set_layer_rc] {
     eval $line
 }
 set ::clock_tree_built 1
-estimate_parasitics -placement
-read_spef $spef
+read_corner_spefs
 read_sdc $sdc($mode)
 set_dont_use $synth(dont_use)
 report_scenes $report_dir/eco_${mode}_before.txt
+
+# ============================================================================
+# Clock pins and ports
+# ============================================================================
+
+# Clock pins of registers, clock gates and SRAMs, and the worst slew at
+# each clock net's pins
+proc clock_pin_slews {} {
+    set slews [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {CLK A_CLK A_BIST_CLK} || ![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} {
+                continue
+            }
+            set value [get_property $pin slew_max]
+            if {$value in {"" INF -INF}} {
+                continue
+            }
+            dict lappend slews [$net getName] [list $iterm $pin $value]
+        }
+    }
+    return $slews
+}
+
+proc worst_clock_pin_slew {} {
+    set worst 0.0
+    set where ""
+    dict for {name pins} [clock_pin_slews] {
+        foreach entry $pins {
+            if {[lindex $entry 2] > $worst} {
+                set worst [lindex $entry 2]
+                set where [get_full_name [lindex $entry 1]]
+            }
+        }
+    }
+    return [format "%.3f ns at %s" $worst $where]
+}
+
+# Each clock net with a pin over the bound gets one buffer for each group
+# of nearby clock pins, at the group's centre, and the net's other loads
+# stay on its driver. The buffer sits beside its pins, whatever the
+# driver's distance (run 09: 650 um from need_q[17..23]).
+proc repair_clock_pin_slew {} {
+    global repair dbu
+    set fixed 0
+    set buffers 0
+    dict for {name pins} [clock_pin_slews] {
+        set over 0
+        foreach entry $pins {
+            if {[lindex $entry 2] > $repair(eco_clock_slew_ns)} {
+                set over 1
+            }
+        }
+        if {!$over} {
+            continue
+        }
+        set groups {}
+        foreach entry $pins {
+            lassign [[lindex $entry 0] getAvgXY] ok x y
+            set placed 0
+            for {set g 0} {$g < [llength $groups]} {incr g} {
+                lassign [lindex $groups $g] gx gy members
+                if {abs($x - $gx) + abs($y - $gy) <= $repair(eco_clock_group_um) * $dbu
+                    && [llength $members] < $::fanout_limit} {
+                    lset groups $g 2 [concat $members [list [list $x $y [lindex $entry 1]]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list [list $x $y [lindex $entry 1]]]]
+            }
+        }
+        foreach group $groups {
+            set members [lindex $group 2]
+            set sx 0.0
+            set sy 0.0
+            foreach member $members {
+                set sx [expr {$sx + [lindex $member 0]}]
+                set sy [expr {$sy + [lindex $member 1]}]
+            }
+            set n [llength $members]
+            insert_buffer -buffer_cell $repair(eco_clock_buffer) \
+                -load_pins [lmap member $members {lindex $member 2}] \
+                -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+                -buffer_name eco_clkslew_$buffers -net_name eco_clknet_slew_$buffers
+            incr buffers
+        }
+        incr fixed
+    }
+    puts "Clock pin slew: $fixed clock nets over $repair(eco_clock_slew_ns) ns, $buffers buffers"
+}
+
+# A port whose cells, antenna diodes and ties aside, are anything but one
+# buffer or delay cell gets a buffer beside it (sign-off took delay cells
+# at ports as buffers in run 09; its 13 misses were scan_in[3..7] into
+# scan gates and scan_out[0..7] from them). Clock ports are left.
+proc repair_port_buffers {} {
+    global repair dbu
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set port [get_ports -quiet [$bterm getName]]
+        if {$port eq "" || [sta::is_clock_src [sta::get_port_pin $port]]} {
+            continue
+        }
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^sg13g2_(antennanp|tiehi|tielo)$} $master]} {
+                lappend cells $master
+            }
+        }
+        if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^sg13g2_(buf_|dlygate)} [lindex $cells 0]])} {
+            continue
+        }
+        set box [$bterm getBBox]
+        insert_buffer -buffer_cell $repair(port_buffer) -net [get_nets [$net getName]] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name eco_portbuf_$added
+        puts "Port buffer: [plain_name $bterm] ([$bterm getIoType]) met [join $cells {, }]"
+        incr added
+    }
+    puts "Port buffers added: $added"
+}
 
 # ============================================================================
 # Repair
 # ============================================================================
 
 # The placement is legalized as a whole, since it is routed again after
-# the repair
+# the repair. Legalization first, so that inserted cells find the
+# legalizer set up.
+detailed_placement
 if {$mode eq "func"} {
-    repair_design -max_utilization $repair(max_utilization)
+    repair_port_buffers
+    puts "Clock pin slew before: [worst_clock_pin_slew]"
+    repair_clock_pin_slew
+    # The scan enable stands under case analysis in both modes, and its
+    # buffer tree is repaired with the case lifted
+    unset_case_analysis [get_ports scan_en]
+    repair_design -max_utilization $repair(max_utilization) \
+        -slew_margin $repair(eco_slew_margin) -cap_margin $repair(eco_cap_margin)
+    set_case_analysis 0 [get_ports scan_en]
 }
 repair_timing -setup -setup_margin $repair(eco_setup_margin) \
     -max_utilization $repair(max_utilization) -repair_tns 100
@@ -61,8 +252,8 @@ repair_timing -hold -hold_margin $repair(eco_hold_margin) \
 detailed_placement
 check_placement -verbose
 connect_supplies
+puts "Clock pin slew after: [worst_clock_pin_slew]"
 
-estimate_parasitics -placement
-read_spef $spef
+# Changed nets carry estimates, the others the extraction
 report_scenes $report_dir/eco_${mode}_after.txt
 write_db [expr {$mode eq "func" ? $checkpoint(eco_func) : $checkpoint(eco_repair)}]

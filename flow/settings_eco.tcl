@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# settings_eco.tcl
+# Settings of the repair on the extracted timing of the routed design
+# ----------------------------------------------------------------------------
+
+# Only the ECO stages read this file, so that a change here leaves the
+# stages up to detailed routing as they are. The two margins below stand
+# in settings_back_end.tcl too, from before this file, with the same
+# values; this file is read last.
+
+set repair(eco_setup_margin)       0.05
+set repair(eco_hold_margin)        0.05
+
+# Sign-off scales the extracted capacitance by corner: its SPEF files of
+# run 09 read C_UNIT 1.12 PF at slow_1p08V_125C and 0.88 PF at
+# fast_1p32V_m40C ('signoff help timing': slow with max RC, fast with min
+# RC). The ECO reads its own extraction with the same factors.
+set repair(eco_cap_scale)          {slow 1.12 fast 0.88}
+
+# Slew and capacitance are repaired with a margin in percent (run 09: the
+# scan-enable buffers 11% over their slew limit, the bank 0 readout_data
+# registers 32% over their capacitance limit)
+set repair(eco_slew_margin)        10
+set repair(eco_cap_margin)         10
+
+# Clock pins whose slew at the slow corner passes this bound on the
+# extracted design get a buffer beside them. Sign-off holds 150 ps at the
+# typical corner, and a leaf whose slew comes from its wire is about 1.2
+# times slower at the slow corner (run 09: need_q[23] 366 ps slow and 308
+# ps typical, its leaf buffer 650 um from its registers). Clock pins within
+# the group distance of the first pin of a group share one buffer, up to
+# the kit's fanout limit.
+set repair(eco_clock_slew_ns)      0.16
+set repair(eco_clock_group_um)     60
+set repair(eco_clock_buffer)       sg13g2_buf_8
+
+# Each switching port meets a buffer (sign-off electrical, port_buffers).
+# The scan inputs were joined to their chains after the ports were
+# buffered at placement (run 09: 13 ports with none).
+set repair(port_buffer)            sg13g2_buf_4
