@@ -80,11 +80,11 @@ route: global_route
 # the repaired placement is routed again
 eco: route
 	$(call stage,eco_func,$(BUILD)/14_eco_func.odb,\
-	    $(BUILD)/13_route.odb flow/eco.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    $(BUILD)/13_route.odb flow/eco.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_shift,$(BUILD)/14_eco_repair.odb,\
 	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route_slow.spef $(BUILD)/eco_route_fast.spef \
-	    flow/eco.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    flow/eco.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
 	    $(BUILD)/14_eco_repair.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\

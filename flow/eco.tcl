@@ -14,6 +14,7 @@ source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
 source flow/settings_eco.tcl
+source flow/clock_balance.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
@@ -225,6 +226,107 @@ proc repair_port_buffers {} {
     puts "Port buffers added: $added"
 }
 
+# Registers that the memory ports of a clock reach or that reach them,
+# as sign-off counts them in func (run 11: 320 for core_clk), clock gates
+# aside. The test ports reach every scan register and are left out.
+proc skew_port_registers {clock} {
+    set ports [get_ports [dict get $::repair(eco_port_skew_ports) $clock]]
+    set cells {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells]
+        }
+    }
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [lsort -unique $cells] -filter "name == CLK"] {
+        if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        foreach pin_clock [get_property $pin clocks] {
+            if {[get_property $pin_clock name] eq $clock} {
+                lappend pins $pin
+                break
+            }
+        }
+    }
+    return $pins
+}
+
+# Port registers more than the bound after the mean of their clock's
+# port registers lose a balance buffer on their own leaf's path, one a
+# round (run 11: u_readout_engine.position[0]_reg 0.543 ns after the mean
+# of core_clk's, behind seven balance buffers).
+proc trim_late_port_registers {clock} {
+    global repair
+    set removed 0
+    for {set round 0} {$round < 3} {incr round} {
+        set pins [skew_port_registers $clock]
+        set mean [mean_arrival $pins]
+        set trimmed {}
+        foreach pin $pins {
+            set value [arrival $pin]
+            if {$value eq "" || $value - $mean <= $repair(eco_port_skew_ns)} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+                set driver [driver_of $net]
+                if {$driver eq ""} {
+                    break
+                }
+                set inst [$driver getInst]
+                if {[lsearch -exact $trimmed $inst] >= 0} {
+                    break
+                }
+                set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+                if {[regexp {^(clkbal|grbal)_} [$inst getName]] && [llength $loads] == 1} {
+                    set input [[pin_of $inst A] getNet]
+                    puts [format "Port skew: %s %.3f ns after the mean %.3f, %s removed" \
+                        [get_full_name $pin] [expr {$value - $mean}] $mean [$inst getName]]
+                    foreach iterm $loads {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                    [pin_of $inst A] disconnect
+                    $driver disconnect
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $net
+                    lappend trimmed $inst
+                    incr removed
+                    break
+                }
+                set input [pin_of $inst A]
+                if {$input eq "NULL"} {
+                    break
+                }
+                set net [$input getNet]
+            }
+        }
+        if {![llength $trimmed]} {
+            break
+        }
+    }
+    puts "Port skew: $clock, $removed balance buffers removed"
+}
+
+proc report_port_skew {clock} {
+    set pins [skew_port_registers $clock]
+    set mean [mean_arrival $pins]
+    set worst 0.0
+    set where ""
+    foreach pin $pins {
+        set value [arrival $pin]
+        if {$value ne "" && abs($value - $mean) > abs($worst)} {
+            set worst [expr {$value - $mean}]
+            set where [get_full_name $pin]
+        }
+    }
+    puts [format "Port skew: %s, %d port registers, mean %.3f ns, worst %+.3f ns at %s" \
+        $clock [llength $pins] $mean $worst $where]
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -237,6 +339,11 @@ if {$mode eq "func"} {
     repair_port_buffers
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew
+    foreach clock $repair(eco_port_skew_clocks) {
+        report_port_skew $clock
+        trim_late_port_registers $clock
+        report_port_skew $clock
+    }
     # The scan enable stands under case analysis in both modes, and its
     # buffer tree is repaired with the case lifted
     unset_case_analysis [get_ports scan_en]

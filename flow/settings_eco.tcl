@@ -38,3 +38,13 @@ set repair(eco_clock_buffer)       sg13g2_buf_8
 # The scan inputs were joined to their chains after the ports were
 # buffered at placement (run 09: 13 ports with none).
 set repair(port_buffer)            sg13g2_buf_4
+
+# Sign-off holds the port registers of a clock within 500 ps of their
+# mean at each corner (3% of the period or 500 ps, with macros). Late ones
+# are brought back under this bound at the slow corner.
+set repair(eco_port_skew_clocks)   {core_clk}
+set repair(eco_port_skew_ns)       0.40
+set repair(eco_port_skew_ports) {
+    core_clk {desc_valid desc_data[*] fetch_ready sample_valid sample_data[*] raster_ready
+              desc_ready fetch_valid fetch_data[*] sample_ready raster_valid raster_data[*]}
+}
