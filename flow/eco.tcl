@@ -327,6 +327,97 @@ proc report_port_skew {clock} {
         $clock [llength $pins] $mean $worst $where]
 }
 
+# Useful skew: the leaf of a register that misses setup gets balance
+# buffers ahead of its driver, as far as the hold slack at the inputs and
+# the setup slack at the outputs of every register on that leaf allow
+# (run 12 at global route: merge entries captured 1.0 ns before the
+# free-space counters that launch into them).
+proc delay_failing_leaves {} {
+    global repair cts
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 0} {$round < $repair(eco_skew_rounds)} {incr round} {
+        set leaves [dict create]
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            set cell [get_cells -of_objects [get_property $path endpoint]]
+            if {[string match *gcp* [get_property $cell ref_name]]} {
+                continue
+            }
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$clock_pin eq ""} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $clock_pin] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set slack [get_property $path slack]
+            set name [$net getName]
+            if {![dict exists $leaves $name] || [dict get $leaves $name] > $slack} {
+                dict set leaves $name $slack
+            }
+        }
+        set changed 0
+        dict for {name slack} $leaves {
+            set net [$block findNet $name]
+            set room INF
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+                set inst_name [[$iterm getInst] getName]
+                foreach pin [get_pins -quiet $inst_name/*] {
+                    set direction [get_property $pin direction]
+                    if {[get_property $pin lib_pin_name] eq "CLK"} {
+                        continue
+                    }
+                    if {$direction eq "input"} {
+                        set value [get_property $pin slack_min]
+                        set margin $repair(eco_hold_margin)
+                    } else {
+                        set value [get_property $pin slack_max]
+                        set margin $repair(eco_setup_margin)
+                    }
+                    if {$value ni {"" INF -INF}} {
+                        set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+                    }
+                }
+            }
+            if {$room eq "INF"} {
+                continue
+            }
+            set delay [expr {min($repair(eco_setup_margin) - $slack, $room)}]
+            set count [expr {int($delay / $repair(eco_skew_step_ns))}]
+            set driver [driver_of $net]
+            if {$count < 1 || $driver eq ""} {
+                continue
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                set input A
+            } elseif {[regexp {gcp_} $master]} {
+                set input CLK
+            } else {
+                continue
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $cts(balance_buffer) \
+                    -load_pins [get_pins [$cell getName]/$input] \
+                    -buffer_name eco_skew_$added -net_name eco_skew_net_$added
+                incr added
+            }
+            incr changed
+        }
+        puts [format "Useful skew: round %d, %d failing leaves, %d delayed" $round [dict size $leaves] $changed]
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "Useful skew: $added buffers"
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -350,6 +441,7 @@ if {$mode eq "func"} {
     repair_design -max_utilization $repair(max_utilization) \
         -slew_margin $repair(eco_slew_margin) -cap_margin $repair(eco_cap_margin)
     set_case_analysis 0 [get_ports scan_en]
+    delay_failing_leaves
 }
 repair_timing -setup -setup_margin $repair(eco_setup_margin) \
     -max_utilization $repair(max_utilization) -repair_tns 100

@@ -48,3 +48,9 @@ set repair(eco_port_skew_ports) {
     core_clk {desc_valid desc_data[*] fetch_ready sample_valid sample_data[*] raster_ready
               desc_ready fetch_valid fetch_data[*] sample_ready raster_valid raster_data[*]}
 }
+
+# Useful skew ahead of the setup repair: rounds, and the delay of one
+# balance buffer at the slow corner, taken low so that a leaf does not
+# pass its room
+set repair(eco_skew_rounds)        3
+set repair(eco_skew_step_ns)       0.13
