@@ -418,6 +418,72 @@ proc delay_failing_leaves {} {
     puts "Useful skew: $added buffers"
 }
 
+# Drivers within the margin of their slew or capacitance limit at the
+# slow corner, from the timer's report of the worst pins. repair_design
+# buffers by its own wire estimate, about a third of the routed
+# capacitance of the long nets around the SRAMs, and leaves them (run 13:
+# 33 pins up to 434 fF against 300).
+proc drivers_over_limits {} {
+    global build_dir repair
+    set file $build_dir/eco_limits.rpt
+    report_check_types -max_slew -max_capacitance -max_count 2000 -scenes slow > $file
+    set drivers {}
+    set in [open $file r]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit value]} {
+            continue
+        }
+        if {$value * (1 + $repair(eco_long_net_margin) / 100.0) <= $limit} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} {
+            lappend drivers $driver
+        }
+    }
+    close $in
+    return $drivers
+}
+
+# Each driver gets a strong buffer beside it for its loads beyond the near
+# distance, an SRAM output for all. (replace_cell on a net read from the
+# SPEF stops the estimator with EST-0104.)
+proc repair_long_drivers {drivers} {
+    global repair dbu
+    set buffered 0
+    foreach driver $drivers {
+        set inst [$driver getInst]
+        set near [expr {[[$inst getMaster] isBlock] ? 0 : $repair(eco_long_net_near_um) * $dbu}]
+        lassign [$driver getAvgXY] ok x y
+        set far {}
+        foreach iterm [[$driver getNet] getITerms] {
+            if {$iterm eq $driver} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $near} {
+                lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        insert_buffer -buffer_cell $repair(eco_long_net_buffer) -load_pins $far \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_longbuf_$buffered -net_name eco_longnet_$buffered
+        incr buffered
+    }
+    puts "Long nets: [llength $drivers] drivers near their limits, $buffered buffers added"
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -427,6 +493,7 @@ proc delay_failing_leaves {} {
 # legalizer set up.
 detailed_placement
 if {$mode eq "func"} {
+    repair_long_drivers [drivers_over_limits]
     repair_port_buffers
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew

@@ -54,3 +54,10 @@ set repair(eco_port_skew_ports) {
 # pass its room
 set repair(eco_skew_rounds)        3
 set repair(eco_skew_step_ns)       0.13
+
+# Drivers within this margin (percent) of their slew or capacitance limit
+# at the slow corner get a strong buffer for their loads beyond the near
+# distance
+set repair(eco_long_net_margin)    15
+set repair(eco_long_net_buffer)    sg13g2_buf_8
+set repair(eco_long_net_near_um)   40
