@@ -510,6 +510,12 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     delay_failing_leaves
 }
+# The TAP's tree follows the chain ends' mean in shift, as in the repair
+# stage, for a routed database whose repair did not delay it (run 13:
+# the TAP 2.944 ns before the mean of tap_tck's port registers)
+if {$mode eq "shift"} {
+    balance_tap_tree [port_register_pins $cts(tap_port)] eco_tap_delay
+}
 repair_timing -setup -setup_margin $repair(eco_setup_margin) \
     -max_utilization $repair(max_utilization) -repair_tns 100
 repair_timing -hold -hold_margin $repair(eco_hold_margin) \
