@@ -83,7 +83,7 @@ eco: route
 	    $(BUILD)/13_route.odb flow/eco.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_shift,$(BUILD)/14_eco_repair.odb,\
-	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route_slow.spef $(BUILD)/eco_route_fast.spef \
+	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route_slow.spef $(BUILD)/eco_route_typ.spef $(BUILD)/eco_route_fast.spef \
 	    flow/eco.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\

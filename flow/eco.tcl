@@ -78,7 +78,15 @@ proc read_corner_spefs {} {
     }
 }
 
-uplevel #0 source flow/corners.tcl
+# The typical corner joins slow and fast here, since sign-off also times
+# hold there (run 13: 18 SRAM inputs at -0.100 ns typical, met at slow
+# and fast)
+define_corners {*}[dict keys $repair(eco_cap_scale)]
+foreach corner [dict keys $repair(eco_cap_scale)] {
+    foreach lib [set ${corner}_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
 wire_rc_every_scene
 foreach line [kit_rc_lines set_layer_rc] {
     eval $line

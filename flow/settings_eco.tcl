@@ -14,8 +14,9 @@ set repair(eco_hold_margin)        0.05
 # Sign-off scales the extracted capacitance by corner: its SPEF files of
 # run 09 read C_UNIT 1.12 PF at slow_1p08V_125C and 0.88 PF at
 # fast_1p32V_m40C ('signoff help timing': slow with max RC, fast with min
-# RC). The ECO reads its own extraction with the same factors.
-set repair(eco_cap_scale)          {slow 1.12 fast 0.88}
+# RC), and 1 PF at typ_1p20V_25C. The ECO reads its own extraction with
+# the same factors, at all three corners.
+set repair(eco_cap_scale)          {slow 1.12 typ 1.0 fast 0.88}
 
 # Slew and capacitance are repaired with a margin in percent (run 09: the
 # scan-enable buffers 11% over their slew limit, the bank 0 readout_data
