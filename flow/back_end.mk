@@ -198,19 +198,32 @@ checklist:
 	python3 scripts/checklist.py --report $(SIGNOFF_RUN)/report.json --build $(BUILD) \
 	    --run $(RUN_NAME) --commit $(RUN_COMMIT)
 
-# The checklist must fail on a malformed report
+# The checklist must fail on a malformed report, and on a missed target that no pending row covers
 checklist-selftest:
 	@mkdir -p $(BUILD)/logs
 	python3 scripts/checklist.py --report tests/cases/checklist_report.json \
-	    --build tests/cases/checklist_build --run test --commit HEAD --out $(BUILD)/logs/checklist_test.rst
+	    --build tests/cases/checklist_build --run test --commit HEAD \
+	    --pending tests/cases/checklist_pending --out $(BUILD)/logs/checklist_test.rst
+	@grep -qF '``decap_share``: test row: one row short' $(BUILD)/logs/checklist_test.rst || \
+	    { echo "checklist gave no cause for the decap target"; exit 1; }
 	@if python3 scripts/checklist.py --report tests/cases/checklist_broken_report.json \
 	        --build tests/cases/checklist_build --run test --commit HEAD \
+	        --pending tests/cases/checklist_pending \
 	        --out $(BUILD)/logs/checklist_broken.rst 2> $(BUILD)/logs/checklist_broken.log; then \
 	    echo "checklist passed a malformed report"; \
 	    exit 1; \
 	fi
 	@grep FAIL $(BUILD)/logs/checklist_broken.log
 	@echo "checklist failed on the malformed report, as it must"
+	@if python3 scripts/checklist.py --report tests/cases/checklist_report.json \
+	        --build tests/cases/checklist_build --run test --commit HEAD \
+	        --pending tests/cases/checklist_pending_without_decap \
+	        --out $(BUILD)/logs/checklist_uncovered.rst 2> $(BUILD)/logs/checklist_uncovered.log; then \
+	    echo "checklist passed a missed target without a cause"; \
+	    exit 1; \
+	fi
+	@grep '^FAIL checklist: Decap in every row' $(BUILD)/logs/checklist_uncovered.log
+	@echo "checklist failed on the missed target without a cause, as it must"
 
 # ============================================================================
 # Checks

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -88,6 +89,45 @@ def leading_number(item, unit, where):
 
 
 # ============================================================================
+# Pending list
+# ============================================================================
+
+def load_pending(path):
+    if not path.is_file():
+        raise Malformed(f"{path}: no such file")
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        match = re.match(r"^(\S+)\s+(\S.*)$", line)
+        if not match or any(not part for part in match.group(1).split(":", 2)):
+            raise Malformed(f"{path}:{number}: not a key and a reason: {line!r}")
+        rows.append((match.group(1), match.group(2).rstrip()))
+    return rows
+
+
+def causes(row, name, pending):
+    """The pending rows that cover a target, as signoff matches NAME:CHECK:ITEM"""
+    found = []
+    for key, reason in pending:
+        parts = key.split(":", 2)
+        if row.items is None:
+            if key == row.key:
+                found.append((key, reason))
+            continue
+        if len(parts) == 1:
+            continue
+        if not (fnmatch.fnmatchcase(name, parts[0]) or fnmatch.fnmatchcase(name, parts[0] + "-*")):
+            continue
+        if not fnmatch.fnmatchcase(row.key, parts[1]):
+            continue
+        if len(parts) == 3 and not any(fnmatch.fnmatchcase(item, parts[2]) for item in row.items):
+            continue
+        found.append((key, reason))
+    return found
+
+
+# ============================================================================
 # Own checks
 # ============================================================================
 
@@ -133,9 +173,13 @@ def summary(path, prefix):
 # ============================================================================
 
 class Row:
-    def __init__(self, target, limit):
+    # key is a sign-off check judged on items, or an own key of the pending list where items is None
+    def __init__(self, target, limit, key, items=None):
         self.target = target
         self.limit = limit
+        self.key = key
+        self.items = items
+        self.cause = None
         self.measured = "not measured"
         self.source = "-"
         self.verdict = "not measured"
@@ -169,7 +213,8 @@ def slack_rows(report, source):
     for kind in ("setup", "hold"):
         for mode in MODES:
             for corner in CORNERS:
-                row = Row(f"{kind.capitalize()}, {mode}, {corner}", "slack >= 0 ns")
+                row = Row(f"{kind.capitalize()}, {mode}, {corner}", "slack >= 0 ns", "slack",
+                          [f"{prefix}{kind}/{mode}/{corner}" for prefix in ("", "output_")])
                 rows.append(row)
                 items = [item for item in (item_of(report, "slack", f"{prefix}{kind}/{mode}/{corner}")
                                            for prefix in ("", "output_")) if item]
@@ -192,7 +237,7 @@ def slack_rows(report, source):
 def ir_rows(report, source):
     rows = []
     for rail in RAILS:
-        row = Row(f"Static IR drop, {rail}", f"<= {IR_LIMIT_PCT}% at the workload power")
+        row = Row(f"Static IR drop, {rail}", f"<= {IR_LIMIT_PCT}% at the workload power", "ir", [f"drop/{rail}"])
 
         def value_of(item, where):
             match = re.match(rf"\s*({NUMBER}) % \(at most ({NUMBER})\), ({NUMBER}) mV at (\S+)", item["text"])
@@ -210,7 +255,7 @@ def ir_rows(report, source):
 
 
 def antenna_row(report, source):
-    row = Row("Antenna violations", "none")
+    row = Row("Antenna violations", "none", "antenna", ["nets"])
 
     def value_of(item, where):
         match = re.match(r"\s*(\d+) nets break an antenna rule", item["text"])
@@ -221,9 +266,9 @@ def antenna_row(report, source):
 
 
 def deck_rows(report, source):
-    density = Row("Fill and density", "no density or fill rule broken")
-    drc = Row("DRC, filled GDS with spares", "no marker")
-    lvs = Row("LVS, filled GDS with spares", "clean")
+    density = Row("Fill and density", "no density or fill rule broken", "drc", [])
+    drc = Row("DRC, filled GDS with spares", "no marker", "drc", [])
+    lvs = Row("LVS, filled GDS with spares", "clean", "lvs", [])
 
     check = report["checks"].get("drc")
     if check is not None:
@@ -239,6 +284,8 @@ def deck_rows(report, source):
                 if item["status"] == "pass":
                     raise Malformed(f"report.json drc/{item['name']}: a rule item that passes")
             dense = [item["name"][5:] for item in rules if DENSITY_RULE.match(item["name"][5:])]
+            density.items = [f"rule/{rule}" for rule in dense]
+            drc.items = [item["name"] for item in check["items"] if item["status"] != "pass"]
             if density.measured == "not measured":
                 density.judge(", ".join(dense) or "none broken", source, not dense)
             count = report["figures"].get("drc_violations")
@@ -256,13 +303,14 @@ def deck_rows(report, source):
             lvs.measured = f"not measured ({'; '.join(texts) or 'no comparison'})"
         else:
             missed = [item["name"] for item in check["items"] if item["status"] != "pass"]
+            lvs.items = missed
             lvs.judge(f"{len(missed)} items differ" + (f" ({', '.join(missed[:4])})" if missed else ""), source,
                       check["status"] == "pass")
     return [density, drc, lvs]
 
 
 def gate_row(report, source):
-    row = Row("BIST and TAP, final netlist", "bench test=bist passes")
+    row = Row("BIST and TAP, final netlist", "bench test=bist passes", "gatesim", ["final/test=bist"])
     item = item_of(report, "gatesim", "final/test=bist")
     if item is None:
         return row
@@ -277,7 +325,7 @@ def throughput_rows(report, source):
     rows = []
     for figure, target, least in (("bench_peak_samples_per_clock", "Rate, one sample per column", 4.0),
                                   ("bench_mix_samples_per_clock", "Rate, decimation mix", 3.5)):
-        row = Row(target, f">= {least} samples per clock")
+        row = Row(target, f">= {least} samples per clock", "goals", [figure])
         if figure in report["figures"]:
             value = report["figures"][figure]
             row.judge(f"{value:.4f}", source, value >= least)
@@ -289,7 +337,7 @@ def outline_rows(report, layout, source):
     rows = []
     figures = report["figures"]
     for name, size in (("die", DIE_UM), ("core", CORE_UM)):
-        row = Row(f"Outline, {name}", f"{size[0]:,.2f} x {size[1]:,.2f} um")
+        row = Row(f"Outline, {name}", f"{size[0]:,.2f} x {size[1]:,.2f} um", "outline")
         keys = [f"{name}_width_um", f"{name}_height_um"]
         if all(key in figures for key in keys):
             width, height = (figures[key] for key in keys)
@@ -297,7 +345,7 @@ def outline_rows(report, layout, source):
             row.judge(f"{width:,.2f} x {height:,.2f} um", source, ok)
         rows.append(row)
 
-    row = Row("Utilization", f"<= {MAX_UTILIZATION_PCT:.0f}% of the core")
+    row = Row("Utilization", f"<= {MAX_UTILIZATION_PCT:.0f}% of the core", "utilization")
     found = layout.get("utilization")
     if found:
         ok, text = found[0]
@@ -317,12 +365,12 @@ def outline_rows(report, layout, source):
 
 def layout_rows(layout, source):
     rows = []
-    for item, target, limit, pattern in (
-            ("decap", "Decap in every row", ">= 5% of a row's cell width",
+    for item, key, target, limit, pattern in (
+            ("decap", "decap_share", "Decap in every row", ">= 5% of a row's cell width",
              rf"least decap share ({NUMBER})%.*?(\d+) rows short"),
-            ("spare_distance", "Spare group distance", "<= 200 um from any site",
+            ("spare_distance", "spare_distance", "Spare group distance", "<= 200 um from any site",
              rf"spare group ({NUMBER}) um")):
-        row = Row(target, limit)
+        row = Row(target, limit, key)
         found = layout.get(item)
         if found:
             ok, text = found[0]
@@ -337,7 +385,7 @@ def layout_rows(layout, source):
 
 
 def sim_rows(scan, reset, source):
-    row = Row("Scan shift, every chain", f"{SCAN_CHAINS} chains flush")
+    row = Row("Scan shift, every chain", f"{SCAN_CHAINS} chains flush", "scan_shift")
     if scan:
         passed, failed, failures = scan
         if passed + failed != SCAN_CHAINS:
@@ -346,7 +394,7 @@ def sim_rows(scan, reset, source):
                   failed == 0 and not failures)
     rows = [row]
 
-    row = Row("Control outputs after reset", "none unknown")
+    row = Row("Control outputs after reset", "none unknown", "reset_x")
     if reset:
         passed, failed, failures = reset
         if passed + failed != RESET_OUTPUTS:
@@ -383,8 +431,9 @@ def table(rows):
     for row in rows:
         if len(row.target) > WIDTHS[0]:
             raise Malformed(f"target name too long for the table: {row.target}")
+        verdict = row.verdict if row.cause is None else f"{row.verdict} ({row.cause})"
         cells = [[row.target]] + [textwrap.wrap(text, width) or [""] for text, width in zip(
-            (row.limit, row.measured, row.source, row.verdict), WIDTHS[1:])]
+            (row.limit, row.measured, row.source, verdict), WIDTHS[1:])]
         for index in range(max(len(cell) for cell in cells)):
             parts = [cell[index] if index < len(cell) else "" for cell in cells]
             lines.append(" ".join(f"{part:<{width}}" for part, width in zip(parts, WIDTHS)).rstrip())
@@ -392,10 +441,23 @@ def table(rows):
     return lines
 
 
-def write(path, rows, origin, verdict_text):
+def write(path, rows, groups, origin, verdict_text):
     met = sum(row.verdict == "met" for row in rows)
     missed = sum(row.verdict == "not met" for row in rows)
     unmeasured = sum(row.verdict == "not measured" for row in rows)
+
+    # Causes, one item for each set of pending rows
+    wrap = dict(width=72, subsequent_indent="   ", break_long_words=False, break_on_hyphens=False)
+    causes_text = []
+    for number, (found, targets) in enumerate(groups, 1):
+        causes_text += textwrap.wrap(f"{number}. " + "; ".join(targets) + ".", **wrap)
+        for key, reason in found:
+            # Reasons are free text; escaped so that RST shows them as written
+            reason = re.sub(r"(\w)_(?!\w)", r"\1\\_", re.sub(r"([\\*`|])", r"\\\1", reason))
+            causes_text += [""] + textwrap.wrap(f"``{key}``: {reason}", initial_indent="   ", **wrap)
+        causes_text.append("")
+    if not groups:
+        causes_text = ["No target is missed.", ""]
     lines = [
         f".. Generated by scripts/checklist.py {origin}. Do not edit.",
         "",
@@ -409,6 +471,8 @@ def write(path, rows, origin, verdict_text):
         "Each target of the specification is given in Table 1 with the figure",
         "that a run measured, the run and commit that measured it, and its",
         "verdict. A target that no run has measured is written as not measured.",
+        "A target that is not met gives in brackets the number of its cause in",
+        "Section 2.",
         "",
         f"Of {len(rows)} targets, {met} are met, {missed} are not met and {unmeasured} are not measured.",
         "",
@@ -416,7 +480,14 @@ def write(path, rows, origin, verdict_text):
         "",
         *table(rows),
         "",
-        "2 Sign-off verdict",
+        "2 Causes",
+        "========",
+        "",
+        "Each cause is the reason of the row of the pending list that covers",
+        "the targets, as written in the list.",
+        "",
+        *causes_text,
+        "3 Sign-off verdict",
         "==================",
         "",
         *textwrap.wrap(verdict_text, 72),
@@ -433,6 +504,8 @@ def main():
     parser.add_argument("--run", help="the run's name in runs/runs.rst, such as 07")
     parser.add_argument("--commit", help="the commit that the run built")
     parser.add_argument("--none", action="store_true", help="no run yet: every target is not measured")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"),
+                        help="the pending list, which gives the cause of each target not met")
     parser.add_argument("--out", type=Path, default=Path("doc/checklist.rst"))
     args = parser.parse_args()
 
@@ -440,7 +513,7 @@ def main():
         if args.report or args.build:
             parser.error("--none takes no run")
         empty = {"checks": {}, "figures": {}}
-        write(args.out, all_rows(empty, {}, None, None, "-"), "with --none, before any run",
+        write(args.out, all_rows(empty, {}, None, None, "-"), [], "with --none, before any run",
               "No report.json of a sign-off run was given, so no target is measured here. "
               "Run 04, the last whole sign-off run, is recorded in runs/r04_full_pass.rst.")
         print(f"checklist: {args.out}, no run")
@@ -461,14 +534,40 @@ def main():
         scan = summary(args.build / "sim/scan_shift/scan_shift.log", "SCAN")
         reset = summary(args.build / "sim/reset_x/reset_x.log", "RESET")
         rows = all_rows(report, layout, scan, reset, source)
+        pending = load_pending(args.pending)
     except Malformed as error:
-        print(f"checklist: FAIL {error}", file=sys.stderr)
+        print(f"FAIL checklist: {error}", file=sys.stderr)
+        return 1
+
+    # A cause for each target not met
+    groups = []
+    uncovered = []
+    for row in rows:
+        if row.verdict != "not met":
+            continue
+        found = causes(row, report["name"], pending)
+        if not found:
+            uncovered.append(row)
+            continue
+        for number, (known, targets) in enumerate(groups, 1):
+            if known == found:
+                targets.append(row.target)
+                row.cause = number
+                break
+        else:
+            groups.append((found, [row.target]))
+            row.cause = len(groups)
+    for row in uncovered:
+        key = row.key if row.items is None else f"{report['name']}:{row.key}"
+        print(f"FAIL checklist: {row.target} is not met, and no row of {args.pending} covers it ({key})",
+              file=sys.stderr)
+    if uncovered:
         return 1
 
     skipped = ", ".join(report["not_run"]) or "none"
     verdict_text = (f"The sign-off run {report['name']} (run {args.run}, commit {commit}) ended in SIGNOFF "
                     f"{report['verdict']}. Checks not run: {skipped}.")
-    write(args.out, rows, f"from {args.report} and {args.build}", verdict_text)
+    write(args.out, rows, groups, f"from {args.report}, {args.build} and {args.pending}", verdict_text)
     print(f"checklist: {args.out}, {sum(row.verdict == 'met' for row in rows)} of {len(rows)} targets met")
     return 0
 
