@@ -101,6 +101,20 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "only word transfers exist, and HTRANS[1] alone separates NONSEQ and SEQ from IDLE and BUSY"
 
 # ------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------
+
+# The LEF abstract and the timing models of func at each corner, as
+# make views writes them from the final database
+[[rebuilt]]
+committed = "views/wrangel_ras.lef"
+built     = "$build/views/wrangel_ras.lef"
+
+[[rebuilt]]
+committed = "views/wrangel_ras_*.lib"
+built     = "$build/views/wrangel_ras_*.lib"
+
+# ------------------------------------------------------------------
 # Power and IR drop
 # ------------------------------------------------------------------
 
