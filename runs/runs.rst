@@ -21,7 +21,9 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 08    2b66bbf      clock tree       -        -        -        -          -     -           -
 09    c0f9028 (8)  filled GDS       -0.841   -5.381   -0.462   0          0     41,270      739,782
 10    a8fc83b      clock tree       -2.804   -656.7   -0.361   -          -     -           -
-11    c0f9028      ECO route (9)    -        -        -        -          -     -           -
+11    c0f9028 (9)  filled GDS       -0.637   -11.43   -0.199   0          0     41,142      736,372
+13    c2ccfee (10) filled GDS       -0.200   -2.002   -0.142   0          0     41,297      739,114
+14    2873e8e (11) detailed route   -        -        -        0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -37,7 +39,12 @@ Run 06 timing is the flow's estimate on the global routes. Runs 06 to 10
 are recorded in r06_clock_balance.rst, runs 07, 09 and 11 in
 r07_routed.rst. (8) Final stage, GDS and fill of that commit on a routed
 database of earlier stages, without an ECO; timing is sign-off's. Run 09
-is the run recorded in runs/signoff.csv. (9) Detailed route of the ECO
-not finished at the stop. Runs 08 and 10 were stopped after the tree:
+is the run recorded in runs/signoff.csv. (9) Run 07's routed database
+through the ECO of that commit; timing is sign-off's. (10) Run 07's
+routed database through the ECO of that commit, and its final stage,
+GDS and fill; timing is sign-off's. (11) Run 07's routed database
+through the ECO of that commit, stopped in its detailed route at 9
+violations. Runs 11 to 14 are recorded in
+r11_eco.rst. Runs 08 and 10 were stopped after the tree:
 run 08's register spread widened to 3.57-4.98 ns; run 10's figures are
 the flow's after the tree.

@@ -112,8 +112,8 @@ It runs the bench, coverage and mutants through `signoff`, the unit
 test of the merge buffer and bank port, the flow through global
 placement with its checks, the floorplan checks and their self-test,
 the port-name check of the netlist view, the BIST fault check and its
-self-test, the checklist self-test, and the early sign-off on the
-placed database.
+self-test, the checklist and IR report self-tests, and the early
+sign-off on the placed database.
 
 | Command | Result |
 |---|---|
