@@ -146,6 +146,7 @@ set route(clock_min_layer)         Metal3
 set route(antenna_cell)            sg13g2_antennanp
 set route(antenna_iterations)      5
 set route(antenna_margin)          30
+set route(antenna_rounds)          5
 set route(droute_passes)           64
 set route(rcx_rules)               $platform/rcx_patterns.rules
 
