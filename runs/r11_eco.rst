@@ -121,3 +121,54 @@ converged more slowly than run 13's (9 violations after 2 hours 25
 minutes at 5 threads, still in the first route before the antenna
 rounds) and was stopped to land this session, so run 14 has no
 sign-off.
+
+Run 12
+======
+
+Run 12 is the first ``make signoff THREADS=6`` in a fresh clone. The
+stages up to detailed routing ran at commit e331310 and the rest at
+93b5601, whose inputs to those stages are the same, so make found them
+up to date. Table 3 gives the wall time of each stage.
+
+Table 3. Stage times of run 12 at 6 threads.
+
+=================== ========== =================== ==========
+Stage               Minutes    Stage               Minutes
+=================== ========== =================== ==========
+synthesis           0.5        detailed route      136
+placement           1.5        ECO repair          3.5
+scan, spares        0.3        ECO route           153
+clock tree          3.0        final, GDS, fill    3.0
+repair              2.5        views               3.5
+global route        18         sign-off            27
+own checks          3.2
+=================== ========== =================== ==========
+
+Its global route read -1.276 ns (run 09: -0.424 ns with the kit's
+Liberty files). Timed with the kit's files, the same global routes read
+-1.427 ns, so the Liberty change is not the cause; the placement and
+tree came out differently from synthesis on. On its extraction the ECO
+took setup from -1.297 to -0.179 ns (71 long-net buffers, 39 clock-pin
+buffers, 24 useful-skew buffers, 217 repair buffers) and hold from
+-0.767 to +0.050 ns. After the new route sign-off read:
+
+- setup -0.613 ns slow (bank 0 ``readout_data_valid`` into the enable
+  of the plane-4 count gate), 180 endpoints;
+- hold -0.104 ns slow, -0.136 ns typical, -0.133 ns fast, removal
+  -0.089 ns on one bank register;
+- port registers 0.641 ns from their mean on core_clk and 0.584 ns on
+  ahb_hclk, tap_tck port registers 2.932 ns apart in ``shift``;
+- 24 slew and 5 capacitance misses (``readout_data`` registers, 450.2 fF);
+- one antenna violation (``net19902``, ratio 213.75), left by the third
+  antenna round of the ECO route;
+- clock-pin slew, port buffers, DRC (0 markers), LVS, IR drop (0.480%
+  VDD, 0.453% VSS) and power (97.35 mW) pass.
+
+The own checks pass scan shift (8 of 8 chains), reset (0 of 15
+unknown), BIST faults (4 of 4), decap (least 6.4%) and spares (194.0
+um), and fail core_clk skew (2.357 ns slow) and the bank 7 SRAM lead
+(1.629 ns against 1.50). The release run on the same build gives SIGNOFF
+FAIL. The gap between the ECO's estimate and sign-off (about 0.4 ns on
+run 12, 0.2 ns on run 13) comes from routing the whole placement again.
+A routed ECO that keeps the unchanged wires would remove it, and the
+router's faults on its own wire ends (DRT-1010) stand in the way.

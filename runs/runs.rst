@@ -22,6 +22,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 09    c0f9028 (8)  filled GDS       -0.841   -5.381   -0.462   0          0     41,270      739,782
 10    a8fc83b      clock tree       -2.804   -656.7   -0.361   -          -     -           -
 11    c0f9028 (9)  filled GDS       -0.637   -11.43   -0.199   0          0     41,142      736,372
+12    93b5601 (12) filled GDS       -0.613   -26.02   -0.136   0          0     41,136      735,585
 13    c2ccfee (10) filled GDS       -0.200   -2.002   -0.142   0          0     41,297      739,114
 14    2873e8e (11) detailed route   -        -        -        0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
@@ -39,12 +40,14 @@ Run 06 timing is the flow's estimate on the global routes. Runs 06 to 10
 are recorded in r06_clock_balance.rst, runs 07, 09 and 11 in
 r07_routed.rst. (8) Final stage, GDS and fill of that commit on a routed
 database of earlier stages, without an ECO; timing is sign-off's. Run 09
-is the run recorded in runs/signoff.csv. (9) Run 07's routed database
+was the run recorded in runs/signoff.csv before run 12. (9) Run 07's routed database
 through the ECO of that commit; timing is sign-off's. (10) Run 07's
 routed database through the ECO of that commit, and its final stage,
 GDS and fill; timing is sign-off's. (11) Run 07's routed database
 through the ECO of that commit, stopped in its detailed route at 9
-violations. Runs 11 to 14 are recorded in
+violations. (12) ``make signoff`` from a clean checkout, every stage
+of that commit; timing is sign-off's, and run 12 is the run recorded in
+runs/signoff.csv. Runs 11 to 14 are recorded in
 r11_eco.rst. Runs 08 and 10 were stopped after the tree:
 run 08's register spread widened to 3.57-4.98 ns; run 10's figures are
 the flow's after the tree.

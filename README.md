@@ -8,7 +8,7 @@ is one flat block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAMs,
 full scan in eight chains, clock gating, and March C- memory BIST under
 an IEEE 1149.1 TAP.
 
-![Routed layout, run 09](runs/r09_layout.png)
+![Routed layout, run 12](runs/r12_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), integration
@@ -17,44 +17,63 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The recorded sign-off run is run 09
-(runs/r07_routed.rst, runs/signoff.csv): the whole `signoff run` on a
-routed, filled GDS of the outline at freeze (core 2,478.24 by 1,651.86
-um, die 2,502.24 by 1,674.54 um) gives SIGNOFF OPEN, with 26 checks
-passing and slack, clocks and electrical failing, each on its row of
-signoff/pending. DRC (0 markers with density), LVS, structure, antenna,
-power, IR drop and gate-level simulation pass. Run 09 had no ECO.
+The design is not signed off. Run 12 is the first `make signoff` from a
+clean checkout (commit 93b5601, build in a fresh clone, recorded in
+runs/signoff.csv): every stage from synthesis through the ECO, the
+filled GDS, the views, the whole `signoff run` and the own checks. It
+gives SIGNOFF FAIL with 24 checks passing. Slack, clocks and electrical
+fail on their rows of signoff/pending, and antenna (one net at ratio
+213.75 against 200) fails outright. The own checks pass scan shift,
+reset, BIST faults, decap and spares, and fail core_clk skew and the
+bank 7 SRAM lead. The release run on the same build (`--release`) gives SIGNOFF
+FAIL with antenna, slack, clocks, electrical and record failing. DRC, LVS, structure, IR drop, power,
+gate-level simulation, equivalence and crossings pass. Runs are listed
+in runs/runs.rst, and the ECO runs 11 to 14 in runs/r11_eco.rst.
 
 RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
 Table 1 gives each target against its measured result. Every figure
-names its run (runs/runs.rst). Runs 07 and 09 used the flow of commit
-c0f9028 for their last stages on routed databases of earlier stages.
+names its run. Run 13 is run 07's routed database through the ECO of
+commit c2ccfee, whose sign-off came closest (setup -0.200 ns, hold
+-0.142 ns).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 09, bench `test=workload` |
-| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 09, bench `test=mix` |
-| Bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.3% lines, 95.3% branches; 28 of 30 and 17 of 20 | run 09 |
-| Gate-level bench, synthesised and final netlists | pass | pass | run 09 |
-| Setup, slow corner, both modes | slack >= 0 | -0.841 ns in func (readout return), shift met | run 09 |
-| Hold, slow, typical and fast corners | slack >= 0 | -0.462, -0.229, -0.134 ns | run 09 |
-| Static IR drop per rail | 1.6% at the workload | 0.543% VSS, 0.489% VDD | run 09 |
-| Power on `test=workload` | none | 96.05 mW (SRAMs 64.0, clock 13.5) | run 09 |
-| Antenna violations | none | 0 | run 09 |
-| PDK fill, density, DRC | clean | 0 markers | run 09 |
-| LVS on the filled GDS with spares | clean | clean | run 09 |
-| Decap share in every row | >= 5% of cell width | 7 rows at 0% | run 09, scripts/check_layout.tcl |
-| Spare group within 200 um of any site | yes | 194.8 um | run 09, scripts/check_layout.tcl |
-| Clock skew, core_clk | 0.43 ns (5% of the period) | 1.460 ns slow | run 09, scripts/check_layout.tcl |
-| SRAM clock lead | 0.70 to 1.50 ns | 0.87 to 1.24 ns slow | run 09, scripts/check_layout.tcl |
-| Scan shift through every chain | 8 chains | 8 of 8 | run 09, scripts/check_scan_shift.sh |
-| Memory BIST and TAP, final netlist | pass, faults detected | pass, 3 of 3 stuck bits detected | run 09, scripts/check_bist_faults.sh |
-| No unknown control output after reset | 0 | 0 of 15 | run 09, scripts/check_reset_x.sh |
-| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 09 |
-| Utilization | 52% | 53.35% routed | run 09 |
-| Instances | about 35,000 | 41,270 placed cells | run 09 |
+| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 12, bench `test=workload` |
+| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 12, bench `test=mix` |
+| Bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.3% lines, 95.3% branches; 28 of 30 and 17 of 20 | run 12 |
+| Gate-level bench, synthesised and final netlists | pass | pass | run 12 |
+| Setup, slow corner, both modes | slack >= 0 | -0.613 ns in func (readout valid into a count-gate enable), shift met | run 12 (run 13: -0.200 ns) |
+| Hold, slow, typical and fast corners | slack >= 0 | -0.104, -0.136, -0.133 ns | run 12 (run 13: -0.125, -0.100, -0.142 ns) |
+| Static IR drop per rail | 1.6% at the workload | 0.453% VSS, 0.480% VDD | run 12 |
+| Power on `test=workload` | none | 97.35 mW | run 12 |
+| Antenna violations | none | 1 net (ratio 213.75) | run 12 (run 13: 0) |
+| PDK fill, density, DRC | clean | 0 markers | run 12 |
+| LVS on the filled GDS with spares | clean | clean | run 12 |
+| Decap share in every row | >= 5% of cell width | 6.4%, 0 rows short | run 12, scripts/check_layout.tcl (run 13: 6.4%, 0 rows short) |
+| Spare group within 200 um of any site | yes | 194.0 um | run 12, scripts/check_layout.tcl |
+| Clock skew, core_clk | 0.43 ns (5% of the period) | 2.357 ns slow, 1.056 ns fast | run 12, scripts/check_layout.tcl |
+| SRAM clock lead | 0.70 to 1.50 ns | 1.10 to 1.63 ns slow (bank 7 over) | run 12, scripts/check_layout.tcl |
+| Scan shift through every chain | 8 chains | 8 of 8 | run 12, scripts/check_scan_shift.sh |
+| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 12, scripts/check_bist_faults.sh |
+| No unknown control output after reset | 0 | 0 of 15 | run 12, scripts/check_reset_x.sh |
+| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 12 |
+| Utilization | 52% | 53.18% routed | run 12 |
+| Instances | about 35,000 | 41,136 placed cells | run 12 |
+
+The checklist of every target against run 12 is doc/checklist.rst, with
+the cause of each miss. The IR drop of run 12, with the current at each feed tap and
+the maps, is runs/r12_ir_report.rst.
+
+## Release
+
+Release 1.0 is not made. `signoff run signoff/wrangel_ras.toml
+--release` on run 12's build (commit 93b5601) gives SIGNOFF FAIL: 24
+checks pass and antenna, slack, clocks, electrical and record fail. The
+design is not signed off, and the hand-off views in views/ (LEF and the
+func timing models at three corners, held by `[[rebuilt]]`) come from
+that run's final database.
 
 ## Closed and open
 
@@ -63,35 +82,39 @@ and the ten SRAMs; bench of twelve runs; RTL freeze; the outline at
 freeze in the floorplan; the flow reading sign-off's Liberty files; DRC
 with the fixed-grid fill; per-port tie cells (structure and scan chain
 0); the memory BIST fault check on RTL and both netlists; mutants 17
-and 94 caught by the bench, 9, 18, 93 and 101 argued in plan Section
-12.5; hand-off views at three corners, pin table, checklist and IR
-generators and the integration notes; a recorded sign-off run.
+and 94 caught by the bench, 9, 18, 93, 101 and 107 argued in plan
+Section 12.5; the ECO on the extracted timing with sign-off's corner
+capacitance and a new route; port buffers and decap in every row (run
+13); hand-off views at three corners, LEF and Liberty committed under
+`[[rebuilt]]`, pin table, the IR report with tap currents that sum to
+the drawn current, the checklist with causes, and the integration
+notes; a `make signoff` from a clean checkout (run 12).
 
 Open:
 
-- Setup -0.841 ns (readout return over the macros) and hold -0.462 ns,
-  in run 09, which had no ECO. The ECO's incremental detailed route
-  does not converge on this router (DRT-1010 on wire ends at off-grid
-  SRAM pins and ports, then about 580,000 violations); the ECO now
-  repairs on the extracted timing and routes the repaired placement
-  again. Run 11 took run 07 through it to a routed database with 0
-  router violations, which has not been signed off.
-- Clock-pin slew 307.64 ps and tap_tck port skew 2.956 ns in shift; the
-  shift repair now delays the TAP tree (commit 736a993), not routed.
-- Electrical: scan-enable slew and readout_data capacitance at slow.
-- Decap in 7 rows and core_clk skew 1.460 ns (own checks); the ECO
-  route tops up decap (commit a44f1ed), not routed.
+- Setup -0.613 ns and hold -0.136 ns in run 12. The ECO repairs on its
+  own extraction (run 12: -1.297 ns to -0.179 ns, hold to +0.05 ns) and
+  then routes the whole placement again, and the new route lengthens
+  the long nets over the macros, so sign-off reads about 0.4 ns less
+  than the ECO's estimate. The ECO on run 07's routed database (run 13)
+  reached -0.200 ns.
+- Clocks: port registers 0.641 ns (core_clk) and 0.584 ns (ahb_hclk)
+  from their mean at slow, and tap_tck port registers 2.932 ns apart in
+  shift, in run 12.
+- Electrical: 24 slew and 5 capacitance misses on long nets in run 12.
+- Antenna: one net in run 12, left by the last antenna round. The rounds
+  now run until the check is clean (commit 0f706c5), not yet run.
+- core_clk register skew (own check, 0.43 ns): 2.357 ns at slow in run
+  12 (run 13: 1.792 ns); four approaches to the clock balance have not
+  held it. The bank 7 SRAM lead is 1.629 ns at slow in run 12, over
+  the plan's 1.50 ns.
 - The allocation path from the crossbar into the merge entries and the
-  bank read-modify-write remain the tightest paths at global route; an
-  RTL retime of the allocation path was not started.
-- `make signoff` from a clean checkout has not been run: runs 07 and 09
-  were assembled from stages of several commits (runs/r07_routed.rst).
-- The release (issue 9, section 4), the checklist report from a closing
-  run, and the congestion map picture are not done. The tap-current
-  table of scripts/ir_report.py does not sum to the drawn current on
-  sign-off's output.
-- Mutant 107 (command acknowledge one cycle late) survives: the
-  specification gives no bound on crossing latency.
+  bank read-modify-write remain the tightest paths; an RTL retime of
+  the allocation path was not started.
+- The ECO of commit 2873e8e and later (typical corner, long-net
+  buffers, useful skew, port-skew trim, TAP delay in shift) did not
+  finish a routed run (run 14 was stopped in its detailed route).
+- The congestion map picture is not made.
 - Saturation at 32,767 is covered by the unit test only.
 
 ## Tools
