@@ -27,7 +27,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 .PHONY: scan spares cts repair decap global_route route eco final gds views back_end signoff \
-        pin-table pin-table-selftest ir-report ir-report-selftest checklist checklist-selftest \
+        pin-table pin-table-selftest ir-report ir-report-selftest congestion-map checklist checklist-selftest \
         check-scan-shift check-reset-x check-layout check-bist-faults-final check-back-end \
         check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
 
@@ -63,7 +63,7 @@ repair: cts
 
 decap: repair
 	$(call stage,decap,$(BUILD)/11_decap.odb,\
-	    $(BUILD)/10_repair.odb flow/decap.tcl $(SETTINGS) $(BACK_END),\
+	    $(BUILD)/10_repair.odb flow/decap.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END),\
 	    $(OPENROAD) flow/decap.tcl)
 
 global_route: decap
@@ -192,6 +192,18 @@ ir-report-selftest:
 	fi
 	@grep '^FAIL ir_report' $(BUILD)/logs/ir_report_broken.log
 	@echo "ir_report failed on the broken sign-off output, as it must"
+
+# The global route's congestion heat map (picture and table) and the
+# router's own overflow table, on the global-route checkpoint
+congestion-map: global_route
+	@mkdir -p $(BUILD)/reports/congestion $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen WRANGEL_CONGESTION_OUT=$(BUILD)/reports/congestion \
+	    $(OPENROAD) flow/congestion_map.tcl > $(BUILD)/logs/congestion_map.log 2>&1
+	@sed -n '/GRT-0096/,/^Total /p' $(BUILD)/logs/congestion_map.log > $(BUILD)/reports/congestion/overflow_table.txt
+	@grep -q '^Total ' $(BUILD)/reports/congestion/overflow_table.txt || \
+	    { echo "congestion-map: no final congestion table in the log"; exit 1; }
+	@cat $(BUILD)/reports/congestion/overflow_table.txt >> $(BUILD)/reports/congestion/congestion_summary.txt
+	@cat $(BUILD)/reports/congestion/congestion_summary.txt
 
 checklist:
 	$(if $(RUN_NAME),,$(error RUN_NAME and RUN_COMMIT name the run that the checklist reports))

@@ -101,9 +101,7 @@ set repair(route_setup_margin)     0.3
 set repair(route_slew_margin)      20
 set repair(route_cap_margin)       20
 
-# On the extracted timing of the routed design, before it is routed again
-set repair(eco_setup_margin)       0.05
-set repair(eco_hold_margin)        0.05
+# The ECO's margins are in settings_eco.tcl, which only the ECO stages read
 
 # ============================================================================
 # Decap and spares

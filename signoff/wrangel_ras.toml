@@ -120,9 +120,11 @@ built     = "$build/views/wrangel_ras_*.lib"
 
 # Peak power over the workload's accepted beats only, so that reset and
 # the initial clear do not dilute it. The ten taps of each rail are the
-# chip's TopMetal2 feeds at x = (2i+1)W/10 (VDD) and 40 um east (VSS) on
-# the north and south edges, 1 um inside the die at RTL freeze of
-# 2,502.24 by 1,674.54 um (plan Section 11.1).
+# points where the chip's TopMetal2 feeds land on the block's TopMetal1
+# trunks, at x = (2i+1)W/10 (VDD) and 40 um east (VSS) on the north and
+# south edges, 1 um inside the die at RTL freeze of 2,502.24 by
+# 1,674.54 um (plan Section 11.1). Sign-off takes them as sources on
+# TopMetal1, the block's top layer.
 [power]
 workload = "test=workload"
 from_ns  = "first_beat_ns"
