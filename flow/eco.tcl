@@ -426,6 +426,53 @@ proc delay_failing_leaves {} {
     puts "Useful skew: $added buffers"
 }
 
+# The SRAM lead (own layout check: the mean arrival of the flops at an
+# SRAM's pins less its clock's, 0.70 to 1.50 ns at the slow corner) grows
+# when the clock-pin buffers and useful skew delay the flops around an
+# SRAM (run 12: bank 7 at 1.629 ns). Balance buffers on the SRAM's clock
+# pin bring a lead over the bound back under it; the setup and hold
+# repair that follow see the later read data.
+proc macro_lead {inst} {
+    set values [lmap pin [macro_flops $inst] {arrival $pin}]
+    set values [lsearch -all -inline -not -exact $values ""]
+    set clock [arrival [get_pins [$inst getName]/A_CLK]]
+    if {![llength $values] || $clock eq ""} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values] - $clock}]
+}
+
+proc hold_macro_leads {} {
+    global repair cts
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        for {set round 0} {$round < 4} {incr round} {
+            set lead [macro_lead $inst]
+            if {$lead eq "" || $lead <= $repair(eco_macro_lead_ns)} {
+                break
+            }
+            set count [expr {max(1, int(0.67 * ($lead - $repair(eco_macro_lead_ns) + $cts(balance_tolerance_ns))
+                                        / $cts(balance_step_ns)))}]
+            puts [format "SRAM lead: %s %.3f ns, %d balance buffers on its clock pin" \
+                [$inst getName] $lead $count]
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $cts(balance_buffer) \
+                    -load_pins [get_pins [$inst getName]/A_CLK] \
+                    -buffer_name eco_lead_$added -net_name eco_lead_net_$added
+                incr added
+            }
+        }
+        set lead [macro_lead $inst]
+        if {$lead ne ""} {
+            puts [format "SRAM lead: %s %.3f ns" [$inst getName] $lead]
+        }
+    }
+    puts "SRAM lead: $added balance buffers"
+}
+
 # Drivers within the margin of their slew or capacitance limit at the
 # slow corner, from the timer's report of the worst pins. repair_design
 # buffers by its own wire estimate, about a third of the routed
@@ -517,6 +564,7 @@ if {$mode eq "func"} {
         -slew_margin $repair(eco_slew_margin) -cap_margin $repair(eco_cap_margin)
     set_case_analysis 0 [get_ports scan_en]
     delay_failing_leaves
+    hold_macro_leads
 }
 # The TAP's tree follows the chain ends' mean in shift, as in the repair
 # stage, for a routed database whose repair did not delay it (run 13:

@@ -43,12 +43,19 @@ set repair(port_buffer)            sg13g2_buf_4
 # Sign-off holds the port registers of a clock within 500 ps of their
 # mean at each corner (3% of the period or 500 ps, with macros). Late ones
 # are brought back under this bound at the slow corner.
-set repair(eco_port_skew_clocks)   {core_clk}
+set repair(eco_port_skew_clocks)   {core_clk ahb_hclk}
 set repair(eco_port_skew_ns)       0.40
 set repair(eco_port_skew_ports) {
     core_clk {desc_valid desc_data[*] fetch_ready sample_valid sample_data[*] raster_ready
               desc_ready fetch_valid fetch_data[*] sample_ready raster_valid raster_data[*]}
+    ahb_hclk {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*]
+              ahb_hready ahb_hresetn ahb_hrdata[*] ahb_hreadyout ahb_hresp}
 }
+
+# An SRAM's lead over its flops (own check: 0.70 to 1.50 ns at slow) is
+# brought under this bound by buffers on its clock pin, leaving room for
+# the route
+set repair(eco_macro_lead_ns)      1.35
 
 # Useful skew ahead of the setup repair: rounds, and the delay of one
 # balance buffer at the slow corner, taken low so that a leaf does not
