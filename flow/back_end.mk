@@ -86,8 +86,12 @@ eco: route
 	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route_slow.spef $(BUILD)/eco_route_typ.spef $(BUILD)/eco_route_fast.spef \
 	    flow/eco.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_tap,$(BUILD)/14_eco_tap.odb,\
+	    $(BUILD)/14_eco_repair.odb $(BUILD)/eco_route_slow.spef \
+	    flow/eco_tap.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    $(OPENROAD) flow/eco_tap.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_repair.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
+	    $(BUILD)/14_eco_tap.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 
 final: eco

@@ -206,18 +206,82 @@ proc port_register_pins {clock} {
     return $pins
 }
 
+# The input pins of a net's loads
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Whether a clock net reaches a clock mux through its buffers, inverters
+# and clock gates
+proc reaches_clock_mux {net depth} {
+    if {$depth > 80} {
+        return 0
+    }
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match *clk_mux* [$inst getName]]} {
+            return 1
+        }
+        foreach out [$inst getITerms] {
+            if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"
+                && ![[$inst getMaster] isSequential]
+                && [reaches_clock_mux [$out getNet] [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Groups of load pins, one group a net, whose branches reach no clock mux:
+# below a load that does, its own branches are searched
+proc tap_only_loads {net depth} {
+    set sets {}
+    set here {}
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match *clk_mux* [$inst getName]]} {
+            continue
+        }
+        set out ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate getIoType] eq "OUTPUT" && [$candidate getNet] ne "NULL"} {
+                set out [$candidate getNet]
+            }
+        }
+        if {$out ne "" && ![[$inst getMaster] isSequential] && $depth < 80
+            && [reaches_clock_mux $out [expr {$depth + 1}]]} {
+            lappend sets {*}[tap_only_loads $out [expr {$depth + 1}]]
+        } else {
+            lappend here [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $here]} {
+        lappend sets $here
+    }
+    return $sets
+}
+
 # Buffers ahead of the TAP's tree, on every load of the test clock port
 # but the clock muxes, until the TAP's registers reach the mean of the
 # port registers less the lag. Returns the buffers added.
 proc balance_tap_tree {target_pins prefix} {
     global cts
     set tap_pins [get_pins -quiet -of_objects [get_cells -quiet u_tap_controller.*] -filter "name == CLK"]
-    set tap_net [[find_port $cts(tap_port)] getNet]
-    set loads {}
-    foreach iterm [$tap_net getITerms] {
-        if {![string match *clk_mux* [[$iterm getInst] getName]]} {
-            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
+    # The delay goes on the branches of tap_tck's tree that reach no
+    # clock mux. The tree's root, the port's buffer and earlier delay
+    # cells also feed the muxes, and a delay there moves the chain
+    # registers with the TAP (run 14: the TAP 2.96 ns ahead in sign-off
+    # after 19 delay cells ahead of the tree's root).
+    set load_sets [tap_only_loads [[find_port $cts(tap_port)] getNet] 0]
+    if {![llength $load_sets]} {
+        error "balance_tap_tree: no branch of $cts(tap_port) that reaches the TAP without a clock mux"
     }
     set target [mean_arrival $target_pins]
     set added 0
@@ -239,11 +303,19 @@ proc balance_tap_tree {target_pins prefix} {
             set count [expr {max(1, int(0.67 * $deficit / $cts(balance_step_ns)))}]
         }
         for {set k 0} {$k < $count} {incr k} {
-            insert_buffer -buffer_cell $cell -load_pins $loads \
-                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
-            incr added
+            set load_sets [lmap loads $load_sets {
+                insert_buffer -buffer_cell $cell -load_pins $loads \
+                    -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+                incr added
+                set loads
+            }]
         }
-        estimate_parasitics -placement
+        # On placement the new nets are estimated; on an extraction (the
+        # ECO) the new nets carry their pins' load alone, since a new
+        # estimate would replace the extraction
+        if {![info exists ::tap_keep_parasitics] || !$::tap_keep_parasitics} {
+            estimate_parasitics -placement
+        }
     }
     puts [format "TAP registers at %s ns, port registers at %s ns, %d cells added" $tap_mean $target $added]
     return $added

@@ -8,7 +8,7 @@ source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
 set_thread_count $threads
 
-read_db $checkpoint(eco_repair)
+read_db $checkpoint(eco_tap)
 file mkdir $report_dir
 set block [ord::get_db_block]
 

@@ -22,6 +22,7 @@ set checkpoint(groute)             $build_dir/12_global_route.odb
 set checkpoint(route)              $build_dir/13_route.odb
 set checkpoint(eco_func)           $build_dir/14_eco_func.odb
 set checkpoint(eco_repair)         $build_dir/14_eco_repair.odb
+set checkpoint(eco_tap)            $build_dir/14_eco_tap.odb
 set checkpoint(eco)                $build_dir/14_eco.odb
 set checkpoint(final)              $build_dir/15_final.odb
 set checkpoint(def)                $build_dir/15_final.def
@@ -146,7 +147,11 @@ set route(antenna_iterations)      5
 set route(antenna_margin)          30
 set route(antenna_rounds)          5
 set route(droute_passes)           64
-set route(rcx_rules)               $platform/rcx_patterns.rules
+# The kit's extraction rules, which sign-off reads. The platform's
+# rcx_patterns.rules read 0.141 pF where sign-off reads 0.195 pF on one
+# readout net over the macros (run 16), and the ECO then repaired
+# against too little wire (estimate -0.002 ns, sign-off -0.590 ns)
+set route(rcx_rules)               $pdk_root/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Extraction of run 03 read 1.23 times the global-route estimate of wire
 # capacitance over 648 nets longer than 150 um, and 1.4 times over those

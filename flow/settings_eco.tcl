@@ -57,6 +57,12 @@ set repair(eco_port_skew_ports) {
 # the route
 set repair(eco_macro_lead_ns)      1.35
 
+# The TAP's registers are brought this far ahead of the chain registers'
+# mean in shift (sign-off allows 1.5 ns, 3% of tap_tck's period), so that
+# the paths from the chain into the TAP keep their hold slack (run 17
+# scratch: at no lag, hold -0.251 ns at slow in shift)
+set repair(eco_tap_lag_ns)         1.0
+
 # Useful skew ahead of the setup repair: rounds, and the delay of one
 # balance buffer at the slow corner, taken low so that a leaf does not
 # pass its room

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# eco_tap.tcl
+# The TAP's clock against the chain registers in shift, at one corner
+# ----------------------------------------------------------------------------
+
+# With the three corners loaded, as in eco.tcl, the arrival of tap_tck at
+# the core registers behind the clock muxes reads about 2.5 ns early: the
+# ECO's shift session put the port registers' mean at 6.742 ns, while
+# the same database with the slow corner alone reads 9.307 ns, and
+# sign-off reads 8.807 ns (run 14). The TAP was balanced to the wrong
+# mean and stayed 2.96 ns ahead of it in sign-off. Sign-off times one
+# corner a session, so the TAP is balanced here with the slow corner
+# alone, on the ECO's extraction and estimates of the nets it changed.
+
+source flow/settings.tcl
+source flow/settings_back_end.tcl
+source flow/back_end_procs.tcl
+source flow/settings_eco.tcl
+source flow/clock_balance.tcl
+set_thread_count $threads
+
+set mode shift
+read_db $checkpoint(eco_repair)
+file mkdir $report_dir
+
+define_corners slow
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+wire_rc_every_scene
+foreach line [kit_rc_lines set_layer_rc] {
+    eval $line
+}
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/eco_route_slow.spef
+read_sdc $sdc(shift)
+set_dont_use $synth(dont_use)
+
+set tap_pins [get_pins -quiet -of_objects [get_cells -quiet u_tap_controller.*] -filter "name == CLK"]
+set port_pins [port_register_pins $cts(tap_port)]
+puts [format "TAP at one corner: TAP registers %.3f ns, %d port registers %.3f ns, before" \
+    [mean_arrival $tap_pins] [llength $port_pins] [mean_arrival $port_pins]]
+report_scenes $report_dir/eco_tap_before.txt
+# insert_buffer legalizes each new cell, and the legalizer must have been
+# set up in this session
+detailed_placement
+set ::tap_keep_parasitics 1
+set cts(tap_lag_ns) $repair(eco_tap_lag_ns)
+balance_tap_tree $port_pins eco_tap
+detailed_placement
+check_placement -verbose
+connect_supplies
+puts [format "TAP at one corner: TAP registers %.3f ns, port registers %.3f ns, after" \
+    [mean_arrival $tap_pins] [mean_arrival $port_pins]]
+report_scenes $report_dir/eco_tap.txt
+report_checks -path_delay min -group_path_count 5 -format end > $report_dir/eco_tap_hold_ends.txt
+report_checks -path_delay min > $report_dir/eco_tap_hold_path.txt
+write_db $checkpoint(eco_tap)
