@@ -48,6 +48,12 @@ detailed_placement
 set ::tap_keep_parasitics 1
 set cts(tap_lag_ns) $repair(eco_tap_lag_ns)
 balance_tap_tree $port_pins eco_tap
+# Hold in shift at one corner: the three-corner session of eco.tcl read
+# the scan inputs into the lane skid registers as met, and sign-off read
+# -0.244 ns at slow (run 16)
+repair_timing -hold -hold_margin $repair(eco_hold_margin) \
+    -max_buffer_percent $repair(max_buffer_percent) \
+    -max_utilization $repair(max_utilization)
 detailed_placement
 check_placement -verbose
 connect_supplies
