@@ -560,6 +560,13 @@ if {$mode eq "func"} {
     # The scan enable stands under case analysis in both modes, and its
     # buffer tree is repaired with the case lifted
     unset_case_analysis [get_ports scan_en]
+    # A weak gate on a long net stays within the Liberty slew limit
+    # (2.507 ns at slow) and still moves by a nanosecond when the route
+    # changes: run 16's worst path ran an a22oi_1 and a nand3_1 into
+    # 0.161 and 0.136 pF at 2.07 ns of slew on this extraction, and into
+    # 0.221 pF after the new route, 0.91 ns later. The ECO's own slew
+    # bound makes such nets strong before the route.
+    set_max_transition $repair(eco_max_transition_ns) [current_design]
     repair_design -max_utilization $repair(max_utilization) \
         -slew_margin $repair(eco_slew_margin) -cap_margin $repair(eco_cap_margin)
     set_case_analysis 0 [get_ports scan_en]

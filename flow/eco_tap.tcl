@@ -3,14 +3,17 @@
 # The TAP's clock against the chain registers in shift, at one corner
 # ----------------------------------------------------------------------------
 
-# With the three corners loaded, as in eco.tcl, the arrival of tap_tck at
-# the core registers behind the clock muxes reads about 2.5 ns early: the
-# ECO's shift session put the port registers' mean at 6.742 ns, while
-# the same database with the slow corner alone reads 9.307 ns, and
-# sign-off reads 8.807 ns (run 14). The TAP was balanced to the wrong
-# mean and stayed 2.96 ns ahead of it in sign-off. Sign-off times one
-# corner a session, so the TAP is balanced here with the slow corner
-# alone, on the ECO's extraction and estimates of the nets it changed.
+# The TAP's registers against the mean of the chain registers in shift,
+# and hold in shift, with the slow corner alone, as sign-off times them.
+# In run 16 the ECO's shift session put its TAP delay ahead of the root of
+# tap_tck's tree, which also feeds the clock muxes, so every register
+# moved with the TAP (port registers' mean 6.742 ns before, 9.184 ns
+# after) and sign-off read the TAP 2.96 ns ahead. balance_tap_tree now
+# delays only branches that reach no clock mux (clock_balance.tcl), and
+# this stage checks the balance on one corner and adds delay if the TAP
+# is still more than the lag ahead. Its hold repair covers the scan
+# inputs into the lane skid registers, which the three-corner session
+# read as met (+0.211 ns) and one corner reads at -0.088 ns (run 18).
 
 source flow/settings.tcl
 source flow/settings_back_end.tcl

@@ -147,10 +147,11 @@ set route(antenna_iterations)      5
 set route(antenna_margin)          30
 set route(antenna_rounds)          5
 set route(droute_passes)           64
-# The kit's extraction rules, which sign-off reads. The platform's
-# rcx_patterns.rules read 0.141 pF where sign-off reads 0.195 pF on one
-# readout net over the macros (run 16), and the ECO then repaired
-# against too little wire (estimate -0.002 ns, sign-off -0.590 ns)
+# The kit's extraction rules, which sign-off reads. On run 16's final
+# database they give sign-off's figure to the last digit (0.194622 pF on
+# readout net _08262_); on run 07's route they give the same 0.141 pF as
+# the platform's rcx_patterns.rules, so the rules are not what moved that
+# net: its new route is (see eco.tcl, the ECO's slew bound)
 set route(rcx_rules)               $pdk_root/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Extraction of run 03 read 1.23 times the global-route estimate of wire

@@ -63,6 +63,9 @@ set repair(eco_macro_lead_ns)      1.35
 # scratch: at no lag, hold -0.251 ns at slow in shift)
 set repair(eco_tap_lag_ns)         1.0
 
+# The ECO's own bound on slew at slow, for repair_design (eco.tcl)
+set repair(eco_max_transition_ns)  1.0
+
 # Useful skew ahead of the setup repair: rounds, and the delay of one
 # balance buffer at the slow corner, taken low so that a leaf does not
 # pass its room
