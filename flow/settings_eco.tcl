@@ -57,10 +57,10 @@ set repair(eco_port_skew_ports) {
 # the route
 set repair(eco_macro_lead_ns)      1.35
 
-# The TAP's registers are brought this far ahead of the chain registers'
-# mean in shift (sign-off allows 1.5 ns, 3% of tap_tck's period), so that
-# the paths from the chain into the TAP keep their hold slack (run 17
-# scratch: at no lag, hold -0.251 ns at slow in shift)
+# eco_tap adds delay to the TAP only while it is more than this ahead of
+# the chain registers' mean in shift (sign-off allows 1.5 ns, 3% of
+# tap_tck's period); a TAP a little early keeps the hold slack of the
+# paths from the chain into it
 set repair(eco_tap_lag_ns)         1.0
 
 # The ECO's own bound on slew at slow, for repair_design (eco.tcl)
