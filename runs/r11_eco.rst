@@ -120,7 +120,9 @@ It added 73 long-net buffers, 15 port buffers, 53 clock-pin buffers and
 converged more slowly than run 13's (9 violations after 2 hours 25
 minutes at 5 threads, still in the first route before the antenna
 rounds) and was stopped to land this session, so run 14 has no
-sign-off.
+sign-off. It was run again to the end in a later session, with the
+same ECO databases and the antenna rounds of commit 0f706c5; its
+sign-off is in r14_routes.rst.
 
 Run 12
 ======

@@ -24,7 +24,11 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 11    c0f9028 (9)  filled GDS       -0.637   -11.43   -0.199   0          0     41,142      736,372
 12    93b5601 (12) filled GDS       -0.613   -26.02   -0.136   0          0     41,136      735,585
 13    c2ccfee (10) filled GDS       -0.200   -2.002   -0.142   0          0     41,297      739,114
-14    2873e8e (11) detailed route   -        -        -        0          -     -           -
+14    968fa8a (13) filled GDS       -0.317   -4.882   -0.431   0          0     41,344      740,106
+15    c8dfd05 (14) detailed route   -        -        -        0          -     -           -
+16    6114b41 (13) filled GDS       -0.590   -4.546   -0.244   0          0     41,273      739,725
+17    scratch (15) ECO              -        -        -        -          -     -           -
+18    dc41ffc (13) filled GDS       -0.499   -3.468   -0.155   0          0     41,267      739,584
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -47,7 +51,11 @@ GDS and fill; timing is sign-off's. (11) Run 07's routed database
 through the ECO of that commit, stopped in its detailed route at 9
 violations. (12) ``make signoff`` from a clean checkout, every stage
 of that commit; timing is sign-off's, and run 12 is the run recorded in
-runs/signoff.csv. Runs 11 to 14 are recorded in
+runs/signoff.csv. Runs 11 and 13 are recorded in
 r11_eco.rst. Runs 08 and 10 were stopped after the tree:
 run 08's register spread widened to 3.57-4.98 ns; run 10's figures are
-the flow's after the tree.
+the flow's after the tree. (13) Run 07's routed database through the ECO
+stages of that commit, driven stage by stage, then its final stage, GDS,
+fill and the whole sign-off; timing is sign-off's. (14) As (13), stopped
+in its detailed route. (15) Trials of the eco_tap stage on run 16's ECO;
+its route was stopped. Runs 14 to 19 are recorded in r14_routes.rst.
