@@ -40,28 +40,49 @@ Results
 Table 2. Sign-off and own checks. Timing in ns at the corner named;
 endpoints that miss in brackets.
 
-============================ ================= ================= =================
-Figure                       Run 14            Run 16            Run 18
-============================ ================= ================= =================
-ECO estimate, setup / hold   -0.007 / +0.050   -0.002 / +0.053   -0.002 / +0.053
-Setup, slow, func            -0.317 (64)       -0.590 (40)       -0.499 (36)
-Hold, slow                   -0.431 (33)       -0.244 (21) shift -0.155 (3)
-Hold, typical                -0.260 (33)       -0.213 (29) shift -0.104 (6)
-Hold, fast                   -0.215 (53)       -0.188 (74) shift -0.137 (50)
-Removal, slow                -0.291 (2)        +0.125            +0.141
-Clocks                       tap_tck 2.965 in  tap_tck 2.926 in  pass
-                             shift; 1 clock    shift
+============================ ================= ================= ================= =================
+Figure                       Run 14            Run 16            Run 18            Run 19
+============================ ================= ================= ================= =================
+ECO estimate, setup / hold   -0.007 / +0.050   -0.002 / +0.053   -0.002 / +0.053   +0.021 / +0.050
+Setup, slow, func            -0.317 (64)       -0.590 (40)       -0.499 (36)       -0.342 (56)
+Setup TNS, slow, func        -4.882            -4.546            -3.468            -5.044
+Hold, slow                   -0.431 (33)       -0.244 (21) shift -0.155 (3)        +0.022
+Hold, typical                -0.260 (33)       -0.213 (29) shift -0.104 (6)        -0.015 (5) shift
+Hold, fast                   -0.215 (53)       -0.188 (74) shift -0.137 (50)       -0.130 (49)
+Removal, slow                -0.291 (2)        +0.125            +0.141            +0.241
+Clocks                       tap_tck 2.965 in  tap_tck 2.926 in  pass              1 clock pin at
+                             shift; 1 clock    shift                               272 ps typical
                              pin at 308.79 ps
-Electrical, slow             4 slew, 2 cap     2 slew            2 slew
-Antenna                      0 nets            0 nets            0 nets
-DRC, LVS                     clean             clean             clean
-IR drop VSS / VDD            0.572 / 0.499 %   0.544 / 0.490 %   0.540 / 0.489 %
-Power, test=workload         96.09 mW          96.03 mW          96.00 mW
-Placed cells                 41,344            41,273            41,267
-core_clk skew, slow (own)    2.019             1.741             1.761
-SRAM lead, bank 7 (own)      1.417             1.217             1.222
-Scan shift, reset (own)      8 of 8, 0 of 15   8 of 8, 0 of 15   8 of 8, 0 of 15
-============================ ================= ================= =================
+Electrical, slow             4 slew, 2 cap     2 slew            2 slew            pass
+Antenna                      0 nets            0 nets            0 nets            0 nets
+DRC, LVS                     clean             clean             clean             clean
+IR drop VSS / VDD            0.572 / 0.499 %   0.544 / 0.490 %   0.540 / 0.489 %   0.535 / 0.481 %
+Power, test=workload         96.09 mW          96.03 mW          96.00 mW          96.26 mW
+Placed cells                 41,344            41,273            41,267            41,896
+Cell area (um2)              740,106           739,725           739,584           752,695
+core_clk skew, slow (own)    2.019             1.741             1.761             1.642
+SRAM lead, bank 7 (own)      1.417             1.217             1.222             1.188
+Scan shift, reset (own)      8 of 8, 0 of 15   8 of 8, 0 of 15   8 of 8, 0 of 15   8 of 8, 0 of 15
+BIST faults, final netlist   4 of 4            4 of 4            4 of 4            4 of 4
+============================ ================= ================= ================= =================
+
+Each run gives SIGNOFF FAIL. In every run ``record`` fails against run
+12's record and ``rebuilt`` finds no views in the folder, as said above.
+Decap (at least 6.3% in every row) and spare distance (194.8 um) pass
+in all four.
+
+Worst paths of run 19 (sign-off, ``timing/MODE/CORNER/sta.tsv``):
+
+- setup, func, slow: -0.342 ns, ``u_hit_crossbar.need_q[22]_reg`` to
+  ``g_bank[4].u_merge_buffer.entry_increment[67]_reg/D``, the allocation
+  path; the readout return of runs 16 and 18 no longer leads.
+- hold, func, typical: -0.010 ns, ``g_bank[1].u_bank_port.increment_q[6]_reg``
+  to bank 1's SRAM ``A_DIN[18]``; shift, typical: -0.015 ns,
+  ``sample_data[7]`` to ``u_lane_control.g_skid[1].data_q[7]_reg/D``.
+- hold, fast, both modes: -0.130 ns, ``g_bank[5].u_merge_buffer.entry_valid[1]_reg``
+  to ``g_bank[1].u_bank_port.readout_data[57]_reg/SCD``.
+- clocks: ``u_hit_crossbar.slot_valid[21]_reg/CLK`` at 272 ps at typical
+  (limit 150 ps), the one pin over.
 
 Worst paths of run 18 (sign-off, ``timing/MODE/CORNER/sta.tsv``):
 
@@ -74,7 +95,9 @@ Worst paths of run 18 (sign-off, ``timing/MODE/CORNER/sta.tsv``):
   to ``g_bank[1].u_bank_port.readout_data[57]_reg/SCD``.
 
 Run 18 closes ``clocks`` (port skew of every clock in both modes, and
-clock-pin slew) and ``antenna``; its layout is ``runs/r18_layout.png``
+clock-pin slew) and ``antenna``. Run 19 closes ``electrical`` and hold at
+slow, holds the port skews, and fails clocks on one clock pin; its
+layout is ``runs/r19_layout.png`` and run 18's ``runs/r18_layout.png``
 (GDS before fill, ``flow/layout_image.py``).
 
 Causes found
@@ -129,21 +152,24 @@ Stage times
 Wall time in seconds at the pinned thread count (``stage_times.tsv`` of
 each folder). Run 16's ``eco_func`` ran at one thread as a trial.
 
-============ ========== ========== ==========
-Stage        Run 14 (8) Run 16 (6) Run 18 (8)
-============ ========== ========== ==========
-eco_func     147 (5)    690 (1)    98
-eco_shift    97 (5)     66         64
-eco_tap      -          -          16
-eco_route    5,840      6,342      4,525
-fill         136        137        143
-signoff      1,437      1,441      1,452
-============ ========== ========== ==========
+============ ========== ========== ========== ==========
+Stage        Run 14 (8) Run 16 (6) Run 18 (8) Run 19 (6)
+============ ========== ========== ========== ==========
+eco_func     147 (5)    690 (1)    98         88
+eco_shift    97 (5)     66         64         68
+eco_tap      -          -          16         16
+eco_route    5,840      6,342      4,525      6,466
+fill         136        137        143        155
+signoff      1,437      1,441      1,452      1,583
+============ ========== ========== ========== ==========
 
 Not done
 ========
 
-- Run 19 had not finished at the time of this record (see runs.rst).
+- The ECO's slew bound cost 12,800 um2 of cells (run 19 against run
+  18) and moved the worst setup path from the readout return to the
+  allocation path, which the plan's retime of the allocation path would
+  address; that retime was not started.
 - None of these runs is a ``make signoff`` from a clean checkout; the
   next one runs the flow of the head commit from synthesis.
 - Hold after the route: the ECO's estimate was +0.053 ns and each route

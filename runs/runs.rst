@@ -29,6 +29,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 16    6114b41 (13) filled GDS       -0.590   -4.546   -0.244   0          0     41,273      739,725
 17    scratch (15) ECO              -        -        -        -          -     -           -
 18    dc41ffc (13) filled GDS       -0.499   -3.468   -0.155   0          0     41,267      739,584
+19    b2d26b5 (13) filled GDS       -0.342   -5.044   -0.130   0          0     41,896      752,695
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.

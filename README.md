@@ -32,18 +32,19 @@ in runs/runs.rst, the ECO runs 11 and 13 in runs/r11_eco.rst, and runs
 14 to 19 in runs/r14_routes.rst.
 
 Runs 14 to 19 take run 07's routed database through later ECO versions,
-driven stage by stage, each to a whole sign-off. Run 18 (flow of commit
-dc41ffc) came closest: SIGNOFF FAIL with clocks and antenna passing,
-setup -0.499 ns, hold -0.155 ns and 2 slew misses open (record and
-rebuilt fail there by design: its figures are not the recorded run 12's
-and its folder holds no views). signoff/pending states run 18's
-figures.
+driven stage by stage, each to a whole sign-off. Run 19 (flow of commit
+b2d26b5, the flow of the head commit) came closest: SIGNOFF FAIL with
+electrical and antenna passing, setup -0.342 ns and hold -0.130 ns open,
+and clocks failing on one clock pin (272 ps at typical against 150 ps).
+Run 18 passed clocks. In both, record and rebuilt fail by design: their
+figures are not the recorded run 12's and their folders hold no views.
+signoff/pending states run 19's figures.
 
 RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
 Table 1 gives each target against its measured result. Every figure
-names its run; figures in brackets come from run 18. Run 13 is run 07's routed database through the ECO of
+names its run; figures in brackets come from runs 18 and 19. Run 13 is run 07's routed database through the ECO of
 commit c2ccfee, whose sign-off came closest (setup -0.200 ns, hold
 -0.142 ns).
 
@@ -53,18 +54,18 @@ commit c2ccfee, whose sign-off came closest (setup -0.200 ns, hold
 | Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 12, bench `test=mix` |
 | Bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.3% lines, 95.3% branches; 28 of 30 and 17 of 20 | run 12 |
 | Gate-level bench, synthesised and final netlists | pass | pass | run 12 |
-| Setup, slow corner, both modes | slack >= 0 | -0.613 ns in func (readout valid into a count-gate enable), shift met | run 12 (run 18: -0.499 ns; run 13: -0.200 ns) |
-| Hold, slow, typical and fast corners | slack >= 0 | -0.104, -0.136, -0.133 ns | run 12 (run 18: -0.155, -0.104, -0.137 ns) |
-| Clock-pin slew and port skew of every clock | sign-off's clocks | tap_tck 2.932 ns in shift, core_clk 0.641, ahb_hclk 0.584 | run 12 (run 18: pass) |
+| Setup, slow corner, both modes | slack >= 0 | -0.613 ns in func (readout valid into a count-gate enable), shift met | run 12 (run 19: -0.342 ns; run 13: -0.200 ns) |
+| Hold, slow, typical and fast corners | slack >= 0 | -0.104, -0.136, -0.133 ns | run 12 (run 19: +0.022, -0.015, -0.130 ns) |
+| Clock-pin slew and port skew of every clock | sign-off's clocks | tap_tck 2.932 ns in shift, core_clk 0.641, ahb_hclk 0.584 | run 12 (run 18: pass; run 19: one clock pin at 272 ps typical) |
 | Static IR drop per rail | 1.6% at the workload | 0.453% VSS, 0.480% VDD | run 12 |
 | Power on `test=workload` | none | 97.35 mW | run 12 |
-| Antenna violations | none | 1 net (ratio 213.75) | run 12 (runs 14 to 18: 0) |
+| Antenna violations | none | 1 net (ratio 213.75) | run 12 (runs 14 to 19: 0) |
 | PDK fill, density, DRC | clean | 0 markers | run 12 |
 | LVS on the filled GDS with spares | clean | clean | run 12 |
 | Decap share in every row | >= 5% of cell width | 6.4%, 0 rows short | run 12, scripts/check_layout.tcl (run 13: 6.4%, 0 rows short) |
 | Spare group within 200 um of any site | yes | 194.0 um | run 12, scripts/check_layout.tcl |
-| Clock skew, core_clk | 0.43 ns (5% of the period) | 2.357 ns slow, 1.056 ns fast | run 12, scripts/check_layout.tcl (run 18: 1.761 ns slow) |
-| SRAM clock lead | 0.70 to 1.50 ns | 1.10 to 1.63 ns slow (bank 7 over) | run 12, scripts/check_layout.tcl (run 18: 0.72 to 1.22 ns, pass) |
+| Clock skew, core_clk | 0.43 ns (5% of the period) | 2.357 ns slow, 1.056 ns fast | run 12, scripts/check_layout.tcl (run 19: 1.642 ns slow) |
+| SRAM clock lead | 0.70 to 1.50 ns | 1.10 to 1.63 ns slow (bank 7 over) | run 12, scripts/check_layout.tcl (run 19: 0.74 to 1.19 ns, pass) |
 | Scan shift through every chain | 8 chains | 8 of 8 | run 12, scripts/check_scan_shift.sh |
 | Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 12, scripts/check_bist_faults.sh |
 | No unknown control output after reset | 0 | 0 of 15 | run 12, scripts/check_reset_x.sh |
@@ -100,25 +101,24 @@ capacitance and a new route; port buffers and decap in every row (run
 the drawn current, the checklist with causes, and the integration
 notes; a `make signoff` from a clean checkout (run 12); clocks
 (port skew of every clock in both modes, clock-pin slew) and antenna in
-run 18; the SRAM leads in runs 14 to 18; the congestion map
+run 18; electrical in run 19; the SRAM leads in runs 14 to 19; the congestion map
 (`make congestion-map`, runs/r12_congestion.rst).
 
 Open:
 
-- Setup and hold. Run 12: setup -0.613 ns, hold -0.136 ns. Run 18:
-  setup -0.499 ns on bank 5's readout valid into the readout FIFO, hold
-  -0.155 ns slow, -0.104 ns typical and -0.137 ns fast on bank-port and
-  scan-input paths. The ECO estimated -0.002 ns and +0.053 ns on its
-  extraction; routing the repaired placement again, with the global
-  route of unchanged nets kept or not, lengthens the nets of weak gates
-  over the macros (run 16: net _08262_ from 0.141 to 0.195 pF, the path
-  0.91 ns later). The ECO's 1.0 ns slew bound for such gates (commit
-  b2d26b5) is in run 19 (runs/r14_routes.rst). No hold repair runs on
-  the routed database.
-- Electrical: 2 slew misses on that net in run 18 (24 slew and 5
-  capacitance misses in run 12).
+- Setup and hold. Run 12: setup -0.613 ns, hold -0.136 ns. Run 19:
+  setup -0.342 ns on the allocation path (crossbar into the merge-entry
+  increments of bank 4), hold met at slow and -0.015 ns typical, -0.130
+  ns fast on merge-entry valid into bank-port scan inputs. The ECO
+  estimated +0.021 ns and +0.050 ns on its extraction, then routes the
+  repaired placement again, which moves the long nets over the macros
+  whether the global route of unchanged nets is kept or not (runs 14 to
+  19, runs/r14_routes.rst). No hold repair runs on the routed database.
+- Clocks: one clock pin, u_hit_crossbar.slot_valid[21]_reg/CLK, at 272
+  ps at typical in run 19 (run 18 passed; port skew of every clock in
+  both modes passes in runs 18 and 19).
 - core_clk register skew (own check, 0.43 ns): 2.357 ns at slow in run
-  12, 1.761 ns in run 18; four approaches to the clock balance have not
+  12, 1.642 ns in run 19; four approaches to the clock balance have not
   held it.
 - The allocation path from the crossbar into the merge entries and the
   bank read-modify-write remain tight; an RTL retime of the allocation
