@@ -49,16 +49,16 @@ spares: scan
 
 cts: spares
 	$(call stage,cts,$(BUILD)/9_cts.odb,\
-	    $(BUILD)/8_spares.odb flow/cts.tcl $(SETTINGS) $(BACK_END) $(SDC) value:balance$(BALANCE_PERCENTILE),\
+	    $(BUILD)/8_spares.odb flow/cts.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(SDC) value:balance$(BALANCE_PERCENTILE),\
 	    $(OPENROAD) flow/cts.tcl)
 
 # Functional mode first, then the shift mode's hold
 repair: cts
 	$(call stage,repair_func,$(BUILD)/10_repair_func.odb,\
-	    $(BUILD)/9_cts.odb flow/repair_timing.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/9_cts.odb flow/repair_timing.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/repair_timing.tcl)
 	$(call stage,repair_shift,$(BUILD)/10_repair.odb,\
-	    $(BUILD)/10_repair_func.odb flow/repair_timing.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/10_repair_func.odb flow/repair_timing.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/repair_timing.tcl)
 
 decap: repair
@@ -68,7 +68,7 @@ decap: repair
 
 global_route: decap
 	$(call stage,global_route,$(BUILD)/12_global_route.odb,\
-	    $(BUILD)/11_decap.odb flow/global_route.tcl $(SETTINGS) $(BACK_END) $(SDC),\
+	    $(BUILD)/11_decap.odb flow/global_route.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(SDC),\
 	    $(OPENROAD) flow/global_route.tcl)
 
 route: global_route
