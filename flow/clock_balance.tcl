@@ -206,8 +206,8 @@ proc port_register_pins {clock} {
     return $pins
 }
 
-# The input pins of a net's loads
-proc net_loads {net} {
+# The input pins of a net's loads (cts.tcl has its own net_loads, a count)
+proc input_iterms {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
@@ -223,7 +223,7 @@ proc reaches_clock_mux {net depth} {
     if {$depth > 80} {
         return 0
     }
-    foreach iterm [net_loads $net] {
+    foreach iterm [input_iterms $net] {
         set inst [$iterm getInst]
         if {[string match *clk_mux* [$inst getName]]} {
             return 1
@@ -244,7 +244,7 @@ proc reaches_clock_mux {net depth} {
 proc tap_only_loads {net depth} {
     set sets {}
     set here {}
-    foreach iterm [net_loads $net] {
+    foreach iterm [input_iterms $net] {
         set inst [$iterm getInst]
         if {[string match *clk_mux* [$inst getName]]} {
             continue
