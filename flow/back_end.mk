@@ -26,7 +26,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 # The SRAM layouts hold empty bit-cell placeholders
 STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: scan spares cts repair decap global_route route eco final gds views back_end signoff \
+.PHONY: scan spares cts repair decap global_route route eco eco_post final gds views back_end signoff \
         pin-table pin-table-selftest ir-report ir-report-selftest congestion-map checklist checklist-selftest \
         check-scan-shift check-reset-x check-layout check-bist-faults-final check-back-end \
         check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
@@ -80,23 +80,35 @@ route: global_route
 # the repaired placement is routed again
 eco: route
 	$(call stage,eco_func,$(BUILD)/14_eco_func.odb,\
-	    $(BUILD)/13_route.odb flow/eco.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    $(BUILD)/13_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_shift,$(BUILD)/14_eco_repair.odb,\
 	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route_slow.spef $(BUILD)/eco_route_typ.spef $(BUILD)/eco_route_fast.spef \
-	    flow/eco.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_tap,$(BUILD)/14_eco_tap.odb,\
 	    $(BUILD)/14_eco_repair.odb $(BUILD)/eco_route_slow.spef \
 	    flow/eco_tap.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    $(OPENROAD) flow/eco_tap.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_tap.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
+	    $(BUILD)/14_eco_tap.odb $(BUILD)/13_route.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 
-final: eco
+# The last repairs on the routed database, func then the shift mode's
+# hold, each routed incrementally around the wires that it keeps
+eco_post: eco
+	$(call stage,post_func,$(BUILD)/14_post_func.odb,\
+	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
+	    $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl)
+	$(call stage,post_shift,$(BUILD)/14_post.odb,\
+	    $(BUILD)/14_post_func.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
+	    $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    WRANGEL_MODE=shift $(OPENROAD) flow/eco_post.tcl)
+
+final: eco_post
 	$(call stage,final,$(BUILD)/15_final.odb,\
-	    $(BUILD)/14_eco.odb flow/final.tcl $(SETTINGS) $(BACK_END),\
+	    $(BUILD)/14_post.odb flow/final.tcl $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/final.tcl)
 
 # ============================================================================

@@ -4,17 +4,19 @@
 # ----------------------------------------------------------------------------
 
 # WRANGEL_MODE picks the mode, func first and shift on its result, as in
-# the repair stage. The repaired placement is routed again by
-# eco_route.tcl: on this database the router reads its own routes back
-# with faults (DRT-1010 on wire ends at off-grid SRAM pins and ports, and
-# about 580,000 violations once those nets were routed again, run 07), so
-# an incremental detailed route does not converge.
+# the repair stage. eco_route.tcl routes the changed nets of the repaired
+# placement and keeps every other wire. The extraction runs in a session
+# of its own (extract.tcl): extracted in this session, the database that
+# it wrote carried wire ends that the router read as non-orthogonal
+# (DRT-1010, runs 07 and 20), which had made every later route a route
+# of the whole design.
 
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
 source flow/settings_eco.tcl
 source flow/clock_balance.tcl
+source flow/eco_procs.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
@@ -36,39 +38,9 @@ proc corner_spef {corner} {
     return [file rootname $::spef]_$corner.spef
 }
 
-# A copy of the SPEF with its capacitance unit scaled
-proc write_scaled_spef {from to factor} {
-    set in  [open $from r]
-    set out [open $to w]
-    set scaled 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
-            puts $out "*C_UNIT [expr {$value * $factor}] $unit"
-            set scaled 1
-            break
-        }
-        puts $out $line
-        if {[string match "*NAME_MAP*" $line] || [string match "*D_NET*" $line]} {
-            break
-        }
-    }
-    if {!$scaled} {
-        close $in
-        close $out
-        error "No *C_UNIT line in the header of $from"
-    }
-    fcopy $in $out
-    close $in
-    close $out
-}
 
 if {$mode eq "func"} {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $route(rcx_rules)
-    write_spef $spef
-    foreach {corner factor} $repair(eco_cap_scale) {
-        write_scaled_spef $spef [corner_spef $corner] $factor
-    }
+    extract_corners $checkpoint(route) $spef $report_dir/eco_extract.log
 }
 
 proc read_corner_spefs {} {
@@ -101,101 +73,6 @@ report_scenes $report_dir/eco_${mode}_before.txt
 # Clock pins and ports
 # ============================================================================
 
-# Clock pins of registers, clock gates and SRAMs, and the worst slew at
-# each clock net's pins
-proc clock_pin_slews {} {
-    set slews [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] ni {CLK A_CLK A_BIST_CLK} || ![$iterm isInputSignal]} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            if {$pin eq ""} {
-                continue
-            }
-            set value [get_property $pin slew_max]
-            if {$value in {"" INF -INF}} {
-                continue
-            }
-            dict lappend slews [$net getName] [list $iterm $pin $value]
-        }
-    }
-    return $slews
-}
-
-proc worst_clock_pin_slew {} {
-    set worst 0.0
-    set where ""
-    dict for {name pins} [clock_pin_slews] {
-        foreach entry $pins {
-            if {[lindex $entry 2] > $worst} {
-                set worst [lindex $entry 2]
-                set where [get_full_name [lindex $entry 1]]
-            }
-        }
-    }
-    return [format "%.3f ns at %s" $worst $where]
-}
-
-# Each clock net with a pin over the bound gets one buffer for each group
-# of nearby clock pins, at the group's centre, and the net's other loads
-# stay on its driver. The buffer sits beside its pins, whatever the
-# driver's distance (run 09: 650 um from need_q[17..23]).
-proc repair_clock_pin_slew {} {
-    global repair dbu
-    set fixed 0
-    set buffers 0
-    dict for {name pins} [clock_pin_slews] {
-        set over 0
-        foreach entry $pins {
-            if {[lindex $entry 2] > $repair(eco_clock_slew_ns)} {
-                set over 1
-            }
-        }
-        if {!$over} {
-            continue
-        }
-        set groups {}
-        foreach entry $pins {
-            lassign [[lindex $entry 0] getAvgXY] ok x y
-            set placed 0
-            for {set g 0} {$g < [llength $groups]} {incr g} {
-                lassign [lindex $groups $g] gx gy members
-                if {abs($x - $gx) + abs($y - $gy) <= $repair(eco_clock_group_um) * $dbu
-                    && [llength $members] < $::fanout_limit} {
-                    lset groups $g 2 [concat $members [list [list $x $y [lindex $entry 1]]]]
-                    set placed 1
-                    break
-                }
-            }
-            if {!$placed} {
-                lappend groups [list $x $y [list [list $x $y [lindex $entry 1]]]]
-            }
-        }
-        foreach group $groups {
-            set members [lindex $group 2]
-            set sx 0.0
-            set sy 0.0
-            foreach member $members {
-                set sx [expr {$sx + [lindex $member 0]}]
-                set sy [expr {$sy + [lindex $member 1]}]
-            }
-            set n [llength $members]
-            insert_buffer -buffer_cell $repair(eco_clock_buffer) \
-                -load_pins [lmap member $members {lindex $member 2}] \
-                -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
-                -buffer_name eco_clkslew_$buffers -net_name eco_clknet_slew_$buffers
-            incr buffers
-        }
-        incr fixed
-    }
-    puts "Clock pin slew: $fixed clock nets over $repair(eco_clock_slew_ns) ns, $buffers buffers"
-}
 
 # A port whose cells, antenna diodes and ties aside, are anything but one
 # buffer or delay cell gets a buffer beside it (sign-off took delay cells
@@ -335,97 +212,6 @@ proc report_port_skew {clock} {
         $clock [llength $pins] $mean $worst $where]
 }
 
-# Useful skew: the leaf of a register that misses setup gets balance
-# buffers ahead of its driver, as far as the hold slack at the inputs and
-# the setup slack at the outputs of every register on that leaf allow
-# (run 12 at global route: merge entries captured 1.0 ns before the
-# free-space counters that launch into them).
-proc delay_failing_leaves {} {
-    global repair cts
-    set block [ord::get_db_block]
-    set added 0
-    for {set round 0} {$round < $repair(eco_skew_rounds)} {incr round} {
-        set leaves [dict create]
-        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0] {
-            set cell [get_cells -of_objects [get_property $path endpoint]]
-            if {[string match *gcp* [get_property $cell ref_name]]} {
-                continue
-            }
-            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-            if {$clock_pin eq ""} {
-                continue
-            }
-            set net [[sta::sta_to_db_pin $clock_pin] getNet]
-            if {$net eq "NULL"} {
-                continue
-            }
-            set slack [get_property $path slack]
-            set name [$net getName]
-            if {![dict exists $leaves $name] || [dict get $leaves $name] > $slack} {
-                dict set leaves $name $slack
-            }
-        }
-        set changed 0
-        dict for {name slack} $leaves {
-            set net [$block findNet $name]
-            set room INF
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
-                    continue
-                }
-                set inst_name [[$iterm getInst] getName]
-                foreach pin [get_pins -quiet $inst_name/*] {
-                    set direction [get_property $pin direction]
-                    if {[get_property $pin lib_pin_name] eq "CLK"} {
-                        continue
-                    }
-                    if {$direction eq "input"} {
-                        set value [get_property $pin slack_min]
-                        set margin $repair(eco_hold_margin)
-                    } else {
-                        set value [get_property $pin slack_max]
-                        set margin $repair(eco_setup_margin)
-                    }
-                    if {$value ni {"" INF -INF}} {
-                        set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
-                    }
-                }
-            }
-            if {$room eq "INF"} {
-                continue
-            }
-            set delay [expr {min($repair(eco_setup_margin) - $slack, $room)}]
-            set count [expr {int($delay / $repair(eco_skew_step_ns))}]
-            set driver [driver_of $net]
-            if {$count < 1 || $driver eq ""} {
-                continue
-            }
-            set cell [$driver getInst]
-            set master [[$cell getMaster] getName]
-            if {[regexp {^sg13g2_buf_} $master]} {
-                set input A
-            } elseif {[regexp {gcp_} $master]} {
-                set input CLK
-            } else {
-                continue
-            }
-            for {set k 0} {$k < $count} {incr k} {
-                insert_buffer -buffer_cell $cts(balance_buffer) \
-                    -load_pins [get_pins [$cell getName]/$input] \
-                    -buffer_name eco_skew_$added -net_name eco_skew_net_$added
-                incr added
-            }
-            incr changed
-        }
-        puts [format "Useful skew: round %d, %d failing leaves, %d delayed" $round [dict size $leaves] $changed]
-        if {$changed == 0} {
-            break
-        }
-    }
-    puts "Useful skew: $added buffers"
-}
-
 # The SRAM lead (own layout check: the mean arrival of the flops at an
 # SRAM's pins less its clock's, 0.70 to 1.50 ns at the slow corner) grows
 # when the clock-pin buffers and useful skew delay the flops around an
@@ -543,9 +329,9 @@ proc repair_long_drivers {drivers} {
 # Repair
 # ============================================================================
 
-# The placement is legalized as a whole, since it is routed again after
-# the repair. Legalization first, so that inserted cells find the
-# legalizer set up.
+# The placement is legalized as a whole; the cells that this moves have
+# their nets routed again with the changed ones. Legalization first, so
+# that inserted cells find the legalizer set up.
 detailed_placement
 if {$mode eq "func"} {
     repair_long_drivers [drivers_over_limits]

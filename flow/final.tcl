@@ -6,9 +6,10 @@
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
+source flow/settings_eco.tcl
 set_thread_count $threads
 
-read_db $checkpoint(eco)
+read_db $checkpoint(post)
 
 # Plain fill only. Decap cells at this stage break the kit's M1.b spacing,
 # so they went in before routing.

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# eco_post.tcl
+# Last repairs on the routed database, routed incrementally
+# ----------------------------------------------------------------------------
+
+# WRANGEL_MODE picks the mode: func (clock-pin slew, launch advance,
+# capture delay, setup and hold) on the ECO's route, then shift (hold) on
+# its result. Each session reads the extraction of its database
+# (extract.tcl) with sign-off's rules and capacitance factors; on run 19's
+# route that extraction equalled sign-off's SPEF net for net, and the
+# timer read sign-off's figures (setup -0.342 ns, hold -0.130 ns fast).
+# Only the changed cells move, only their nets lose their wires, and the
+# detailed router keeps every other wire: on run 19, 92 hold cells routed
+# to 0 violations in 19 minutes at 8 threads.
+
+source flow/settings.tcl
+source flow/settings_back_end.tcl
+source flow/back_end_procs.tcl
+source flow/settings_eco.tcl
+source flow/clock_balance.tcl
+source flow/eco_procs.tcl
+set_thread_count $threads
+
+set mode [setting_from_env WRANGEL_MODE func]
+read_db [expr {$mode eq "func" ? $checkpoint(eco) : $checkpoint(post_func)}]
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+set spef $build_dir/post_$mode.spef
+extract_corners [expr {$mode eq "func" ? $checkpoint(eco) : $checkpoint(post_func)}] \
+    $spef $report_dir/post_${mode}_extract.log
+
+define_corners {*}[dict keys $repair(eco_cap_scale)]
+foreach corner [dict keys $repair(eco_cap_scale)] {
+    foreach lib [set ${corner}_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+wire_rc_every_scene
+foreach line [kit_rc_lines set_layer_rc] {
+    eval $line
+}
+set ::clock_tree_built 1
+# The incremental global route follows every change from here; the
+# changed nets are estimated, the others keep the extraction
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner [dict keys $repair(eco_cap_scale)] {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
+read_sdc $sdc($mode)
+set_dont_use $synth(dont_use)
+report_scenes $report_dir/post_${mode}_before.txt
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set snapshot [cell_snapshot]
+if {$mode eq "func"} {
+    puts "Clock pin slew before: [worst_clock_pin_slew]"
+    repair_clock_pin_slew
+    puts "Clock pin slew after: [worst_clock_pin_slew]"
+    advance_launch_registers
+    delay_failing_leaves post_skew
+    buffer_weak_drivers post_weak
+    # Sizing and pin swaps only: on the routed database the resizer's
+    # buffering and buffer removal build their trees from the global
+    # route and stopped (RSZ-0074, and a crash in buffer removal, run 19)
+    repair_timing -setup -setup_margin $repair(eco_post_setup_margin) \
+        -max_utilization $repair(max_utilization) -repair_tns 100 \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
+repair_timing -hold -hold_margin $repair(eco_post_hold_margin) \
+    -max_buffer_percent $repair(max_buffer_percent) \
+    -max_utilization $repair(max_utilization)
+
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/post_${mode}_ends.txt
+report_checks -path_delay max -fields {cap slew} -digits 3 > $report_dir/post_${mode}_worst.txt
+set changed [changed_cells $snapshot]
+legalize_changed $changed
+check_placement -verbose
+unroute_nets_of [changed_cells $snapshot]
+connect_supplies
+report_scenes $report_dir/post_${mode}_after.txt
+
+# ============================================================================
+# Incremental route
+# ============================================================================
+
+global_route -end_incremental -congestion_report_file $report_dir/post_${mode}_congestion.rpt
+detail_route_with_antennas
+write_db [expr {$mode eq "func" ? $checkpoint(post_func) : $checkpoint(post)}]

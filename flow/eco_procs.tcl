@@ -1,0 +1,576 @@
+# ----------------------------------------------------------------------------
+# eco_procs.tcl
+# Procedures of the repairs on the routed database (eco.tcl, eco_post.tcl)
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# A copy of the SPEF with its capacitance unit scaled
+proc write_scaled_spef {from to factor} {
+    set in  [open $from r]
+    set out [open $to w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+            set scaled 1
+            break
+        }
+        puts $out $line
+        if {[string match "*NAME_MAP*" $line] || [string match "*D_NET*" $line]} {
+            break
+        }
+    }
+    if {!$scaled} {
+        close $in
+        close $out
+        error "No *C_UNIT line in the header of $from"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+}
+
+# ============================================================================
+# Clock pins
+# ============================================================================
+
+# Clock pins of registers, clock gates and SRAMs, and the worst slew at
+# each clock net's pins
+proc clock_pin_slews {} {
+    set slews [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {CLK A_CLK A_BIST_CLK} || ![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} {
+                continue
+            }
+            set value [get_property $pin slew_max]
+            if {$value in {"" INF -INF}} {
+                continue
+            }
+            dict lappend slews [$net getName] [list $iterm $pin $value]
+        }
+    }
+    return $slews
+}
+
+proc worst_clock_pin_slew {} {
+    set worst 0.0
+    set where ""
+    dict for {name pins} [clock_pin_slews] {
+        foreach entry $pins {
+            if {[lindex $entry 2] > $worst} {
+                set worst [lindex $entry 2]
+                set where [get_full_name [lindex $entry 1]]
+            }
+        }
+    }
+    return [format "%.3f ns at %s" $worst $where]
+}
+
+# Each clock net with a pin over the bound gets one buffer for each group
+# of nearby clock pins, at the group's centre, and the net's other loads
+# stay on its driver. The buffer sits beside its pins, whatever the
+# driver's distance (run 09: 650 um from need_q[17..23]).
+proc repair_clock_pin_slew {} {
+    global repair dbu
+    set fixed 0
+    set buffers 0
+    dict for {name pins} [clock_pin_slews] {
+        set over 0
+        foreach entry $pins {
+            if {[lindex $entry 2] > $repair(eco_clock_slew_ns)} {
+                set over 1
+            }
+        }
+        if {!$over} {
+            continue
+        }
+        set groups {}
+        foreach entry $pins {
+            lassign [[lindex $entry 0] getAvgXY] ok x y
+            set placed 0
+            for {set g 0} {$g < [llength $groups]} {incr g} {
+                lassign [lindex $groups $g] gx gy members
+                if {abs($x - $gx) + abs($y - $gy) <= $repair(eco_clock_group_um) * $dbu
+                    && [llength $members] < $::fanout_limit} {
+                    lset groups $g 2 [concat $members [list [list $x $y [lindex $entry 1]]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list [list $x $y [lindex $entry 1]]]]
+            }
+        }
+        foreach group $groups {
+            set members [lindex $group 2]
+            set sx 0.0
+            set sy 0.0
+            foreach member $members {
+                set sx [expr {$sx + [lindex $member 0]}]
+                set sy [expr {$sy + [lindex $member 1]}]
+            }
+            set n [llength $members]
+            insert_buffer -buffer_cell $repair(eco_clock_buffer) \
+                -load_pins [lmap member $members {lindex $member 2}] \
+                -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+                -buffer_name eco_clkslew_$buffers -net_name eco_clknet_slew_$buffers
+            incr buffers
+        }
+        incr fixed
+    }
+    puts "Clock pin slew: $fixed clock nets over $repair(eco_clock_slew_ns) ns, $buffers buffers"
+}
+
+# ============================================================================
+# Changed cells and their nets
+# ============================================================================
+
+# Master and location of every cell, to find what a repair changed
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Cells that are new, resized or moved since the snapshot
+proc changed_cells {snapshot} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]
+            || [dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# The changed cells are legalized with every other cell held in place, so
+# that the wires of the cells around them stay valid
+proc legalize_changed {changed} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "Legalized [llength $changed] changed cells, [llength $held] cells held"
+}
+
+# Signal nets of the given cells lose their wires, so that the router
+# connects them again
+proc unroute_nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    set removed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "Nets of changed cells: [llength $nets], wires removed from $removed"
+}
+
+# ============================================================================
+# Useful skew on the capture side
+# ============================================================================
+
+# Useful skew: the leaf of a register that misses setup gets balance
+# buffers ahead of its driver, as far as the hold slack at the inputs and
+# the setup slack at the outputs of every register on that leaf allow
+# (run 12 at global route: merge entries captured 1.0 ns before the
+# free-space counters that launch into them). New cells are named
+# ${prefix}_N.
+proc delay_failing_leaves {{prefix eco_skew}} {
+    global repair cts
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 0} {$round < $repair(eco_skew_rounds)} {incr round} {
+        set leaves [dict create]
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            set cell [get_cells -of_objects [get_property $path endpoint]]
+            if {[string match *gcp* [get_property $cell ref_name]]} {
+                continue
+            }
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$clock_pin eq ""} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $clock_pin] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set slack [get_property $path slack]
+            set name [$net getName]
+            if {![dict exists $leaves $name] || [dict get $leaves $name] > $slack} {
+                dict set leaves $name $slack
+            }
+        }
+        set changed 0
+        dict for {name slack} $leaves {
+            set net [$block findNet $name]
+            set room INF
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+                set inst_name [[$iterm getInst] getName]
+                foreach pin [get_pins -quiet $inst_name/*] {
+                    set direction [get_property $pin direction]
+                    if {[get_property $pin lib_pin_name] eq "CLK"} {
+                        continue
+                    }
+                    if {$direction eq "input"} {
+                        set value [get_property $pin slack_min]
+                        set margin $repair(eco_hold_margin)
+                    } else {
+                        set value [get_property $pin slack_max]
+                        set margin $repair(eco_setup_margin)
+                    }
+                    if {$value ni {"" INF -INF}} {
+                        set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+                    }
+                }
+            }
+            if {$room eq "INF"} {
+                continue
+            }
+            set delay [expr {min($repair(eco_setup_margin) - $slack, $room)}]
+            set count [expr {int($delay / $repair(eco_skew_step_ns))}]
+            set driver [driver_of $net]
+            if {$count < 1 || $driver eq ""} {
+                continue
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                set input A
+            } elseif {[regexp {gcp_} $master]} {
+                set input CLK
+            } else {
+                continue
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $cts(balance_buffer) \
+                    -load_pins [get_pins [$cell getName]/$input] \
+                    -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+                incr added
+            }
+            incr changed
+        }
+        puts [format "Useful skew: round %d, %d failing leaves, %d delayed" $round [dict size $leaves] $changed]
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "Useful skew: $added buffers"
+}
+
+# ============================================================================
+# Useful skew on the launch side
+# ============================================================================
+
+# Balance buffers of the tree stage (clkbal_), of the global route
+# (grbal_) and of the ECOs (eco_skew_, post_skew_)
+proc is_balance_buffer {inst} {
+    return [expr {[regexp {^(clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
+                  && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Cells clocked below a clock net: registers, clock gates (and the cells
+# below them) and SRAMs
+proc clocked_cells_below {net depth} {
+    set cells {}
+    foreach iterm [input_iterms $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set out [output_net $inst]
+        if {[$master isBlock]} {
+            lappend cells $inst
+        } elseif {[regexp {gcp_} [$master getName]]} {
+            lappend cells $inst
+            if {$out ne "" && $depth < 40} {
+                lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+            }
+        } elseif {![$master isSequential] && $out ne "" && $depth < 40} {
+            lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+        } else {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# The room for clocking the cells earlier by a delay: the setup slack at
+# their data inputs (captured earlier) and the hold slack at their outputs
+# (launched earlier), less the margins. An SRAM below leaves no room,
+# since its lead is held by its own bound.
+proc advance_room {cells} {
+    global repair
+    set room INF
+    foreach inst $cells {
+        if {[[$inst getMaster] isBlock]} {
+            return 0.0
+        }
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            set name [get_property $pin lib_pin_name]
+            if {$name in {CLK GCLK}} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set value [get_property $pin slack_max]
+                set margin $repair(eco_setup_margin)
+            } else {
+                set value [get_property $pin slack_min]
+                set margin $repair(eco_hold_margin)
+            }
+            if {$value ni {"" INF -INF}} {
+                set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+            }
+        }
+    }
+    return $room
+}
+
+# The balance buffers on the clock path of a register, nearest first
+proc balance_buffers_above {clock_pin} {
+    set found {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] && ![regexp {gcp_} [[$inst getMaster] getName]]} {
+            break
+        }
+        if {[is_balance_buffer $inst]} {
+            lappend found $inst
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getNet] getSigType] ni {POWER GROUND}
+                && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $found
+}
+
+# A register that launches a path missing setup is clocked earlier: a
+# balance buffer on its clock path goes, when every cell clocked below it
+# has the room for the buffer's delay (run 19: need_q[22] launched 1.6 ns
+# after the bank 4 merge entries that capture its paths, behind two
+# balance buffers, at -0.342 ns). Returns the cells removed.
+proc advance_launch_registers {} {
+    global repair
+    set removed {}
+    for {set round 0} {$round < $repair(eco_post_advance_rounds)} {incr round} {
+        set starts {}
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            # The path starts at the register's output; its clock pin
+            # leads up the tree
+            set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+            if {$cell eq ""} {
+                continue
+            }
+            set start [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$start ne "" && [lsearch -exact $starts $start] < 0} {
+                lappend starts $start
+            }
+        }
+        set done 0
+        foreach start $starts {
+            foreach buffer [balance_buffers_above $start] {
+                set in_pin  [get_pins [$buffer getName]/A]
+                set out_pin [get_pins [$buffer getName]/X]
+                set delay [expr {[arrival $out_pin] - [arrival $in_pin]}]
+                set out [output_net $buffer]
+                set cells [clocked_cells_below $out 0]
+                set room [advance_room $cells]
+                if {$room eq "INF" || $room < $delay} {
+                    continue
+                }
+                puts [format "Launch advance: %s, %s removed (%.3f ns, room %.3f ns, %d cells below)" \
+                    [get_full_name $start] [$buffer getName] $delay $room [llength $cells]]
+                # The resizer takes the buffer out, so that the timer's
+                # parasitics follow (an edit of the database alone left
+                # them inconsistent, EST-0104 at the next insertion).
+                # The net that remains loses its wire.
+                set nets [list [[[pin_of $buffer A] getNet] getName] [$out getName]]
+                set name [$buffer getName]
+                remove_buffers $name
+                if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+                    puts "Launch advance: the resizer left $name"
+                    continue
+                }
+                foreach net_name $nets {
+                    set net [[ord::get_db_block] findNet $net_name]
+                    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+                lappend removed $name
+                incr done
+                break
+            }
+        }
+        puts "Launch advance: round $round, [llength $starts] launching registers, $done buffers removed"
+        if {$done == 0} {
+            break
+        }
+    }
+    return $removed
+}
+
+# ============================================================================
+# Extraction in a session of its own (extract.tcl)
+# ============================================================================
+
+# The SPEF of a routed database at nominal, and a copy for each corner
+# with sign-off's capacitance factor
+proc extract_corners {db spef log} {
+    global repair
+    exec env WRANGEL_EXTRACT_DB=$db WRANGEL_EXTRACT_SPEF=$spef \
+        openroad -no_init -exit flow/extract.tcl > $log 2>@1
+    if {![file exists $spef]} {
+        error "extract.tcl wrote no $spef, log in $log"
+    }
+    foreach {corner factor} $repair(eco_cap_scale) {
+        write_scaled_spef $spef [file rootname $spef]_$corner.spef $factor
+    }
+}
+
+# ============================================================================
+# Weak drivers on failing paths
+# ============================================================================
+
+# A gate on a path that misses setup, whose output slew at slow passes the
+# bound, gets a buffer beside it for its whole net. Gates such as o21ai
+# and a221oi come in one size in the kit, so sizing leaves them (run 19:
+# an o21ai_1 and an a221oi_1 on the allocation path at 0.67 and 0.64 ns of
+# slew, 0.40 and 0.45 ns of delay). The buffer stays only when the worst
+# slack of its path improves. Returns the buffers added.
+proc buffer_weak_drivers {prefix} {
+    global repair dbu
+    set added {}
+    set tried {}
+    for {set round 0} {$round < $repair(eco_post_weak_rounds)} {incr round} {
+        set drivers {}
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $repair(eco_post_setup_margin)] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"
+                    || [get_property $pin slew_max] <= $repair(eco_post_weak_slew_ns)} {
+                    continue
+                }
+                set name [get_full_name $pin]
+                if {[lsearch -exact $tried $name] < 0 && [lsearch -exact $drivers $name] < 0} {
+                    lappend drivers $name
+                }
+            }
+        }
+        set kept 0
+        foreach name $drivers {
+            lappend tried $name
+            set pin [get_pins $name]
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || [[$db_pin getInst] isDoNotTouch]} {
+                continue
+            }
+            set master [[[$db_pin getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate|.*gcp)} $master] || [[$db_pin getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set net [$db_pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set before [get_property $pin slack_max]
+            lassign [$db_pin getAvgXY] ok x y
+            set buffer ${prefix}_[llength $added]
+            insert_buffer -buffer_cell $repair(eco_post_weak_buffer) -net [get_nets [$net getName]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            # insert_buffer appends a number to the name given: the new
+            # buffer is the load on the driver's new net that carries it
+            set found ""
+            set driver_net [$db_pin getNet]
+            if {$driver_net ne "NULL"} {
+                foreach iterm [$driver_net getITerms] {
+                    if {[string match ${buffer}* [[$iterm getInst] getName]]} {
+                        set found [[$iterm getInst] getName]
+                    }
+                }
+            }
+            if {$found eq ""} {
+                puts "Weak driver: $name ($master) left as it is by insert_buffer"
+                continue
+            }
+            set buffer $found
+            set after [get_property $pin slack_max]
+            if {$after > $before + 0.005} {
+                puts [format "Weak driver: %s (%s), slack %.3f to %.3f ns, %s added" \
+                    $name $master $before $after $buffer]
+                lappend added $buffer
+                incr kept
+            } else {
+                # (the name matches: remove_buffers with a name that
+                # matches nothing takes every buffer out)
+                remove_buffers $buffer
+            }
+        }
+        puts "Weak drivers: round $round, [llength $drivers] tried, $kept buffered"
+        if {$kept == 0} {
+            break
+        }
+    }
+    return $added
+}
