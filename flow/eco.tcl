@@ -329,10 +329,10 @@ proc repair_long_drivers {drivers} {
 # Repair
 # ============================================================================
 
-# The placement is legalized as a whole; the cells that this moves have
-# their nets routed again with the changed ones. Legalization first, so
-# that inserted cells find the legalizer set up.
+# Legalization first, so that inserted cells find the legalizer set up
+# (the routed placement is legal, and nothing moves)
 detailed_placement
+set snapshot [cell_snapshot]
 if {$mode eq "func"} {
     repair_long_drivers [drivers_over_limits]
     repair_port_buffers
@@ -370,7 +370,11 @@ repair_timing -setup -setup_margin $repair(eco_setup_margin) \
 repair_timing -hold -hold_margin $repair(eco_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \
     -max_utilization $repair(max_utilization)
-detailed_placement
+# Only the new, resized and moved cells are legalized, the others held,
+# so that the route that follows reroutes few nets (a legalization of the
+# whole placement moved about 2,000 cells besides the 1,100 that the
+# repair changed, trial on run 07's route)
+legalize_changed [changed_cells $snapshot]
 check_placement -verbose
 connect_supplies
 puts "Clock pin slew after: [worst_clock_pin_slew]"
