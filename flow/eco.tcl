@@ -4,12 +4,10 @@
 # ----------------------------------------------------------------------------
 
 # WRANGEL_MODE picks the mode, func first and shift on its result, as in
-# the repair stage. eco_route.tcl routes the changed nets of the repaired
-# placement and keeps every other wire. The extraction runs in a session
-# of its own (extract.tcl): extracted in this session, the database that
-# it wrote carried wire ends that the router read as non-orthogonal
-# (DRT-1010, runs 07 and 20), which had made every later route a route
-# of the whole design.
+# the repair stage. eco_route.tcl routes the repaired placement again.
+# The extraction runs in a session of its own (extract.tcl): extracted
+# in this session, the database that it wrote carried wire ends that the
+# router read as non-orthogonal (DRT-1010, run 07 and trials on run 19).
 
 source flow/settings.tcl
 source flow/settings_back_end.tcl
@@ -330,9 +328,7 @@ proc repair_long_drivers {drivers} {
 # ============================================================================
 
 # Legalization first, so that inserted cells find the legalizer set up
-# (the routed placement is legal, and nothing moves)
 detailed_placement
-set snapshot [cell_snapshot]
 if {$mode eq "func"} {
     repair_long_drivers [drivers_over_limits]
     repair_port_buffers
@@ -370,11 +366,11 @@ repair_timing -setup -setup_margin $repair(eco_setup_margin) \
 repair_timing -hold -hold_margin $repair(eco_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \
     -max_utilization $repair(max_utilization)
-# Only the new, resized and moved cells are legalized, the others held,
-# so that the route that follows reroutes few nets (a legalization of the
-# whole placement moved about 2,000 cells besides the 1,100 that the
-# repair changed, trial on run 07's route)
-legalize_changed [changed_cells $snapshot]
+# The placement is legalized as a whole, since eco_route.tcl routes the
+# whole design again (with only the changed cells legalized, 1,271 cells
+# changed against 3,130 on run 07's route, but the incremental route of
+# their nets did not converge)
+detailed_placement
 check_placement -verbose
 connect_supplies
 puts "Clock pin slew after: [worst_clock_pin_slew]"

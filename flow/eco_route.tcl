@@ -1,19 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl
-# Incremental route of the repaired placement
+# Routing of the repaired placement
 # ----------------------------------------------------------------------------
-
-# The nets that the ECO changed lose their wires and are routed again;
-# every other net keeps the wires of the detailed route, on which the ECO
-# timed it. Routing the whole design again (runs 11 to 19) moved the long
-# nets, and sign-off read 0.2 to 0.4 ns less slack than the ECO's
-# estimate. The detailed router keeps the wires it reads back (eco_post on
-# run 19: 92 cells, 0 violations).
 
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
-source flow/settings_eco.tcl
 set_thread_count $threads
 
 read_db $checkpoint(eco_tap)
@@ -21,107 +13,124 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # ============================================================================
-# Changed nets
+# Global route
 # ============================================================================
 
-# The routed database before the ECO, as the reference
-set reference [odb::dbDatabase_create]
-odb::read_db $reference $checkpoint(route)
-set reference_block [[$reference getChip] getBlock]
-
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# A net is changed when it is new, when its pins are not those of the
-# reference, or when a cell on it is new, resized or moved
-set changed_nets {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set old [$reference_block findInst [$inst getName]]
-    if {$old ne "NULL" && [cell_state $old] eq [cell_state $inst]} {
-        continue
+# A net whose pins all still lie in its guides keeps the global route of
+# the routed database, so that its new wires follow the paths that the
+# ECO timed on their extraction. Routed from new guides (run 13), sign-off
+# read 0.2 to 0.4 ns less slack than the ECO's estimate, and the long
+# nets over the macros grew again. Every signal wire goes and the whole
+# design is routed again, inside the kept guides: an incremental route of
+# the changed nets alone did not converge (trials on run 07's route with
+# the ECO of commits 8ce16e1 and 3d2f301: 5,659 nets at 115 violations
+# after 19 iterations, and 2,342 nets, with only the changed cells
+# legalized, between 57 and 102 violations, mostly Metal4 shorts, over
+# iterations 10 to 27). eco_post.tcl takes up the difference on the
+# routed database.
+proc pins_in_guides {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        lappend boxes [$guide getBox]
     }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            dict set changed_nets [$net getName] 1
-        }
+    if {$boxes eq {}} {
+        return 0
     }
-}
-proc pin_names {net} {
-    set names {}
+    set pins {}
     foreach iterm [$net getITerms] {
-        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        lappend pins [$iterm getBBox]
     }
     foreach bterm [$net getBTerms] {
-        lappend names [$bterm getName]
+        lappend pins [$bterm getBBox]
     }
-    return [lsort $names]
+    foreach pin $pins {
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set inside 0
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax]
+                && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+    }
+    return 1
 }
+
+set kept_guides [dict create]
+set new_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set name [$net getName]
-    if {[dict exists $changed_nets $name]} {
+    if {![pins_in_guides $net]} {
+        incr new_nets
         continue
     }
-    set old [$reference_block findNet $name]
-    if {$old eq "NULL" || [$net getWire] eq "NULL" || [pin_names $old] ne [pin_names $net]} {
-        dict set changed_nets $name 1
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$guide getBox] [$guide isCongested] [$guide isJumper] \
+            [$guide isConnectedToTerm]]
+    }
+    dict set kept_guides [$net getName] $guides
+}
+puts "ECO route: [dict size $kept_guides] nets keep their guides,\
+    $new_nets nets are routed globally again"
+
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-odb::dbDatabase_destroy $reference
+puts "ECO route: wires of $destroyed nets removed"
 
-# ============================================================================
-# Global route of the changed nets
-# ============================================================================
+# Rows that received cells after the decap stage, some of which had no
+# decap at all in run 07, are topped up while the wires are out
+set decap_prefix decap_eco
+source flow/decap_rows.tcl
 
+# The global route sees every net, for the congestion that the changed
+# and new nets meet; the kept nets then take their old guides back
 set_routing_layers -signal $route(min_layer)-$route(max_layer) \
     -clock $route(clock_min_layer)-$route(max_layer)
 foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-set unrouted 0
-set signal_nets 0
-dict for {name flag} $changed_nets {
+global_route \
+    -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $report_dir/eco_congestion.rpt \
+    -verbose
+set restored 0
+dict for {name guides} $kept_guides {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+    if {$net eq "NULL"} {
+        error "ECO route: net $name of the routed database is gone"
     }
-    incr signal_nets
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
     }
-    # A pin taken off and put back marks the net for the incremental
-    # global route
-    # (a spare cell, dont_touch, is freed for the moment)
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-        set iterm [lindex $iterms 0]
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $inst setDoNotTouch $held
+    foreach record $guides {
+        lassign $record layer via_layer box congested jumper term
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
     }
+    incr restored
 }
-puts "ECO route: $changed_cells cells changed, $signal_nets signal nets to route,\
-    wires removed from $unrouted"
-
-# Rows that received cells after the decap stage, some of which had no
-# decap at all in run 07, are topped up
-set decap_prefix decap_eco
-source flow/decap_rows.tcl
-
+puts "ECO route: guides of $restored nets restored"
+# No antenna repair on the global route: it would write the global
+# router's own routes back over the kept guides. The kept nets carry the
+# diodes of the routed database; the rounds after the detailed route
+# repair the rest.
 check_placement -verbose
 connect_supplies
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ============================================================================
 # Detailed route
