@@ -56,6 +56,10 @@ foreach corner [dict keys $repair(eco_cap_scale)] {
 read_sdc $sdc($mode)
 set_dont_use $synth(dont_use)
 report_scenes $report_dir/post_${mode}_before.txt
+# Open nets of the database read are routed again in this session
+set open_nets [unannotated_nets $report_dir/post_${mode}_unannotated.txt]
+puts "Open nets with loads: [llength $open_nets]"
+reroute_nets $open_nets
 
 # ============================================================================
 # Repair

@@ -176,8 +176,36 @@ proc legalize_changed {changed} {
     puts "Legalized [llength $changed] changed cells, [llength $held] cells held"
 }
 
-# Signal nets of the given cells lose their wires, so that the router
-# connects them again
+# Nets lose their wires and guides, and a pin taken off and put back
+# marks each for the incremental global route, so that it is routed
+# afresh. Kept guides left three nets of run 22's weak-driver buffers open
+# after the route (tried buffers put in and taken out again on them). A
+# spare cell, dont_touch, is freed for the moment.
+proc reroute_nets {nets} {
+    set removed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms]} {
+            set iterm [lindex $iterms 0]
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $held
+        }
+    }
+    return $removed
+}
+
+# The signal nets of the given cells are routed afresh
 proc unroute_nets_of {insts} {
     set nets {}
     foreach inst $insts {
@@ -189,14 +217,36 @@ proc unroute_nets_of {insts} {
             }
         }
     }
-    set removed 0
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr removed
+    set removed [reroute_nets $nets]
+    puts "Nets of changed cells: [llength $nets], wires removed from $removed"
+}
+
+# Nets with loads whose driver the extraction did not annotate: open or
+# unrouted (run 22: three nets in three pieces each). Read after the
+# SPEF.
+proc unannotated_nets {file} {
+    report_parasitic_annotation -report_unannotated > $file
+    set nets {}
+    set in [open $file r]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL"} {
+            continue
+        }
+        set net [$db_pin getNet]
+        if {$net ne "NULL" && [llength [input_iterms $net]] && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
         }
     }
-    puts "Nets of changed cells: [llength $nets], wires removed from $removed"
+    close $in
+    return $nets
 }
 
 # ============================================================================
@@ -497,8 +547,29 @@ proc extract_corners {db spef log} {
 # an o21ai_1 and an a221oi_1 on the allocation path at 0.67 and 0.64 ns of
 # slew, 0.40 and 0.45 ns of delay). The buffer stays only when the worst
 # slack of its path improves. Returns the buffers added.
+# A buffer of the given cell beside a driver, for its whole net; returns
+# its name, or "" when insert_buffer left the net as it was. insert_buffer
+# appends a number to the name given: the new buffer is the load on the
+# driver's new net that carries it.
+proc buffer_beside {db_pin net cell name} {
+    global dbu
+    lassign [$db_pin getAvgXY] ok x y
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    set driver_net [$db_pin getNet]
+    if {$driver_net ne "NULL"} {
+        foreach iterm [$driver_net getITerms] {
+            if {[string match ${name}* [[$iterm getInst] getName]]} {
+                return [[$iterm getInst] getName]
+            }
+        }
+    }
+    return ""
+}
+
 proc buffer_weak_drivers {prefix} {
-    global repair dbu
+    global repair
     set added {}
     set tried {}
     for {set round 0} {$round < $repair(eco_post_weak_rounds)} {incr round} {
@@ -533,39 +604,37 @@ proc buffer_weak_drivers {prefix} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
                 continue
             }
+            # Each buffer cell in turn; the best stays if its path gains
             set before [get_property $pin slack_max]
-            lassign [$db_pin getAvgXY] ok x y
+            set best ""
+            set best_slack [expr {$before + 0.005}]
             set buffer ${prefix}_[llength $added]
-            insert_buffer -buffer_cell $repair(eco_post_weak_buffer) -net [get_nets [$net getName]] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name $buffer -net_name ${buffer}_net
-            # insert_buffer appends a number to the name given: the new
-            # buffer is the load on the driver's new net that carries it
-            set found ""
-            set driver_net [$db_pin getNet]
-            if {$driver_net ne "NULL"} {
-                foreach iterm [$driver_net getITerms] {
-                    if {[string match ${buffer}* [[$iterm getInst] getName]]} {
-                        set found [[$iterm getInst] getName]
-                    }
+            foreach cell $repair(eco_post_weak_buffers) {
+                set found [buffer_beside $db_pin $net $cell $buffer]
+                if {$found eq ""} {
+                    continue
                 }
-            }
-            if {$found eq ""} {
-                puts "Weak driver: $name ($master) left as it is by insert_buffer"
-                continue
-            }
-            set buffer $found
-            set after [get_property $pin slack_max]
-            if {$after > $before + 0.005} {
-                puts [format "Weak driver: %s (%s), slack %.3f to %.3f ns, %s added" \
-                    $name $master $before $after $buffer]
-                lappend added $buffer
-                incr kept
-            } else {
+                set after [get_property $pin slack_max]
+                if {$after > $best_slack} {
+                    set best $cell
+                    set best_slack $after
+                }
                 # (the name matches: remove_buffers with a name that
                 # matches nothing takes every buffer out)
-                remove_buffers $buffer
+                remove_buffers $found
+                set net [$db_pin getNet]
             }
+            if {$best eq ""} {
+                continue
+            }
+            set found [buffer_beside $db_pin $net $best $buffer]
+            if {$found eq ""} {
+                continue
+            }
+            puts [format "Weak driver: %s (%s), slack %.3f to %.3f ns, %s %s added" \
+                $name $master $before [get_property $pin slack_max] $best $found]
+            lappend added $found
+            incr kept
         }
         puts "Weak drivers: round $round, [llength $drivers] tried, $kept buffered"
         if {$kept == 0} {

@@ -98,7 +98,8 @@ set repair(eco_post_hold_margin)   0.10
 set repair(eco_post_advance_rounds) 3
 
 # Gates on failing paths whose output slew at slow passes this bound get
-# a buffer beside them, kept where it helps (buffer_weak_drivers)
-set repair(eco_post_weak_slew_ns)  0.35
-set repair(eco_post_weak_buffer)   sg13g2_buf_4
+# a buffer beside them, of the cell that helps most, kept where it helps
+# (buffer_weak_drivers)
+set repair(eco_post_weak_slew_ns)  0.25
+set repair(eco_post_weak_buffers)  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set repair(eco_post_weak_rounds)   3
