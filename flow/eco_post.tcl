@@ -56,10 +56,11 @@ foreach corner [dict keys $repair(eco_cap_scale)] {
 read_sdc $sdc($mode)
 set_dont_use $synth(dont_use)
 report_scenes $report_dir/post_${mode}_before.txt
-# Open nets of the database read are routed again in this session
-set open_nets [unannotated_nets $report_dir/post_${mode}_unannotated.txt]
+# Open nets of the database read are routed again in this session, after
+# the repair (an edit of their pins before it stops the estimator,
+# EST-0104, trial on run 22)
+set open_nets [lmap net [unannotated_nets $report_dir/post_${mode}_unannotated.txt] {$net getName}]
 puts "Open nets with loads: [llength $open_nets]"
-reroute_nets $open_nets
 
 # ============================================================================
 # Repair
@@ -75,7 +76,8 @@ if {$mode eq "func"} {
     buffer_weak_drivers post_weak
     # Sizing and pin swaps only: on the routed database the resizer's
     # buffering and buffer removal build their trees from the global
-    # route and stopped (RSZ-0074, and a crash in buffer removal, run 19)
+    # route and stopped (RSZ-0074, and a crash in buffer removal, trials on
+    # run 19's route)
     repair_timing -setup -setup_margin $repair(eco_post_setup_margin) \
         -max_utilization $repair(max_utilization) -repair_tns 100 \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning
@@ -89,9 +91,19 @@ report_checks -path_delay max -fields {cap slew} -digits 3 > $report_dir/post_${
 set changed [changed_cells $snapshot]
 legalize_changed $changed
 check_placement -verbose
-unroute_nets_of [changed_cells $snapshot]
-connect_supplies
+# The estimate after the repair, before the changed nets lose their wires
 report_scenes $report_dir/post_${mode}_after.txt
+unroute_nets_of [changed_cells $snapshot]
+set nets {}
+foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend nets $net
+    }
+}
+puts "Open nets routed again: [llength $nets] of [llength $open_nets]"
+reroute_nets $nets
+connect_supplies
 
 # ============================================================================
 # Incremental route
