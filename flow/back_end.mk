@@ -5,6 +5,7 @@
 
 BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
 ECO      := flow/settings_eco.tcl
+POST     := flow/settings_post.tcl flow/eco_post_procs.tcl
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT  := klayout -b -r
 VIEWS    := $(BUILD)/views
@@ -99,16 +100,16 @@ eco: route
 eco_post: eco
 	$(call stage,post_func,$(BUILD)/14_post_func.odb,\
 	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
-	    $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl)
 	$(call stage,post_shift,$(BUILD)/14_post.odb,\
 	    $(BUILD)/14_post_func.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
-	    $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco_post.tcl)
 
 final: eco_post
 	$(call stage,final,$(BUILD)/15_final.odb,\
-	    $(BUILD)/14_post.odb flow/final.tcl $(SETTINGS) $(BACK_END) $(ECO),\
+	    $(BUILD)/14_post.odb flow/final.tcl $(SETTINGS) $(BACK_END) flow/settings_post.tcl,\
 	    $(OPENROAD) flow/final.tcl)
 
 # ============================================================================

@@ -17,8 +17,10 @@ source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
 source flow/settings_eco.tcl
+source flow/settings_post.tcl
 source flow/clock_balance.tcl
 source flow/eco_procs.tcl
+source flow/eco_post_procs.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]

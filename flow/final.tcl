@@ -6,7 +6,7 @@
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
-source flow/settings_eco.tcl
+source flow/settings_post.tcl
 set_thread_count $threads
 
 read_db $checkpoint(post)

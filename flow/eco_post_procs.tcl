@@ -1,0 +1,401 @@
+# ----------------------------------------------------------------------------
+# eco_post_procs.tcl
+# Procedures of the last repairs on the routed database (eco_post.tcl)
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Changed cells and their nets
+# ============================================================================
+
+# Master and location of every cell, to find what a repair changed
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Cells that are new, resized or moved since the snapshot
+proc changed_cells {snapshot} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]
+            || [dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# The changed cells are legalized with every other cell held in place, so
+# that the wires of the cells around them stay valid
+proc legalize_changed {changed} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "Legalized [llength $changed] changed cells, [llength $held] cells held"
+}
+
+# Nets lose their wires and guides, and a pin taken off and put back
+# marks each for the incremental global route, so that it is routed
+# afresh. Kept guides left three nets of run 22's weak-driver buffers open
+# after the route (tried buffers put in and taken out again on them). A
+# spare cell, dont_touch, is freed for the moment.
+proc reroute_nets {nets} {
+    set removed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms]} {
+            set iterm [lindex $iterms 0]
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $held
+        }
+    }
+    return $removed
+}
+
+# The signal nets of the given cells are routed afresh
+proc unroute_nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    set removed [reroute_nets $nets]
+    puts "Nets of changed cells: [llength $nets], wires removed from $removed"
+}
+
+# Nets with loads whose driver the extraction did not annotate: open or
+# unrouted (run 22: three nets in three pieces each). Read after the
+# SPEF.
+proc unannotated_nets {file} {
+    report_parasitic_annotation -report_unannotated > $file
+    set nets {}
+    set in [open $file r]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL"} {
+            continue
+        }
+        set net [$db_pin getNet]
+        if {$net ne "NULL" && [llength [input_iterms $net]] && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    close $in
+    return $nets
+}
+
+# ============================================================================
+# Useful skew on the launch side
+# ============================================================================
+
+# Balance buffers of the tree stage (clkbal_), of the global route
+# (grbal_) and of the ECOs (eco_skew_, post_skew_)
+proc is_balance_buffer {inst} {
+    return [expr {[regexp {^(clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
+                  && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Cells clocked below a clock net: registers, clock gates (and the cells
+# below them) and SRAMs
+proc clocked_cells_below {net depth} {
+    set cells {}
+    foreach iterm [input_iterms $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set out [output_net $inst]
+        if {[$master isBlock]} {
+            lappend cells $inst
+        } elseif {[regexp {gcp_} [$master getName]]} {
+            lappend cells $inst
+            if {$out ne "" && $depth < 40} {
+                lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+            }
+        } elseif {![$master isSequential] && $out ne "" && $depth < 40} {
+            lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+        } else {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# The room for clocking the cells earlier by a delay: the setup slack at
+# their data inputs (captured earlier) and the hold slack at their outputs
+# (launched earlier), less the margins. An SRAM below leaves no room,
+# since its lead is held by its own bound.
+proc advance_room {cells} {
+    global repair
+    set room INF
+    foreach inst $cells {
+        if {[[$inst getMaster] isBlock]} {
+            return 0.0
+        }
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            set name [get_property $pin lib_pin_name]
+            if {$name in {CLK GCLK}} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set value [get_property $pin slack_max]
+                set margin $repair(eco_setup_margin)
+            } else {
+                set value [get_property $pin slack_min]
+                set margin $repair(eco_hold_margin)
+            }
+            if {$value ni {"" INF -INF}} {
+                set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+            }
+        }
+    }
+    return $room
+}
+
+# The balance buffers on the clock path of a register, nearest first
+proc balance_buffers_above {clock_pin} {
+    set found {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] && ![regexp {gcp_} [[$inst getMaster] getName]]} {
+            break
+        }
+        if {[is_balance_buffer $inst]} {
+            lappend found $inst
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getNet] getSigType] ni {POWER GROUND}
+                && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $found
+}
+
+# A register that launches a path missing setup is clocked earlier: a
+# balance buffer on its clock path goes, when every cell clocked below it
+# has the room for the buffer's delay (run 19: need_q[22] launched 1.6 ns
+# after the bank 4 merge entries that capture its paths, behind two
+# balance buffers, at -0.342 ns). Returns the cells removed.
+proc advance_launch_registers {} {
+    global repair
+    set removed {}
+    for {set round 0} {$round < $repair(eco_post_advance_rounds)} {incr round} {
+        set starts {}
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            # The path starts at the register's output; its clock pin
+            # leads up the tree
+            set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+            if {$cell eq ""} {
+                continue
+            }
+            set start [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$start ne "" && [lsearch -exact $starts $start] < 0} {
+                lappend starts $start
+            }
+        }
+        set done 0
+        foreach start $starts {
+            foreach buffer [balance_buffers_above $start] {
+                set in_pin  [get_pins [$buffer getName]/A]
+                set out_pin [get_pins [$buffer getName]/X]
+                set delay [expr {[arrival $out_pin] - [arrival $in_pin]}]
+                set out [output_net $buffer]
+                set cells [clocked_cells_below $out 0]
+                set room [advance_room $cells]
+                if {$room eq "INF" || $room < $delay} {
+                    continue
+                }
+                puts [format "Launch advance: %s, %s removed (%.3f ns, room %.3f ns, %d cells below)" \
+                    [get_full_name $start] [$buffer getName] $delay $room [llength $cells]]
+                # The resizer takes the buffer out, so that the timer's
+                # parasitics follow (an edit of the database alone left
+                # them inconsistent, EST-0104 at the next insertion).
+                # The net that remains loses its wire.
+                set nets [list [[[pin_of $buffer A] getNet] getName] [$out getName]]
+                set name [$buffer getName]
+                remove_buffers $name
+                if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+                    puts "Launch advance: the resizer left $name"
+                    continue
+                }
+                foreach net_name $nets {
+                    set net [[ord::get_db_block] findNet $net_name]
+                    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+                lappend removed $name
+                incr done
+                break
+            }
+        }
+        puts "Launch advance: round $round, [llength $starts] launching registers, $done buffers removed"
+        if {$done == 0} {
+            break
+        }
+    }
+    return $removed
+}
+
+# ============================================================================
+# Weak drivers on failing paths
+# ============================================================================
+
+# A gate on a path that misses setup, whose output slew at slow passes the
+# bound, gets a buffer beside it for its whole net. Gates such as o21ai
+# and a221oi come in one size in the kit, so sizing leaves them (run 19:
+# an o21ai_1 and an a221oi_1 on the allocation path at 0.67 and 0.64 ns of
+# slew, 0.40 and 0.45 ns of delay). The buffer stays only when the worst
+# slack of its path improves. Returns the buffers added.
+# A buffer of the given cell beside a driver, for its whole net; returns
+# its name, or "" when insert_buffer left the net as it was. insert_buffer
+# appends a number to the name given: the new buffer is the load on the
+# driver's new net that carries it.
+proc buffer_beside {db_pin net cell name} {
+    global dbu
+    lassign [$db_pin getAvgXY] ok x y
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    set driver_net [$db_pin getNet]
+    if {$driver_net ne "NULL"} {
+        foreach iterm [$driver_net getITerms] {
+            if {[string match ${name}* [[$iterm getInst] getName]]} {
+                return [[$iterm getInst] getName]
+            }
+        }
+    }
+    return ""
+}
+
+proc buffer_weak_drivers {prefix} {
+    global repair
+    set added {}
+    set tried {}
+    for {set round 0} {$round < $repair(eco_post_weak_rounds)} {incr round} {
+        set drivers {}
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $repair(eco_post_setup_margin)] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"
+                    || [get_property $pin slew_max] <= $repair(eco_post_weak_slew_ns)} {
+                    continue
+                }
+                set name [get_full_name $pin]
+                if {[lsearch -exact $tried $name] < 0 && [lsearch -exact $drivers $name] < 0} {
+                    lappend drivers $name
+                }
+            }
+        }
+        set kept 0
+        foreach name $drivers {
+            lappend tried $name
+            set pin [get_pins $name]
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || [[$db_pin getInst] isDoNotTouch]} {
+                continue
+            }
+            set master [[[$db_pin getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate|.*gcp)} $master] || [[$db_pin getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set net [$db_pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            # Each buffer cell in turn; the best stays if its path gains
+            set before [get_property $pin slack_max]
+            set best ""
+            set best_slack [expr {$before + 0.005}]
+            set buffer ${prefix}_[llength $added]
+            foreach cell $repair(eco_post_weak_buffers) {
+                set found [buffer_beside $db_pin $net $cell $buffer]
+                if {$found eq ""} {
+                    continue
+                }
+                set after [get_property $pin slack_max]
+                if {$after > $best_slack} {
+                    set best $cell
+                    set best_slack $after
+                }
+                # (the name matches: remove_buffers with a name that
+                # matches nothing takes every buffer out)
+                remove_buffers $found
+                set net [$db_pin getNet]
+            }
+            if {$best eq ""} {
+                continue
+            }
+            set found [buffer_beside $db_pin $net $best $buffer]
+            if {$found eq ""} {
+                continue
+            }
+            puts [format "Weak driver: %s (%s), slack %.3f to %.3f ns, %s %s added" \
+                $name $master $before [get_property $pin slack_max] $best $found]
+            lappend added $found
+            incr kept
+        }
+        puts "Weak drivers: round $round, [llength $drivers] tried, $kept buffered"
+        if {$kept == 0} {
+            break
+        }
+    }
+    return $added
+}

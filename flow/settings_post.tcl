@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# settings_post.tcl
+# Settings of the last repairs on the routed database (eco_post.tcl)
+# ----------------------------------------------------------------------------
+
+# Only eco_post.tcl and final.tcl read this file, so that a change here
+# leaves the ECO stages as they are. The stage reads settings_eco.tcl
+# first.
+
+set checkpoint(post_func)          $build_dir/14_post_func.odb
+set checkpoint(post)               $build_dir/14_post.odb
+
+# Margins over sign-off's own figures, which this stage's extraction
+# reproduces; the changed nets carry estimates until they are routed
+# (trial on run 19: hold repaired to +0.030 ns fast on the estimate read
+# -0.044 ns in sign-off after the route)
+set repair(eco_post_setup_margin)  0.08
+set repair(eco_post_hold_margin)   0.10
+
+# Rounds of the launch advance, one balance buffer for each launching
+# register a round
+set repair(eco_post_advance_rounds) 3
+
+# Gates on failing paths whose output slew at slow passes this bound get
+# a buffer beside them, of the cell that helps most, kept where it helps
+# (buffer_weak_drivers)
+set repair(eco_post_weak_slew_ns)  0.25
+set repair(eco_post_weak_buffers)  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set repair(eco_post_weak_rounds)   3
