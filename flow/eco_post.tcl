@@ -105,6 +105,9 @@ foreach name $open_nets {
 }
 puts "Open nets routed again: [llength $nets] of [llength $open_nets]"
 reroute_nets $nets
+set nets [wireless_nets]
+puts "Nets with loads and no wire, routed: [llength $nets]"
+reroute_nets $nets
 connect_supplies
 
 # ============================================================================

@@ -399,3 +399,20 @@ proc buffer_weak_drivers {prefix} {
     }
     return $added
 }
+
+# Signal nets with loads and no wire. A buffer put in and taken out again
+# by buffer_weak_drivers leaves its driver's net without a wire, on cells
+# that did not change: run 26's func session left 81 such nets open, all
+# on drivers that the weak-driver repair had tried.
+proc wireless_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [input_iterms $net]] && ([driver_of $net] ne "" || [llength [$net getBTerms]])} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
