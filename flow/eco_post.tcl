@@ -95,6 +95,9 @@ legalize_changed $changed
 check_placement -verbose
 # The estimate after the repair, before the changed nets lose their wires
 report_scenes $report_dir/post_${mode}_after.txt
+# Nets that have loads and no wire before any wire is taken off: left so
+# by the repair, or open in the database read
+set wireless [lmap net [wireless_nets] {$net getName}]
 unroute_nets_of [changed_cells $snapshot]
 set nets {}
 foreach name $open_nets {
@@ -105,9 +108,14 @@ foreach name $open_nets {
 }
 puts "Open nets routed again: [llength $nets] of [llength $open_nets]"
 reroute_nets $nets
-set nets [wireless_nets]
-puts "Nets with loads and no wire, routed: [llength $nets]"
-reroute_nets $nets
+set nets {}
+foreach name [lsort -unique [concat $wireless $open_nets]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend nets $net
+    }
+}
+puts "Nets with loads and no wire, made again for the route: [renew_nets $nets]"
 connect_supplies
 
 # ============================================================================

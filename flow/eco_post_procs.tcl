@@ -46,30 +46,17 @@ proc legalize_changed {changed} {
     puts "Legalized [llength $changed] changed cells, [llength $held] cells held"
 }
 
-# Nets lose their wires and guides, and a pin taken off and put back
-# marks each for the incremental global route, so that it is routed
-# afresh. Kept guides left three nets of run 22's weak-driver buffers open
-# after the route (tried buffers put in and taken out again on them). A
-# spare cell, dont_touch, is freed for the moment.
+# Nets lose their wires; the incremental global route routes them again
+# from the guides that it keeps, since the resizer's edits marked them.
+# Taking their guides off as well left them without a route (run 28: 100
+# nets with loads and no wire, port nets among them, after 255 nets lost
+# wires and guides); a pin taken off and put back did not mark them.
 proc reroute_nets {nets} {
     set removed 0
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr removed
-        }
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        set iterms [$net getITerms]
-        if {[llength $iterms]} {
-            set iterm [lindex $iterms 0]
-            set inst [$iterm getInst]
-            set held [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $net
-            $inst setDoNotTouch $held
         }
     }
     return $removed
@@ -416,3 +403,38 @@ proc wireless_nets {} {
     }
     return $nets
 }
+
+# A net that was in the database before the incremental global route
+# started and had no guides stays out of that route, pins marked or not
+# (run 27: the three open nets of run 22 left without wire or guide). It
+# is made again: a new net takes its pins and then its name, and the
+# incremental route takes new nets.
+proc renew_nets {nets} {
+    set block [ord::get_db_block]
+    set renewed 0
+    foreach net $nets {
+        set name [$net getName]
+        set type [$net getSigType]
+        set iterms [$net getITerms]
+        set bterms [$net getBTerms]
+        set new [odb::dbNet_create $block ${name}_renew]
+        $new setSigType $type
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $new
+            $inst setDoNotTouch $held
+        }
+        foreach bterm $bterms {
+            $bterm disconnect
+            $bterm connect $new
+        }
+        odb::dbNet_destroy $net
+        $new rename $name
+        incr renewed
+    }
+    return $renewed
+}
+
