@@ -30,6 +30,17 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 17    scratch (15) ECO              -        -        -        -          -     -           -
 18    dc41ffc (13) filled GDS       -0.499   -3.468   -0.155   0          0     41,267      739,584
 19    b2d26b5 (13) filled GDS       -0.342   -5.044   -0.130   0          0     41,896      752,695
+20    scratch (16) filled GDS       -0.334   -        -0.052   -          0     41,988      754,197
+21    scratch (16) filled GDS       -0.178   -        +0.036   -          0     42,028      755,376
+22    8ce16e1 (16) filled GDS       -0.028   -        +0.058   -          0     42,257      758,735
+23    8ce16e1 (17) ECO route        -        -        -        -          -     -           -
+24    3d2f301 (17) ECO route        -        -        -        -          -     -           -
+25    scratch (16) eco_post         -        -        -        -          -     -           -
+26    1a5f682 (16) eco_post         -        -        -        -          -     -           -
+27    7cebefb (16) filled GDS       -0.028   -        +0.058   -          0     42,259      758,768
+28    a827ea0 (16) filled GDS       -        -        -        -          -     -           -
+29    df3ec0e (16) filled GDS       -0.066   -        +0.058   -          -     -           -
+30    df3ec0e (16) filled GDS       -0.337   -        +0.071   -          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -59,4 +70,12 @@ the flow's after the tree. (13) Run 07's routed database through the ECO
 stages of that commit, driven stage by stage, then its final stage, GDS,
 fill and the whole sign-off; timing is sign-off's. (14) As (13), stopped
 in its detailed route. (15) Trials of the eco_tap stage on run 16's ECO;
-its route was stopped. Runs 14 to 19 are recorded in r14_routes.rst.
+its route was stopped. Runs 14 to 19 are recorded in r14_routes.rst. (16) Run 19's routed database (or the result of an earlier run, as
+runs/r20_post_route.rst says) through stage eco_post of that commit,
+driven stage by stage; timing is sign-off's, whole in runs 20 to 22
+and 27, partial (routing, LVS, parasitics, slack, clocks, electrical,
+antenna) in runs 29 and 30; runs 22 and 27 had three nets unrouted. Run
+25's, 26's and 28's sign-offs were not made or were stopped. (17) Run
+07's routed database through the ECO of that commit with an incremental
+route, stopped in its detailed route. Runs 20 to 30 are recorded in
+r20_post_route.rst.

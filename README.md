@@ -32,19 +32,33 @@ in runs/runs.rst, the ECO runs 11 and 13 in runs/r11_eco.rst, and runs
 14 to 19 in runs/r14_routes.rst.
 
 Runs 14 to 19 take run 07's routed database through later ECO versions,
-driven stage by stage, each to a whole sign-off. Run 19 (flow of commit
-b2d26b5, the flow of the head commit) came closest: SIGNOFF FAIL with
-electrical and antenna passing, setup -0.342 ns and hold -0.130 ns open,
-and clocks failing on one clock pin (272 ps at typical against 150 ps).
-Run 18 passed clocks. In both, record and rebuilt fail by design: their
-figures are not the recorded run 12's and their folders hold no views.
-signoff/pending states run 19's figures.
+driven stage by stage, each to a whole sign-off (runs/r14_routes.rst).
+Runs 20 to 30 (runs/r20_post_route.rst) add stage `eco_post`, repairs on
+the routed database that keep every unchanged wire, and find why the ECO
+had to route the whole design again: extraction rewrote the wires that
+the router then read (DRT-1010), so the extraction now runs in a session
+of its own. On run 19's route, `eco_post` brought setup from -0.342 ns
+to -0.178 ns (run 21, whole sign-off: hold, clocks, electrical, antenna,
+DRC and LVS pass) and to -0.066 ns (run 29, run 22's database with its
+three open nets routed; partial sign-off: routing, LVS, parasitics and
+antenna pass, hold +0.058 ns, two slew misses on a tie net). The flow of
+the head commit, `eco_post` in one pass on the same route (run 30,
+partial sign-off), reads setup -0.337 ns, with hold, clocks, electrical,
+antenna, routing and LVS passing. What misses is the same-cycle
+read-modify-write of the bank SRAMs (6.8 ns clock-to-output at slow,
+then about 2.2 ns of increment logic into the SRAM's own data inputs).
+An incremental route of the ECO's changes did not converge (runs 23 and
+24); the ECO routes the whole design again. In the whole sign-offs, record and
+rebuilt fail by design (their figures are not the recorded run 12's,
+their folders hold no views). signoff/pending states run 30's figures
+(checked with `signoff run --only slack,clocks,electrical,antenna` on
+its build: slack open, the rest pass).
 
 RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
 Table 1 gives each target against its measured result. Every figure
-names its run; figures in brackets come from runs 18 and 19. Run 13 is run 07's routed database through the ECO of
+names its run; figures in brackets come from runs 19 to 30 (runs/r14_routes.rst, runs/r20_post_route.rst). Run 13 is run 07's routed database through the ECO of
 commit c2ccfee, whose sign-off came closest (setup -0.200 ns, hold
 -0.142 ns).
 
@@ -54,9 +68,9 @@ commit c2ccfee, whose sign-off came closest (setup -0.200 ns, hold
 | Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 12, bench `test=mix` |
 | Bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.3% lines, 95.3% branches; 28 of 30 and 17 of 20 | run 12 |
 | Gate-level bench, synthesised and final netlists | pass | pass | run 12 |
-| Setup, slow corner, both modes | slack >= 0 | -0.613 ns in func (readout valid into a count-gate enable), shift met | run 12 (run 19: -0.342 ns; run 13: -0.200 ns) |
-| Hold, slow, typical and fast corners | slack >= 0 | -0.104, -0.136, -0.133 ns | run 12 (run 19: +0.022, -0.015, -0.130 ns) |
-| Clock-pin slew and port skew of every clock | sign-off's clocks | tap_tck 2.932 ns in shift, core_clk 0.641, ahb_hclk 0.584 | run 12 (run 18: pass; run 19: one clock pin at 272 ps typical) |
+| Setup, slow corner, both modes | slack >= 0 | -0.613 ns in func (readout valid into a count-gate enable), shift met | run 12 (run 29: -0.066 ns; run 30: -0.337 ns; run 21: -0.178 ns, whole sign-off) |
+| Hold, slow, typical and fast corners | slack >= 0 | -0.104, -0.136, -0.133 ns | run 12 (runs 21, 29, 30: met at every corner, worst +0.036, +0.058, +0.071 ns) |
+| Clock-pin slew and port skew of every clock | sign-off's clocks | tap_tck 2.932 ns in shift, core_clk 0.641, ahb_hclk 0.584 | run 12 (runs 21, 22, 27, 29, 30: pass) |
 | Static IR drop per rail | 1.6% at the workload | 0.453% VSS, 0.480% VDD | run 12 |
 | Power on `test=workload` | none | 97.35 mW | run 12 |
 | Antenna violations | none | 1 net (ratio 213.75) | run 12 (runs 14 to 19: 0) |
@@ -64,7 +78,7 @@ commit c2ccfee, whose sign-off came closest (setup -0.200 ns, hold
 | LVS on the filled GDS with spares | clean | clean | run 12 |
 | Decap share in every row | >= 5% of cell width | 6.4%, 0 rows short | run 12, scripts/check_layout.tcl (run 13: 6.4%, 0 rows short) |
 | Spare group within 200 um of any site | yes | 194.0 um | run 12, scripts/check_layout.tcl |
-| Clock skew, core_clk | 0.43 ns (5% of the period) | 2.357 ns slow, 1.056 ns fast | run 12, scripts/check_layout.tcl (run 19: 1.642 ns slow) |
+| Clock skew, core_clk | 0.43 ns (5% of the period) | 2.357 ns slow, 1.056 ns fast | run 12, scripts/check_layout.tcl (run 30: 1.685 ns slow) |
 | SRAM clock lead | 0.70 to 1.50 ns | 1.10 to 1.63 ns slow (bank 7 over) | run 12, scripts/check_layout.tcl (run 19: 0.74 to 1.19 ns, pass) |
 | Scan shift through every chain | 8 chains | 8 of 8 | run 12, scripts/check_scan_shift.sh |
 | Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 12, scripts/check_bist_faults.sh |
@@ -102,31 +116,32 @@ the drawn current, the checklist with causes, and the integration
 notes; a `make signoff` from a clean checkout (run 12); clocks
 (port skew of every clock in both modes, clock-pin slew) and antenna in
 run 18; electrical in run 19; the SRAM leads in runs 14 to 19; the congestion map
-(`make congestion-map`, runs/r12_congestion.rst).
+(`make congestion-map`, runs/r12_congestion.rst); the cause of the ECO's
+router faults (extraction in the routing session, DRT-1010) and a repair
+stage on the routed database (`eco_post`), with hold met and the clock
+figures passing in runs 21, 22, 27, 29 and 30.
 
 Open:
 
-- Setup and hold. Run 12: setup -0.613 ns, hold -0.136 ns. Run 19:
-  setup -0.342 ns on the allocation path (crossbar into the merge-entry
-  increments of bank 4), hold met at slow and -0.015 ns typical, -0.130
-  ns fast on merge-entry valid into bank-port scan inputs. The ECO
-  estimated +0.021 ns and +0.050 ns on its extraction, then routes the
-  repaired placement again, which moves the long nets over the macros
-  whether the global route of unchanged nets is kept or not (runs 14 to
-  19, runs/r14_routes.rst). No hold repair runs on the routed database.
-- Clocks: one clock pin, u_hit_crossbar.slot_valid[21]_reg/CLK, at 272
-  ps at typical in run 19 (run 18 passed; port skew of every clock in
-  both modes passes in runs 18 and 19).
+- Setup. Run 12: -0.613 ns. The flow of the head commit on run 19's
+  route (run 30): -0.337 ns on bank 1's SRAM read-modify-write; three
+  sessions of the same stage reached -0.066 ns (run 29). Every miss is
+  the same-cycle read-modify-write of a bank SRAM (6.8 ns clock-to-output
+  at slow, then the increment into its own data inputs). Run 30's stage
+  estimated +0.011 ns before its route; where the 0.35 ns went was not
+  traced (runs/r20_post_route.rst).
+- Electrical in runs 22, 27 and 29: two slew misses on a tie net
+  (A_BIST_BM[62..63] of bank 7) after an antenna diode; run 30 passes.
 - core_clk register skew (own check, 0.43 ns): 2.357 ns at slow in run
-  12, 1.642 ns in run 19; four approaches to the clock balance have not
-  held it.
-- The allocation path from the crossbar into the merge entries and the
-  bank read-modify-write remain tight; an RTL retime of the allocation
-  path was not started.
+  12, 1.685 ns in run 30; the crossbar's gated branch stays late.
+- The RTL retime of the allocation path, and any change to the bank
+  read-modify-write, were not started.
 - No `make signoff` from a clean checkout has run the flow of the head
-  commit (eco_tap stage, TAP delay on the TAP's own branches, kit's
-  extraction rules, the ECO's slew bound); run 12 is the last one, and
-  runs/signoff.csv, doc/checklist.rst and the views in views/ come from it.
+  commit; run 12 is the last one, and runs/signoff.csv,
+  doc/checklist.rst and the views in views/ come from it. A make of the
+  head's stages through the route exists in the build cache only.
+- The ECO's incremental route did not converge (runs 23 and 24); it
+  routes the whole design again, about two hours at 8 threads.
 - Saturation at 32,767 is covered by the unit test only.
 
 ## Tools
