@@ -77,8 +77,12 @@ set synth(period_ps)   8510
 # 2.1 ns that the SRAM read leaves. Flat, ABC sees that path start at 0 ns
 # and maps it too deep, 0.14 ns short before placement. The bank ports are
 # mapped as modules of their own, where it is the critical path, and
-# flattened afterwards.
+# flattened afterwards. Yosys' area script kept that path 9 gates deep
+# under the whole period as target. The kit flow's delay script with the
+# 1.5 ns target shortens it from 2.11 to 1.63 ns at the slow corner and
+# zero wire load, for 0.16% more cell area (trial synthesis on 2f3207f).
 set synth(own_modules) {bank_port$*}
+set synth(own_period_ps) 1500
 set synth(driver)      sg13g2_buf_4
 set synth(load_ff)     10
 set synth(latch_map)   $platform/cells_latch.v

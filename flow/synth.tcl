@@ -70,8 +70,10 @@ switch $synth(abc) {
     area    { }
     default { error "ABC mapping '$synth(abc)' is neither delay nor area" }
 }
+set own_args [list -liberty $cell_lib {*}$dont_use -constr $constraints \
+    -D $synth(own_period_ps) -script $synth(abc_script)]
 foreach pattern $synth(own_modules) {
-    abc {*}$abc_args $pattern
+    abc {*}$own_args $pattern
     setattr -mod -unset keep_hierarchy $pattern
 }
 abc {*}$abc_args $design
