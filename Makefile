@@ -87,7 +87,7 @@ grid: pins
 
 global_place: grid
 	$(call stage,global_place,$(BUILD)/5_global_place.odb,\
-	    $(BUILD)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC) value:density$(PLACE_DENSITY),\
+	    $(BUILD)/4_grid.odb flow/global_place.tcl flow/settings_back_end.tcl $(SETTINGS) $(SDC) value:density$(PLACE_DENSITY),\
 	    $(OPENROAD) flow/global_place.tcl)
 
 place: global_place

@@ -18,7 +18,17 @@ set_dont_use $synth(dont_use)
 # the placer weighs the SRAM paths as the tree will time them.
 set_clock_latency -$place(macro_clock_lead) [macro_clock_pins]
 
-global_placement -timing_driven -density $place(density) \
+# Routability-driven, with the routing layers and adjustments of global
+# routing: the channel between banks 1 and 2 overflowed at its west mouth
+# by one track in 21 gcells of Metal3 and Metal5 (2f3207f with eeb8af2's
+# synthesis, 12 threads)
+source flow/settings_back_end.tcl
+set_routing_layers -signal $route(min_layer)-$route(max_layer) \
+    -clock $route(clock_min_layer)-$route(max_layer)
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place(density) \
     -pad_left $place(padding) -pad_right $place(padding)
 
 # Buffers kept from the timing-driven passes need their supplies
