@@ -95,19 +95,15 @@ eco: route
 	    $(BUILD)/14_eco_tap.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 
-# The last repairs on the routed database, func twice then the shift
-# mode's hold, each routed incrementally around the wires that it keeps
+# The last repairs on the routed database, func then the shift mode's
+# hold, each routed incrementally around the wires that it keeps
 eco_post: eco
 	$(call stage,post_func,$(BUILD)/14_post_func.odb,\
 	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl)
-	$(call stage,post_func2,$(BUILD)/14_post_func2.odb,\
-	    $(BUILD)/14_post_func.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
-	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
-	    WRANGEL_MODE=func WRANGEL_POST_PASS=2 $(OPENROAD) flow/eco_post.tcl)
 	$(call stage,post_shift,$(BUILD)/14_post.odb,\
-	    $(BUILD)/14_post_func2.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
+	    $(BUILD)/14_post_func.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco_post.tcl)
 

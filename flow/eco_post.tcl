@@ -23,17 +23,8 @@ source flow/eco_procs.tcl
 source flow/eco_post_procs.tcl
 set_thread_count $threads
 
-# A second func session (WRANGEL_POST_PASS=2) repairs again on the
-# extraction of the first one's routes. Its changed nets carried estimates
-# until they were routed, and run 30 read -0.337 ns in sign-off where its
-# one session had estimated +0.011 ns; three sessions on run 22's route
-# reached -0.066 ns (run 29).
-set mode    [setting_from_env WRANGEL_MODE func]
-set pass    [setting_from_env WRANGEL_POST_PASS 1]
-set session [expr {$mode eq "func" && $pass == 2 ? "func2" : $mode}]
-set input   [dict get {func eco func2 post_func shift post_func2} $session]
-set output  [dict get {func post_func func2 post_func2 shift post} $session]
-read_db $checkpoint($input)
+set mode [setting_from_env WRANGEL_MODE func]
+read_db [expr {$mode eq "func" ? $checkpoint(eco) : $checkpoint(post_func)}]
 file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -42,8 +33,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Extracted timing
 # ============================================================================
 
-set spef $build_dir/post_$session.spef
-extract_corners $checkpoint($input) $spef $report_dir/post_${session}_extract.log
+set spef $build_dir/post_$mode.spef
+extract_corners [expr {$mode eq "func" ? $checkpoint(eco) : $checkpoint(post_func)}] \
+    $spef $report_dir/post_${mode}_extract.log
 
 define_corners {*}[dict keys $repair(eco_cap_scale)]
 foreach corner [dict keys $repair(eco_cap_scale)] {
@@ -65,11 +57,11 @@ foreach corner [dict keys $repair(eco_cap_scale)] {
 }
 read_sdc $sdc($mode)
 set_dont_use $synth(dont_use)
-report_scenes $report_dir/post_${session}_before.txt
+report_scenes $report_dir/post_${mode}_before.txt
 # Open nets of the database read are routed again in this session, after
 # the repair (an edit of their pins before it stops the estimator,
 # EST-0104, trial on run 22)
-set open_nets [lmap net [unannotated_nets $report_dir/post_${session}_unannotated.txt] {$net getName}]
+set open_nets [lmap net [unannotated_nets $report_dir/post_${mode}_unannotated.txt] {$net getName}]
 puts "Open nets with loads: [llength $open_nets]"
 
 # ============================================================================
@@ -96,13 +88,13 @@ repair_timing -hold -hold_margin $repair(eco_post_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \
     -max_utilization $repair(max_utilization)
 
-report_checks -path_delay max -group_path_count 5 -format end > $report_dir/post_${session}_ends.txt
-report_checks -path_delay max -fields {cap slew} -digits 3 > $report_dir/post_${session}_worst.txt
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/post_${mode}_ends.txt
+report_checks -path_delay max -fields {cap slew} -digits 3 > $report_dir/post_${mode}_worst.txt
 set changed [changed_cells $snapshot]
 legalize_changed $changed
 check_placement -verbose
 # The estimate after the repair, before the changed nets lose their wires
-report_scenes $report_dir/post_${session}_after.txt
+report_scenes $report_dir/post_${mode}_after.txt
 # Nets that have loads and no wire before any wire is taken off: left so
 # by the repair, or open in the database read
 set wireless [lmap net [wireless_nets] {$net getName}]
@@ -130,6 +122,6 @@ connect_supplies
 # Incremental route
 # ============================================================================
 
-global_route -end_incremental -congestion_report_file $report_dir/post_${session}_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/post_${mode}_congestion.rpt
 detail_route_with_antennas
-write_db $checkpoint($output)
+write_db [expr {$mode eq "func" ? $checkpoint(post_func) : $checkpoint(post)}]

@@ -8,7 +8,6 @@
 # first.
 
 set checkpoint(post_func)          $build_dir/14_post_func.odb
-set checkpoint(post_func2)         $build_dir/14_post_func2.odb
 set checkpoint(post)               $build_dir/14_post.odb
 
 # Margins over sign-off's own figures, which this stage's extraction
