@@ -95,21 +95,18 @@ eco: route
 	    $(BUILD)/14_eco_tap.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 
-# The last repairs on the routed database, func then the shift mode's
-# hold, each routed incrementally around the wires that it keeps
+# The last repairs on the routed database, in func, routed incrementally
+# around the wires that it keeps. The shift session (WRANGEL_MODE=shift)
+# is left out, see final.tcl.
 eco_post: eco
 	$(call stage,post_func,$(BUILD)/14_post_func.odb,\
 	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl)
-	$(call stage,post_shift,$(BUILD)/14_post.odb,\
-	    $(BUILD)/14_post_func.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
-	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
-	    WRANGEL_MODE=shift $(OPENROAD) flow/eco_post.tcl)
 
 final: eco_post
 	$(call stage,final,$(BUILD)/15_final.odb,\
-	    $(BUILD)/14_post.odb flow/final.tcl $(SETTINGS) $(BACK_END) flow/settings_post.tcl,\
+	    $(BUILD)/14_post_func.odb flow/final.tcl $(SETTINGS) $(BACK_END) flow/settings_post.tcl,\
 	    $(OPENROAD) flow/final.tcl)
 
 # ============================================================================

@@ -9,7 +9,10 @@ source flow/back_end_procs.tcl
 source flow/settings_post.tcl
 set_thread_count $threads
 
-read_db $checkpoint(post)
+# The shift session of eco_post is left out: on run 32 it stopped with a
+# segmentation fault in the incremental global route (dbNet::destroy in
+# renew_nets), and shift hold was met before it (+0.071 ns fast)
+read_db $checkpoint(post_func)
 
 # Plain fill only. Decap cells at this stage break the kit's M1.b spacing,
 # so they went in before routing.

@@ -41,6 +41,8 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 28    a827ea0 (16) filled GDS       -        -        -        -          -     -           -
 29    df3ec0e (16) filled GDS       -0.066   -        +0.058   -          -     -           -
 30    df3ec0e (16) filled GDS       -0.337   -        +0.071   -          -     -           -
+31    eeb8af2 (18) global route     -        -        -        21, 30     -     -           -
+32    65e6bbd (19) RUN32_ROW
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -78,4 +80,9 @@ antenna) in runs 29 and 30; runs 22 and 27 had three nets unrouted. Run
 25's, 26's and 28's sign-offs were not made or were stopped. (17) Run
 07's routed database through the ECO of that commit with an incremental
 route, stopped in its detailed route. Runs 20 to 30 are recorded in
-r20_post_route.rst.
+r20_post_route.rst. (18) A fresh clone
+from synthesis, at 12 and at 8 threads; both stopped on overflow at the
+first global route. (19) ``make`` from a fresh clone of that commit,
+synthesis through global routing at 7 threads and the rest by ``make
+signoff THREADS=14``; timing is sign-off's. Runs 31 and 32 are recorded
+in r31_bank_synthesis.rst.
