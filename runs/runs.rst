@@ -42,7 +42,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 29    df3ec0e (16) filled GDS       -0.066   -        +0.058   -          -     -           -
 30    df3ec0e (16) filled GDS       -0.337   -        +0.071   -          -     -           -
 31    eeb8af2 (18) global route     -        -        -        21, 30     -     -           -
-32    65e6bbd (19) RUN32_ROW
+32    447a043 (19) filled GDS       +0.042   0.000    +0.077   0          0     -           755,140
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -83,6 +83,8 @@ route, stopped in its detailed route. Runs 20 to 30 are recorded in
 r20_post_route.rst. (18) A fresh clone
 from synthesis, at 12 and at 8 threads; both stopped on overflow at the
 first global route. (19) ``make`` from a fresh clone of that commit,
-synthesis through global routing at 7 threads and the rest by ``make
-signoff THREADS=14``; timing is sign-off's. Runs 31 and 32 are recorded
+synthesis through global routing at 7 threads (65e6bbd), the rest at 14
+threads with the flow of 275c4fe and the views and pending list of
+447a043; timing is sign-off's, and run 32 is the run recorded in
+runs/signoff.csv. Runs 31 and 32 are recorded
 in r31_bank_synthesis.rst.

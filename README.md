@@ -8,7 +8,7 @@ is one flat block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAMs,
 full scan in eight chains, clock gating, and March C- memory BIST under
 an IEEE 1149.1 TAP.
 
-![Routed layout, run 12](runs/r12_layout.png)
+![Routed layout, run 32](runs/r32_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), integration
@@ -17,88 +17,85 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. Run 12 is the first `make signoff` from a
-clean checkout (commit 93b5601, build in a fresh clone, recorded in
-runs/signoff.csv): every stage from synthesis through the ECO, the
-filled GDS, the views, the whole `signoff run` and the own checks. It
-gives SIGNOFF FAIL with 24 checks passing. Slack, clocks and electrical
-fail on their rows of signoff/pending, and antenna (one net at ratio
-213.75 against 200) fails outright. The own checks pass scan shift,
-reset, BIST faults, decap and spares, and fail core_clk skew and the
-bank 7 SRAM lead. The release run on the same build (`--release`) gives SIGNOFF
-FAIL with antenna, slack, clocks, electrical and record failing. DRC, LVS, structure, IR drop, power,
-gate-level simulation, equivalence and crossings pass. Runs are listed
-in runs/runs.rst, the ECO runs 11 and 13 in runs/r11_eco.rst, and runs
-14 to 19 in runs/r14_routes.rst.
+The design is not signed off. Run 32 is `make signoff` from a fresh
+clone, with every stage of the flow from synthesis through the ECO,
+`eco_post`, the filled GDS, the views, the whole `signoff run` with
+`--record` and the own checks (runs/r31_bank_synthesis.rst). Synthesis
+through global routing ran at commit 65e6bbd and 7 threads, the rest at
+14 threads with the flow of commit 275c4fe (whose changes after 65e6bbd
+touch only eco_post and the final stage) and the views and pending list
+of 447a043. It gives SIGNOFF FAIL: 28 checks pass and electrical fails (runs/signoff.csv holds its figures).
 
-Runs 14 to 19 take run 07's routed database through later ECO versions,
-driven stage by stage, each to a whole sign-off (runs/r14_routes.rst).
-Runs 20 to 30 (runs/r20_post_route.rst) add stage `eco_post`, repairs on
-the routed database that keep every unchanged wire, and find why the ECO
-had to route the whole design again: extraction rewrote the wires that
-the router then read (DRT-1010), so the extraction now runs in a session
-of its own. On run 19's route, `eco_post` brought setup from -0.342 ns
-to -0.178 ns (run 21, whole sign-off: hold, clocks, electrical, antenna,
-DRC and LVS pass) and to -0.066 ns (run 29, run 22's database with its
-three open nets routed; partial sign-off: routing, LVS, parasitics and
-antenna pass, hold +0.058 ns, two slew misses on a tie net). The flow of
-the head commit, `eco_post` in one pass on the same route (run 30,
-partial sign-off), reads setup -0.337 ns, with hold, clocks, electrical,
-antenna, routing and LVS passing. What misses is the same-cycle
-read-modify-write of the bank SRAMs (6.8 ns clock-to-output at slow,
-then about 2.2 ns of increment logic into the SRAM's own data inputs).
-An incremental route of the ECO's changes did not converge (runs 23 and
-24); the ECO routes the whole design again. In the whole sign-offs, record and
-rebuilt fail by design (their figures are not the recorded run 12's,
-their folders hold no views). signoff/pending states run 30's figures
-(checked with `signoff run --only slack,clocks,electrical,antenna` on
-its build: slack open, the rest pass).
+Setup and hold are met at every corner in both modes for the first time:
+setup +0.042 ns at slow in func (bank 3's read-modify-write into
+`A_DIN[0]`), hold +0.077 ns at worst (fast, shift). Clocks, antenna,
+routing, LVS, IR drop, power, gate-level simulation, equivalence,
+crossings and rebuilt views pass. Electrical fails on seven
+`A_BIST_BM` pins of bank 7, held by one tie net, at up to 0.3823 ns of
+slew against 0.38 ns at the fast corner. DRC on the filled GDS is clean.
+The own checks pass scan shift (8 of 8 chains), reset (0 of 15
+unknown), BIST faults (4 of 4), decap (least 5.8%), spares (195.6 um),
+utilization (53.66%), pin sides and order, the SRAM leads (0.85 to 1.39
+ns) and the skew of ahb_hclk and tap_tck, and fail core_clk skew: 2.230
+ns at slow against the 0.43 ns target of plan Section 11.6, so `make
+signoff` exits with a failure.
+
+What closed setup: synthesis now maps the bank ports with the kit flow's
+delay script at a 1.5 ns target (eeb8af2), which took the
+read-modify-write logic from 2.11 to 1.63 ns at zero wire load; global
+placement is routability-driven (65e6bbd), since the new mapping
+overflowed the channel between banks 1 and 2. Runs 20 to 30
+(runs/r20_post_route.rst) built the `eco_post` stage that makes the
+last repairs on the routed database; its shift session and a second
+func session stop with a segmentation fault in the incremental global
+route and are left out of the flow (run 32).
 
 RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
-Table 1 gives each target against its measured result. Every figure
-names its run; figures in brackets come from runs 19 to 30 (runs/r14_routes.rst, runs/r20_post_route.rst). Run 13 is run 07's routed database through the ECO of
-commit c2ccfee, whose sign-off came closest (setup -0.200 ns, hold
--0.142 ns).
+Table 1 gives each target against its measured result from run 32
+(commit 447a043), the run recorded in runs/signoff.csv. doc/checklist.rst
+is generated from the same run. It lists 28 targets, all met, but it
+holds neither the electrical limits nor the core_clk skew, so its count
+does not mean that the design is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 12, bench `test=workload` |
-| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 12, bench `test=mix` |
-| Bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.3% lines, 95.3% branches; 28 of 30 and 17 of 20 | run 12 |
-| Gate-level bench, synthesised and final netlists | pass | pass | run 12 |
-| Setup, slow corner, both modes | slack >= 0 | -0.613 ns in func (readout valid into a count-gate enable), shift met | run 12 (run 29: -0.066 ns; run 30: -0.337 ns; run 21: -0.178 ns, whole sign-off) |
-| Hold, slow, typical and fast corners | slack >= 0 | -0.104, -0.136, -0.133 ns | run 12 (runs 21, 29, 30: met at every corner, worst +0.036, +0.058, +0.071 ns) |
-| Clock-pin slew and port skew of every clock | sign-off's clocks | tap_tck 2.932 ns in shift, core_clk 0.641, ahb_hclk 0.584 | run 12 (runs 21, 22, 27, 29, 30: pass) |
-| Static IR drop per rail | 1.6% at the workload | 0.453% VSS, 0.480% VDD | run 12 |
-| Power on `test=workload` | none | 97.35 mW | run 12 |
-| Antenna violations | none | 1 net (ratio 213.75) | run 12 (runs 14 to 19: 0) |
-| PDK fill, density, DRC | clean | 0 markers | run 12 |
-| LVS on the filled GDS with spares | clean | clean | run 12 |
-| Decap share in every row | >= 5% of cell width | 6.4%, 0 rows short | run 12, scripts/check_layout.tcl (run 13: 6.4%, 0 rows short) |
-| Spare group within 200 um of any site | yes | 194.0 um | run 12, scripts/check_layout.tcl |
-| Clock skew, core_clk | 0.43 ns (5% of the period) | 2.357 ns slow, 1.056 ns fast | run 12, scripts/check_layout.tcl (run 30: 1.685 ns slow) |
-| SRAM clock lead | 0.70 to 1.50 ns | 1.10 to 1.63 ns slow (bank 7 over) | run 12, scripts/check_layout.tcl (run 19: 0.74 to 1.19 ns, pass) |
-| Scan shift through every chain | 8 chains | 8 of 8 | run 12, scripts/check_scan_shift.sh |
-| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 12, scripts/check_bist_faults.sh |
-| No unknown control output after reset | 0 | 0 of 15 | run 12, scripts/check_reset_x.sh |
-| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 12 |
-| Utilization | 52% | 53.18% routed | run 12 |
-| Instances | about 35,000 | 41,136 placed cells | run 12 |
+| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 32, bench `test=workload` |
+| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 32, bench `test=mix` |
+| Bench, coverage, mutants | pass | pass (survivors 9, 18, 93 argued in plan Section 12.5) | run 32 |
+| Gate-level bench, synthesised and final netlists | pass | pass | run 32 |
+| Setup, slow corner, both modes | slack >= 0 | +0.042 ns in func (bank 3 read-modify-write), +6.481 ns in shift | run 32 |
+| Hold, slow, typical and fast corners | slack >= 0 | +0.098, +0.094, +0.077 ns (worst of both modes) | run 32 |
+| Clock-pin slew and port skew of every clock | sign-off's clocks | pass | run 32 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | 7 pins over: bank 7 `A_BIST_BM[39..45]`, 0.3823 ns against 0.38 ns at fast | run 32 |
+| Static IR drop per rail | 1.6% at the workload | 0.520% VSS, 0.487% VDD | run 32 |
+| Power on `test=workload` | none | 97.40 mW | run 32 |
+| Antenna violations | none | 0 nets | run 32 |
+| PDK fill, density, DRC | clean | 0 markers | run 32 |
+| LVS on the filled GDS with spares | clean | clean | run 32 |
+| Decap share in every row | >= 5% of cell width | 5.8%, 0 rows short | run 32, scripts/check_layout.tcl |
+| Spare group within 200 um of any site | yes | 195.6 um | run 32, scripts/check_layout.tcl |
+| Clock skew, core_clk | 0.43 ns (5% of the period) | 2.230 ns slow, 0.981 ns fast | run 32, scripts/check_layout.tcl |
+| Clock skew, ahb_hclk and tap_tck | 0.83 and 0.6 ns | 0.377 and 0.177 ns | run 32, scripts/check_layout.tcl |
+| SRAM clock lead | 0.70 to 1.50 ns | 0.85 to 1.39 ns slow | run 32, scripts/check_layout.tcl |
+| Scan shift through every chain | 8 chains | 8 of 8 | run 32, scripts/check_scan_shift.sh |
+| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 32, scripts/check_bist_faults.sh |
+| No unknown control output after reset | 0 | 0 of 15 | run 32, scripts/check_reset_x.sh |
+| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 32 |
+| Utilization | 52% | 53.66% routed | run 32 |
+| Cell area | none | 755,140 um2 | run 32 |
 
-The checklist of every target against run 12 is doc/checklist.rst, with
-the cause of each miss. The IR drop of run 12, with the current at each feed tap and
-the maps, is runs/r12_ir_report.rst.
+The IR drop of run 32, with the current at each feed tap and the maps,
+is runs/r32_ir_report.rst.
 
 ## Release
 
-Release 1.0 is not made. `signoff run signoff/wrangel_ras.toml
---release` on run 12's build (commit 93b5601) gives SIGNOFF FAIL: 24
-checks pass and antenna, slack, clocks, electrical and record fail. The
-design is not signed off, and the hand-off views in views/ (LEF and the
-func timing models at three corners, held by `[[rebuilt]]`) come from
-that run's final database.
+Release 1.0 is not made: run 32 gives SIGNOFF FAIL (electrical), so
+`signoff run signoff/wrangel_ras.toml --release` was not run on it. The
+hand-off views in views/ (LEF and the func timing models at three
+corners, held by `[[rebuilt]]`, which passes in run 32) come from run
+32's final database.
 
 ## Closed and open
 
@@ -113,7 +110,8 @@ capacitance and a new route; port buffers and decap in every row (run
 13); hand-off views at three corners, LEF and Liberty committed under
 `[[rebuilt]]`, pin table, the IR report with tap currents that sum to
 the drawn current, the checklist with causes, and the integration
-notes; a `make signoff` from a clean checkout (run 12); clocks
+notes; a `make signoff` from a clean checkout (run 12, and run 32 for the
+flow of 447a043); setup and hold at every corner in both modes (run 32); clocks
 (port skew of every clock in both modes, clock-pin slew) and antenna in
 run 18; electrical in run 19; the SRAM leads in runs 14 to 19; the congestion map
 (`make congestion-map`, runs/r12_congestion.rst); the cause of the ECO's
@@ -123,25 +121,24 @@ figures passing in runs 21, 22, 27, 29 and 30.
 
 Open:
 
-- Setup. Run 12: -0.613 ns. The flow of the head commit on run 19's
-  route (run 30): -0.337 ns on bank 1's SRAM read-modify-write; three
-  sessions of the same stage reached -0.066 ns (run 29). Every miss is
-  the same-cycle read-modify-write of a bank SRAM (6.8 ns clock-to-output
-  at slow, then the increment into its own data inputs). Run 30's stage
-  estimated +0.011 ns before its route; where the 0.35 ns went was not
-  traced (runs/r20_post_route.rst).
-- Electrical in runs 22, 27 and 29: two slew misses on a tie net
-  (A_BIST_BM[62..63] of bank 7) after an antenna diode; run 30 passes.
-- core_clk register skew (own check, 0.43 ns): 2.357 ns at slow in run
-  12, 1.685 ns in run 30; the crossbar's gated branch stays late.
-- The RTL retime of the allocation path, and any change to the bank
-  read-modify-write, were not started.
-- No `make signoff` from a clean checkout has run the flow of the head
-  commit; run 12 is the last one, and runs/signoff.csv,
-  doc/checklist.rst and the views in views/ come from it. A make of the
-  head's stages through the route exists in the build cache only.
+- Electrical: seven `A_BIST_BM` pins of bank 7 on one tie net, 0.3823 ns
+  against 0.38 ns at the fast corner (run 32). The flow has no repair
+  for a tie net's slew; runs 22, 27 and 29 missed the same way.
+- core_clk register skew (own check, 0.43 ns): 2.230 ns at slow in run
+  32. It was 0.666 ns at the tree, and the repairs after it (the ECO's
+  useful skew, clock-pin buffers, port-skew trims) widen it.
+- `eco_post` runs one func session. Its shift session and a second func
+  session stop with a segmentation fault in the incremental global
+  route (`renew_nets`) on a database that `eco_post` wrote (run 32), so
+  the flow leaves them out; the shift mode's hold was met without them.
+- Run 32 started detailed routing at -0.229 ns estimated setup at
+  global route, against the +0.1 ns that the closure issue asks for.
+- The RTL retime of the allocation path was not started; it was not
+  needed for setup in run 32.
 - The ECO's incremental route did not converge (runs 23 and 24); it
-  routes the whole design again, about two hours at 8 threads.
+  routes the whole design again (5,738 s at 14 threads in run 32).
+- The checklist generator does not list the electrical limits or the
+  register skew.
 - Saturation at 32,767 is covered by the unit test only.
 
 ## Tools
