@@ -3,7 +3,7 @@
 # Last repairs on the routed database, routed incrementally
 # ----------------------------------------------------------------------------
 
-# WRANGEL_MODE picks the mode: func (clock-pin slew, launch advance,
+# WRANGEL_MODE picks the mode: func (tie nets, clock-pin slew, launch advance,
 # capture delay, setup and hold) on the ECO's route, then shift (hold) on
 # its result. Each session reads the extraction of its database
 # (extract.tcl) with sign-off's rules and capacitance factors; on run 19's
@@ -70,6 +70,7 @@ puts "Open nets with loads: [llength $open_nets]"
 
 set snapshot [cell_snapshot]
 if {$mode eq "func"} {
+    share_tie_nets
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew
     puts "Clock pin slew after: [worst_clock_pin_slew]"

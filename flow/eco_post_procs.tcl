@@ -438,3 +438,137 @@ proc renew_nets {nets} {
     return $renewed
 }
 
+
+# ============================================================================
+# Tie nets with slow loads
+# ============================================================================
+
+# detail_place.tcl groups the loads of the tie cells by the centres of
+# their cells. All pins of an SRAM share its centre, so a group there is
+# any eight of its pins, and its tie cell stands at the SRAM's centre and
+# is legalized out to the SRAM's edge. On run 32, tie_high_546 held
+# A_BIST_BM[3] and [39..45] of bank 7, 530 um apart along the SRAM's
+# lower edge, from 196 um above it: 0.3823 ns of slew at fast against
+# 0.38 ns. Here the loads of a tie net whose worst load slew passes the
+# bound are shared out by pin position among tie cells beside them.
+
+# Half perimeter of a list of {x y ...} points, in dbu
+proc points_half_perimeter {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Loads {x y iterm} in runs along the wider side of their spread; a run
+# closes at limit pins, or where the next pin would take its half
+# perimeter past span dbu
+proc pin_runs {loads limit span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set runs {}
+    set run {}
+    foreach load [lsort -integer -index [expr {$wide ? 0 : 1}] $loads] {
+        if {[llength $run] && ([llength $run] >= $limit
+                               || [points_half_perimeter [concat $run [list $load]]] > $span)} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $load
+    }
+    if {[llength $run]} {
+        lappend runs $run
+    }
+    return $runs
+}
+
+# Worst slew over the input pins of a net, at every corner read
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [input_iterms $net] {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set value [get_property $pin slew_max]
+        if {$value ni {"" INF -INF} && $value > $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# The tie cell keeps the first run and moves to its centre; each other
+# run gets a new tie cell (post_tie_N on post_tie_net_N) at its centre.
+# Legalization then puts every tie cell on the nearest free site.
+# Returns the tie cells added.
+proc share_tie_nets {} {
+    global repair synth dbu
+    set block [ord::get_db_block]
+    set ties {}
+    foreach tie [list $synth(tie_high) $synth(tie_low)] {
+        lassign $tie master_name port
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $master_name} {
+                lappend ties [list $inst $port]
+            }
+        }
+    }
+    set added 0
+    set shared 0
+    foreach entry $ties {
+        lassign $entry inst port
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set worst [worst_load_slew $net]
+        if {$worst <= $repair(eco_post_tie_slew_ns)} {
+            continue
+        }
+        set loads {}
+        foreach iterm [input_iterms $net] {
+            lassign [$iterm getAvgXY] ok x y
+            lappend loads [list $x $y $iterm]
+        }
+        set master [$inst getMaster]
+        set runs [pin_runs $loads $repair(eco_post_tie_fanout) \
+                      [expr {round($repair(eco_post_tie_span_um) * $dbu)}]]
+        set first 1
+        foreach run $runs {
+            set x [expr {round(([tcl::mathfunc::min {*}[lmap load $run {lindex $load 0}]]
+                                + [tcl::mathfunc::max {*}[lmap load $run {lindex $load 0}]]
+                                - [$master getWidth]) / 2.0)}]
+            set y [expr {round(([tcl::mathfunc::min {*}[lmap load $run {lindex $load 1}]]
+                                + [tcl::mathfunc::max {*}[lmap load $run {lindex $load 1}]]
+                                - [$master getHeight]) / 2.0)}]
+            if {$first} {
+                set cell $inst
+                set first 0
+            } else {
+                set cell [odb::dbInst_create $block $master post_tie_$added]
+                set new_net [odb::dbNet_create $block post_tie_net_$added]
+                [$cell findITerm $port] connect $new_net
+                foreach load $run {
+                    set iterm [lindex $load 2]
+                    set load_inst [$iterm getInst]
+                    set held [$load_inst isDoNotTouch]
+                    $load_inst setDoNotTouch 0
+                    $iterm disconnect
+                    $iterm connect $new_net
+                    $load_inst setDoNotTouch $held
+                }
+                incr added
+            }
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+        incr shared
+        puts [format "Tie net %s: %d loads, worst slew %.3f ns, %d tie cells" \
+            [$net getName] [llength $loads] $worst [llength $runs]]
+    }
+    puts "Tie nets: $shared over $repair(eco_post_tie_slew_ns) ns shared out, $added tie cells added"
+    return $added
+}

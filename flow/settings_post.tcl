@@ -27,3 +27,12 @@ set repair(eco_post_advance_rounds) 3
 set repair(eco_post_weak_slew_ns)  0.25
 set repair(eco_post_weak_buffers)  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set repair(eco_post_weak_rounds)   3
+
+# Tie nets whose worst load slew, at any corner read, passes this bound
+# have their loads shared out by pin position among tie cells beside
+# them, at most this many pins and this half perimeter a cell
+# (share_tie_nets). The lowest max_transition among the tied SRAM pins is
+# 0.38 ns, at fast.
+set repair(eco_post_tie_slew_ns)   0.25
+set repair(eco_post_tie_fanout)    4
+set repair(eco_post_tie_span_um)   60.0
