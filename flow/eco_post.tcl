@@ -70,7 +70,6 @@ puts "Open nets with loads: [llength $open_nets]"
 
 set snapshot [cell_snapshot]
 if {$mode eq "func"} {
-    share_tie_nets
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew
     puts "Clock pin slew after: [worst_clock_pin_slew]"
@@ -88,6 +87,13 @@ if {$mode eq "func"} {
 repair_timing -hold -hold_margin $repair(eco_post_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \
     -max_utilization $repair(max_utilization)
+# The tie cells are edited in the database itself, which leaves the
+# estimator's nets stale: any later command of the resizer stops with
+# EST-0104 (run 33's first session, at the clock-pin slew repair), so
+# this comes after the last of them
+if {$mode eq "func"} {
+    share_tie_nets
+}
 
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/post_${mode}_ends.txt
 report_checks -path_delay max -fields {cap slew} -digits 3 > $report_dir/post_${mode}_worst.txt
