@@ -3,9 +3,9 @@
 # Last repairs on the routed database, routed incrementally
 # ----------------------------------------------------------------------------
 
-# WRANGEL_MODE picks the mode: func (tie nets, clock-pin slew, launch advance,
-# capture delay, setup and hold) on the ECO's route, then shift (hold) on
-# its result. Each session reads the extraction of its database
+# WRANGEL_MODE picks the mode: func (tie nets, clock drivers, clock-pin
+# slew, launch advance, capture delay, setup and hold) on the ECO's route,
+# then shift (hold) on its result. Each session reads the extraction of its database
 # (extract.tcl) with sign-off's rules and capacitance factors; on run 19's
 # route that extraction equalled sign-off's SPEF net for net, and the
 # timer read sign-off's figures (setup -0.342 ns, hold -0.130 ns fast).
@@ -70,6 +70,7 @@ puts "Open nets with loads: [llength $open_nets]"
 
 set snapshot [cell_snapshot]
 if {$mode eq "func"} {
+    strengthen_clock_drivers
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew
     puts "Clock pin slew after: [worst_clock_pin_slew]"

@@ -572,3 +572,69 @@ proc share_tie_nets {} {
     puts "Tie nets: $shared over $repair(eco_post_tie_slew_ns) ns shared out, $added tie cells added"
     return $added
 }
+
+# ============================================================================
+# Weak drivers in the clock tree
+# ============================================================================
+
+# A clock net of the listed clocks whose worst load slew passes the bound,
+# and whose driver is a clock gate (the kit has one size) or a buffer
+# weaker than the tree's own, gets a buffer of the tree's cell beside its
+# driver for the whole net. Resizing is left out, since replace_cell on a
+# net read from the SPEF stops the estimator (EST-0104), and a buffer
+# beside a driver of the tree's size would only add its delay. On run 32,
+# bank 7's request gate (sg13g2_slgcp_1) drove 0.186 pF at 1.17 ns of
+# slew, and the balance buffer ahead of it (sg13g2_buf_2) 0.212 pF at
+# 0.69 ns: its 30 registers were clocked 1.7 ns after the mean of
+# core_clk (5.11 against 3.39 ns at slow), the latest of 4,905. Returns
+# the buffers added.
+proc strengthen_clock_drivers {} {
+    global repair
+    regexp {_([0-9]+)$} $repair(eco_post_clock_buffer) -> tree_size
+    set block [ord::get_db_block]
+    set weak {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set listed 0
+        foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] in $repair(eco_post_clock_net_clocks)} {
+                set listed 1
+            }
+        }
+        set worst [worst_load_slew $net]
+        if {$listed && $worst > $repair(eco_post_clock_net_slew_ns)} {
+            lappend weak [list $net $driver $worst]
+        }
+    }
+    set added {}
+    foreach entry $weak {
+        lassign $entry net driver worst
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        set weaker [expr {[string match *gcp* $master]
+                          || ([regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < $tree_size)}]
+        if {!$weaker || [$inst isDoNotTouch]} {
+            puts [format "Clock driver %s (%s): %.3f ns, left as it is" $name $master $worst]
+            continue
+        }
+        set found [buffer_beside $driver $net $repair(eco_post_clock_buffer) post_clkdrv_[llength $added]]
+        if {$found eq ""} {
+            continue
+        }
+        lappend added $found
+        puts [format "Clock driver %s (%s): %.3f ns, %s beside its output" $name $master $worst $found]
+    }
+    puts "Clock drivers: [llength $weak] clock nets over $repair(eco_post_clock_net_slew_ns) ns, [llength $added] buffers added"
+    return $added
+}

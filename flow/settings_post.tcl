@@ -36,3 +36,12 @@ set repair(eco_post_weak_rounds)   3
 set repair(eco_post_tie_slew_ns)   0.25
 set repair(eco_post_tie_fanout)    4
 set repair(eco_post_tie_span_um)   60.0
+
+# Clock nets of these clocks whose worst load slew, at any corner read,
+# passes this bound, driven by a clock gate or a buffer weaker than the
+# tree's cell, get a buffer of the tree's cell beside the driver
+# (strengthen_clock_drivers). core_clk alone: the register skew of
+# ahb_hclk and tap_tck is met (run 32).
+set repair(eco_post_clock_net_clocks) {core_clk}
+set repair(eco_post_clock_net_slew_ns) 0.30
+set repair(eco_post_clock_buffer)     sg13g2_buf_8
