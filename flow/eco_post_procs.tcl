@@ -633,8 +633,282 @@ proc strengthen_clock_drivers {} {
             continue
         }
         lappend added $found
+        # The driver's net keeps the extracted parasitics of the whole
+        # net it drove: both nets are estimated afresh (on the trial, bank
+        # 7's request registers gained 0.25 ns of the 1.7 ns without this)
+        foreach pin_name [list [$inst getName]/[[$driver getMTerm] getName] $found/X] {
+            est::estimate_parasitic_net [get_nets -of_objects [get_pins $pin_name]]
+        }
         puts [format "Clock driver %s (%s): %.3f ns, %s beside its output" $name $master $worst $found]
     }
     puts "Clock drivers: [llength $weak] clock nets over $repair(eco_post_clock_net_slew_ns) ns, [llength $added] buffers added"
     return $added
+}
+
+# ============================================================================
+# Register skew of a clock
+# ============================================================================
+
+# The tree stage balances the leaves on placement estimates. On run 32's
+# routed and extracted database the registers of core_clk spread over
+# 2.230 ns at slow (scripts/check_layout.tcl), 1.05 ns once bank 7's
+# request branch is left aside: leaf 145 at 4.04 ns behind five balance
+# buffers, bank 0's merge buffer at 3.18 ns behind two, against the
+# 0.43 ns of layout_check(max_skew_ns). The window is that limit centred
+# on the mean arrival of the clock's registers. Early leaves gain balance
+# buffers ahead of their driver before the repairs; late registers lose
+# the balance buffers above them after the repairs, in the database
+# itself, since the resizer's buffer removal stopped the incremental
+# global route there (GRT-0703, trial on run 32's eco database, at the
+# seventh buffer of bank 7's request branch). Either move stays within
+# the setup and hold room, less this stage's margins, of every cell
+# clocked below.
+
+# Arrival of the registers of a clock at their clock pins, SRAMs aside,
+# as {arrival pin} sorted by arrival; a register behind an inverted clock
+# counts from its falling edge, as in scripts/check_layout.tcl
+proc register_arrivals {clock_name} {
+    set values {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[sta::sta_to_db_master [get_lib_cells -of_objects $cell]] isBlock]} {
+            continue
+        }
+        set rise [arrival $pin]
+        if {$rise eq ""} {
+            continue
+        }
+        foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] ne $clock_name} {
+                continue
+            }
+            set fall [get_property $pin arrival_max_fall]
+            set value $rise
+            if {$fall ni {"" INF -INF} && $fall < $rise} {
+                set value [expr {$rise - [get_property $clock period] / 2.0}]
+            }
+            lappend values [list $value $pin]
+        }
+    }
+    return [lsort -real -index 0 $values]
+}
+
+# The window about the mean: {early late arrivals by database pin name}
+proc skew_window {clock_name arrivals} {
+    global layout_check
+    set limit [dict get $layout_check(max_skew_ns) $clock_name]
+    set values [lmap entry $arrivals {lindex $entry 0}]
+    set mean [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
+    set by_pin [dict create]
+    foreach entry $arrivals {
+        set db_pin [sta::sta_to_db_pin [lindex $entry 1]]
+        dict set by_pin [[$db_pin getInst] getName]/CLK [lindex $entry 0]
+    }
+    puts [format "Register skew %s: %d registers, %.3f to %.3f ns (mean %.3f), window %.3f to %.3f ns" \
+        $clock_name [llength $values] [lindex $values 0] [lindex $values end] $mean \
+        [expr {$mean - $limit / 2.0}] [expr {$mean + $limit / 2.0}]]
+    return [list [expr {$mean - $limit / 2.0}] [expr {$mean + $limit / 2.0}] $by_pin]
+}
+
+# Earliest and latest arrival among the registers below a clock net
+proc arrival_span_below {net by_pin} {
+    set low INF
+    set high -INF
+    foreach inst [clocked_cells_below $net 0] {
+        set key [$inst getName]/CLK
+        if {[dict exists $by_pin $key]} {
+            set value [dict get $by_pin $key]
+            set low  [expr {$low eq "INF" ? $value : min($low, $value)}]
+            set high [expr {$high eq "-INF" ? $value : max($high, $value)}]
+        }
+    }
+    return [list $low $high]
+}
+
+# The room for clocking the cells earlier (sign -1) or later (+1): the
+# setup or hold slack at their data inputs (captured earlier or later)
+# and the hold or setup slack at their outputs, less this stage's
+# margins. An SRAM below leaves no room, since its lead has a bound.
+proc skew_room {cells sign} {
+    global repair
+    set room INF
+    foreach inst $cells {
+        if {[[$inst getMaster] isBlock]} {
+            return 0.0
+        }
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            if {[get_property $pin lib_pin_name] in {CLK GCLK}} {
+                continue
+            }
+            set input [expr {[get_property $pin direction] eq "input"}]
+            if {$input == ($sign < 0)} {
+                set value [get_property $pin slack_max]
+                set margin $repair(eco_post_setup_margin)
+            } else {
+                set value [get_property $pin slack_min]
+                set margin $repair(eco_post_hold_margin)
+            }
+            if {$value ni {"" INF -INF}} {
+                set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+            }
+        }
+    }
+    return $room
+}
+
+# Early leaves: balance buffers ahead of the leaf driver, as many as bring
+# its earliest register into the window while its latest stays in it and
+# the room allows. Returns the buffers added.
+proc delay_early_leaves {clock_name prefix} {
+    global repair cts
+    set added 0
+    for {set round 0} {$round < $repair(eco_post_skew_rounds)} {incr round} {
+        set arrivals [register_arrivals $clock_name]
+        lassign [skew_window $clock_name $arrivals] early late by_pin
+        set leaves {}
+        foreach entry $arrivals {
+            lassign $entry value pin
+            if {$value >= $early} {
+                break
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+                lappend leaves $net
+            }
+        }
+        set delayed 0
+        foreach net $leaves {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                set input A
+            } elseif {[regexp {gcp_} $master]} {
+                set input CLK
+            } else {
+                continue
+            }
+            lassign [arrival_span_below $net $by_pin] low high
+            if {$low eq "INF"} {
+                continue
+            }
+            set room [skew_room [clocked_cells_below $net 0] 1]
+            set want [expr {min($early - $low, $late - $high)}]
+            if {$room ne "INF"} {
+                set want [expr {min($want, $room)}]
+            }
+            set count [expr {int(floor($want / $repair(eco_skew_step_ns) + 0.5))}]
+            if {$count < 1} {
+                continue
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $cts(balance_buffer) \
+                    -load_pins [get_pins [$cell getName]/$input] \
+                    -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+                incr added
+            }
+            puts [format "Register skew: %s later by %d balance buffers, registers below at %.3f to %.3f ns, room %s" \
+                [$net getName] $count $low $high $room]
+            incr delayed
+        }
+        puts "Register skew: round $round, [llength $leaves] early leaves, $delayed delayed"
+        if {$delayed == 0} {
+            break
+        }
+    }
+    return $added
+}
+
+# A balance buffer is taken out in the database: its loads move to its
+# input net, both nets lose their wires, and its output net, left without
+# pins, is destroyed once the incremental global route has ended
+# (destroy_empty_nets)
+proc bypass_balance_buffer {buffer} {
+    set in_net [[pin_of $buffer A] getNet]
+    set out_net [output_net $buffer]
+    foreach net [list $in_net $out_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach iterm [input_iterms $out_net] {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $in_net
+        $inst setDoNotTouch $held
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    lappend ::empty_nets [$out_net getName]
+}
+
+proc destroy_empty_nets {} {
+    set destroyed 0
+    foreach name $::empty_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            incr destroyed
+        }
+    }
+    puts "Empty nets destroyed: $destroyed of [llength $::empty_nets]"
+    set ::empty_nets {}
+}
+set ::empty_nets {}
+
+# Late registers, latest first: the nearest balance buffer above that
+# every register below can lose goes, while the earliest of them stays in
+# the window and the room allows. Returns the buffers taken out.
+proc advance_late_registers {clock_name} {
+    global repair
+    set removed 0
+    for {set round 0} {$round < $repair(eco_post_skew_rounds)} {incr round} {
+        set arrivals [register_arrivals $clock_name]
+        lassign [skew_window $clock_name $arrivals] early late by_pin
+        set seen {}
+        set done 0
+        foreach entry [lreverse $arrivals] {
+            lassign $entry value pin
+            if {$value <= $late} {
+                break
+            }
+            foreach buffer [balance_buffers_above $pin] {
+                set name [$buffer getName]
+                if {[lsearch -exact $seen $name] >= 0} {
+                    break
+                }
+                lappend seen $name
+                set delay [expr {[arrival [get_pins $name/X]] - [arrival [get_pins $name/A]]}]
+                set out [output_net $buffer]
+                lassign [arrival_span_below $out $by_pin] low high
+                if {$low eq "INF" || $low - $delay < $early} {
+                    continue
+                }
+                set room [skew_room [clocked_cells_below $out 0] -1]
+                if {$room eq "INF" || $room < $delay} {
+                    continue
+                }
+                bypass_balance_buffer $buffer
+                puts [format "Register skew: %s taken out (%.3f ns), registers below at %.3f to %.3f ns, room %.3f" \
+                    $name $delay $low $high $room]
+                incr done
+                incr removed
+                break
+            }
+        }
+        puts "Register skew: round $round, $done balance buffers taken out"
+        if {$done == 0} {
+            break
+        }
+    }
+    return $removed
 }
