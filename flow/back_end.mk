@@ -224,7 +224,8 @@ checklist:
 	python3 scripts/checklist.py --report $(SIGNOFF_RUN)/report.json --build $(BUILD) \
 	    --run $(RUN_NAME) --commit $(RUN_COMMIT)
 
-# The checklist must fail on a malformed report, and on a missed target that no pending row covers
+# The checklist must fail on a malformed report, electrical item or skew line, and on a missed
+# target that no pending row covers
 checklist-selftest:
 	@mkdir -p $(BUILD)/logs
 	python3 scripts/checklist.py --report tests/cases/checklist_report.json \
@@ -232,6 +233,19 @@ checklist-selftest:
 	    --pending tests/cases/checklist_pending --out $(BUILD)/logs/checklist_test.rst
 	@grep -qF '``decap_share``: test row: one row short' $(BUILD)/logs/checklist_test.rst || \
 	    { echo "checklist gave no cause for the decap target"; exit 1; }
+	@for row in 'Register skew, core_clk .* not met \([0-9]+\)' \
+	            'Register skew, ahb_hclk .* 0\.377 ns, insertion 1\.234 to 1\.611 +run test \([0-9a-f]+\) +met' \
+	            'Register skew, tap_tck .* 0\.177 ns, .* +run test \([0-9a-f]+\) +met' \
+	            'SRAM clock lead .* 0\.848 to 1\.392 ns over 10 of 10 +run test \([0-9a-f]+\) +met' \
+	            'Max slew, all sessions .* 2 pins over in 1 of 6 sessions; +run test \([0-9a-f]+\) +not met \([0-9]+\)' \
+	            'Max capacitance, all sessions .* 0 pins over in 6 sessions; worst +run test \([0-9a-f]+\) +met' \
+	            'Max fanout, all sessions .* 0 pins over in 6 sessions; worst +run test \([0-9a-f]+\) +met'; do \
+	    grep -qE "^$$row$$" $(BUILD)/logs/checklist_test.rst || { echo "checklist has no row $$row"; exit 1; }; \
+	done
+	@for text in 'buf_3/X 8 (at most 8),' 'shift/typ_1p20V_25C' \
+	             '``checklist-test:electrical:slew/func/fast_*``: test row' '``clock_skew``: test row'; do \
+	    grep -qF "$$text" $(BUILD)/logs/checklist_test.rst || { echo "checklist does not give $$text"; exit 1; }; \
+	done
 	@if python3 scripts/checklist.py --report tests/cases/checklist_broken_report.json \
 	        --build tests/cases/checklist_build --run test --commit HEAD \
 	        --pending tests/cases/checklist_pending \
@@ -250,6 +264,30 @@ checklist-selftest:
 	fi
 	@grep '^FAIL checklist: Decap in every row' $(BUILD)/logs/checklist_uncovered.log
 	@echo "checklist failed on the missed target without a cause, as it must"
+	@sed 's/"2 pins over; worst/"2 pins over, worst/' tests/cases/checklist_report.json \
+	    > $(BUILD)/logs/checklist_bad_electrical.json
+	@if python3 scripts/checklist.py --report $(BUILD)/logs/checklist_bad_electrical.json \
+	        --build tests/cases/checklist_build --run test --commit HEAD \
+	        --pending tests/cases/checklist_pending \
+	        --out $(BUILD)/logs/checklist_bad_electrical.rst 2> $(BUILD)/logs/checklist_bad_electrical.log; then \
+	    echo "checklist passed a malformed electrical item"; \
+	    exit 1; \
+	fi
+	@grep '^FAIL checklist: report.json electrical/slew/func/fast_1p32V_m40C: cannot read' \
+	    $(BUILD)/logs/checklist_bad_electrical.log
+	@echo "checklist failed on the malformed electrical item, as it must"
+	@rm -rf $(BUILD)/logs/checklist_bad_skew
+	@cp -r tests/cases/checklist_build $(BUILD)/logs/checklist_bad_skew
+	@sed -i 's/, skew 0.377 ns,/, skew 0.377,/' $(BUILD)/logs/checklist_bad_skew/reports/check_layout_slow.txt
+	@if python3 scripts/checklist.py --report tests/cases/checklist_report.json \
+	        --build $(BUILD)/logs/checklist_bad_skew --run test --commit HEAD \
+	        --pending tests/cases/checklist_pending \
+	        --out $(BUILD)/logs/checklist_bad_skew.rst 2> $(BUILD)/logs/checklist_bad_skew.log; then \
+	    echo "checklist passed a malformed skew line"; \
+	    exit 1; \
+	fi
+	@grep '^FAIL checklist: check_layout clock_skew: cannot read' $(BUILD)/logs/checklist_bad_skew.log
+	@echo "checklist failed on the malformed skew line, as it must"
 
 # ============================================================================
 # Checks

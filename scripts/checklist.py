@@ -14,16 +14,26 @@ import sys
 import textwrap
 from pathlib import Path
 
-MODES = ["func", "shift"]
-CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
-RAILS = ["VDD", "VSS"]
-IR_LIMIT_PCT = 1.6
-DIE_UM = (2502.24, 1674.54)
-CORE_UM = (2478.24, 1651.86)
+MODES                = ["func", "shift"]
+CORNERS              = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+RAILS                = ["VDD", "VSS"]
+IR_LIMIT_PCT         = 1.6
+DIE_UM               = (2502.24, 1674.54)
+CORE_UM              = (2478.24, 1651.86)
 OUTLINE_TOLERANCE_UM = 0.005
-MAX_UTILIZATION_PCT = 70.0
-SCAN_CHAINS = 8
-RESET_OUTPUTS = 15
+MAX_UTILIZATION_PCT  = 70.0
+SCAN_CHAINS          = 8
+RESET_OUTPUTS        = 15
+SKEW_LIMIT_NS        = {"core_clk": 0.43, "ahb_hclk": 0.83, "tap_tck": 0.6}
+MACRO_LEAD_NS        = (0.7, 1.5)
+SRAMS                = 10
+
+# Kinds of the electrical check: item prefix, target and unit of its figures
+ELECTRICAL = [
+    ("slew",        "Max slew",        "ns"),
+    ("capacitance", "Max capacitance", "fF"),
+    ("fanout",      "Max fanout",      ""),
+]
 
 # Rules of the kit's density deck, and the fill rules of the main deck
 DENSITY_RULE = re.compile(r"^(AFil\.g\d?|GFil\.g|M\d\.[jk]|TM[12]\.[cd]|LBE\.i|DEN\.BND\.\d|\w*Fil\.\w+)$")
@@ -155,6 +165,9 @@ def check_layout_items(path):
             verdict = line
     if verdict is None:
         raise Malformed(f"{path}: check_layout did not finish")
+    failed = sum(not ok for found in items.values() for ok, _ in found)
+    if verdict != ("check_layout: all passed" if failed == 0 else f"check_layout: {failed} failed"):
+        raise Malformed(f"{path}: {failed} FAIL lines, but the log ends {verdict!r}")
     return items
 
 
@@ -231,6 +244,138 @@ def slack_rows(report, source):
                         raise Malformed(f"report.json slack/{item['name']}: status {item['status']} at {value} ns")
                     values.append(value)
                 row.judge(f"{min(values):.3f} ns", source, min(values) >= 0)
+    return rows
+
+
+def pins_over(item, unit, where):
+    """The count of pins over their limit, and the pins shown as (text, slack)"""
+    match = re.fullmatch(r"(\d+) pins over; worst (.+?)(?:; listed pins need set_max_\w+ on the design)?",
+                         item["text"])
+    if not match:
+        raise Malformed(f"{where}: cannot read a count of pins from {item['text']!r}")
+    count = int(match.group(1))
+    if (count == 0) != (item["status"] == "pass"):
+        raise Malformed(f"{where}: status {item['status']} with {count} pins over")
+    shown = []
+    for part in match.group(2).split(", "):
+        found = re.fullmatch(rf"\S+ ({NUMBER}){re.escape(' ' + unit) if unit else ''} \(at most ({NUMBER})\)", part)
+        if not found:
+            raise Malformed(f"{where}: cannot read a pin, its figure in {unit or 'loads'} and its limit from {part!r}")
+        shown.append((part, float(found.group(2)) - float(found.group(1))))
+    return count, shown
+
+
+def electrical_rows(report, source):
+    """Each kind over every mode and corner; the worst pin is the one of least slack"""
+    rows = []
+    sessions = [f"{mode}/{corner}" for mode in MODES for corner in CORNERS]
+    check = report["checks"].get("electrical")
+    for kind, target, unit in ELECTRICAL:
+        row = Row(f"{target}, all sessions", "no pin over its limit", "electrical", [])
+        rows.append(row)
+        if check is None:
+            continue
+
+        # Items of the kind
+        names = [item["name"] for item in check["items"] if item["name"].startswith(f"{kind}/")]
+        unknown = [name for name in names if name[len(kind) + 1:] not in sessions]
+        if unknown:
+            raise Malformed(f"report.json electrical/{unknown[0]}: a mode or corner that the checklist does not know")
+        errors = [item["text"] for item in check["items"] if item["name"] in names and item["status"] == "error"]
+        missing = [session for session in sessions if f"{kind}/{session}" not in names]
+        if errors or missing:
+            if not errors:
+                errors = [item["text"] for item in check["items"] if item["status"] == "error"]
+            if not errors:
+                errors = [f"no {kind} item" + (f" for {', '.join(missing)}" if len(missing) < len(sessions) else "")]
+            row.measured = f"not measured ({'; '.join(errors)})"
+            continue
+
+        # Worst pin over all sessions
+        total = 0
+        worst = None
+        for session in sessions:
+            item = item_of(report, "electrical", f"{kind}/{session}")
+            count, shown = pins_over(item, unit, f"report.json electrical/{item['name']}")
+            total += count
+            if count:
+                row.items.append(item["name"])
+            for text, slack in shown:
+                if worst is None or slack < worst[1]:
+                    worst = (text, slack, session)
+        spread = f"{len(row.items)} of {len(sessions)}" if row.items else f"{len(sessions)}"
+        row.judge(f"{total} pins over in {spread} sessions; worst {worst[0]}, {worst[2]}", source, not row.items)
+    return rows
+
+
+def skew_rows(layout, source):
+    """Register skew of each clock, and the lead of the SRAM clock pins, at the slow corner"""
+    rows = {clock: Row(f"Register skew, {clock}", f"<= {limit} ns, slow corner", "clock_skew")
+            for clock, limit in SKEW_LIMIT_NS.items()}
+    for ok, text in layout.get("clock_skew", []):
+        match = re.fullmatch(rf"(\w+) at (\w+): (\d+) flops, insertion ({NUMBER}) to ({NUMBER}) ns "
+                             rf"\(mean ({NUMBER})\), skew ({NUMBER}) ns, at most ({NUMBER}), earliest \S+, latest \S+",
+                             text)
+        if not match:
+            raise Malformed(f"check_layout clock_skew: cannot read {text!r}")
+        clock, corner = match.group(1, 2)
+        early, late, skew, limit = (float(match.group(index)) for index in (4, 5, 7, 8))
+        if clock not in rows:
+            raise Malformed(f"check_layout clock_skew: {clock} has no skew target in the checklist")
+        if corner != "slow":
+            raise Malformed(f"check_layout clock_skew: {clock} judged at {corner}, the targets are at slow")
+        if rows[clock].verdict != "not measured":
+            raise Malformed(f"check_layout clock_skew: two lines for {clock}")
+        if limit != SKEW_LIMIT_NS[clock]:
+            raise Malformed(f"check_layout clock_skew: {clock} judged at {limit} ns, "
+                            f"the specification's target is {SKEW_LIMIT_NS[clock]} ns")
+
+        # The log rounds the skew, and check_layout judged it unrounded, so a
+        # failing skew may print as equal to its limit
+        if (ok and skew > limit) or (not ok and skew < limit):
+            raise Malformed(f"check_layout clock_skew: {text!r} judged {'pass' if ok else 'FAIL'}")
+        rows[clock].judge(f"{skew:.3f} ns, insertion {early:.3f} to {late:.3f}", source, ok)
+    missing = [clock for clock, row in rows.items() if row.verdict == "not measured"]
+    if "clock_skew" in layout and missing:
+        raise Malformed(f"check_layout clock_skew: no line for {', '.join(missing)}")
+    rows = list(rows.values())
+
+    low, high = MACRO_LEAD_NS
+    row = Row("SRAM clock lead", f"{low} to {high} ns, slow corner", "macro_lead")
+    rows.append(row)
+    found = layout.get("macro_lead")
+    if not found:
+        return rows
+    if len(found) != SRAMS:
+        raise Malformed(f"check_layout macro_lead: {len(found)} SRAMs, not {SRAMS}")
+    leads = {}
+    outside = []
+    for ok, text in found:
+        match = re.fullmatch(rf"(\S+) clock ({NUMBER}) ns ahead of its flops at (\w+), ({NUMBER}) to ({NUMBER})", text)
+        bare = re.fullmatch(r"(\S+): no clocked flop or clock at its pins", text)
+        if bare and not ok:
+            name, lead = bare.group(1), None
+        elif match:
+            name, lead = match.group(1), float(match.group(2))
+            if match.group(3) != "slow" or (float(match.group(4)), float(match.group(5))) != MACRO_LEAD_NS:
+                raise Malformed(f"check_layout macro_lead: {name} judged at {match.group(3)} against "
+                                f"{match.group(4)} to {match.group(5)} ns, the target is {low} to {high} ns at slow")
+            if (ok and not low <= lead <= high) or (not ok and low < lead < high):
+                raise Malformed(f"check_layout macro_lead: {text!r} judged {'pass' if ok else 'FAIL'}")
+        else:
+            raise Malformed(f"check_layout macro_lead: cannot read {text!r}")
+        if name in leads:
+            raise Malformed(f"check_layout macro_lead: two lines for {name}")
+        leads[name] = lead
+        if not ok:
+            outside.append(name if lead is None else f"{name} {lead:.3f} ns")
+
+    values = [lead for lead in leads.values() if lead is not None]
+    measured = f"{min(values):.3f} to {max(values):.3f} ns over {len(values)} of {SRAMS} SRAMs" if values \
+        else "no SRAM lead measured"
+    if outside:
+        measured += f"; {len(outside)} outside or unmeasured ({', '.join(outside[:2])})"
+    row.judge(measured, source, not outside)
     return rows
 
 
@@ -406,6 +551,8 @@ def sim_rows(scan, reset, source):
 
 def all_rows(report, layout, scan, reset, source):
     rows = slack_rows(report, source)
+    rows += skew_rows(layout, source)
+    rows += electrical_rows(report, source)
     rows += ir_rows(report, source)
     rows.append(antenna_row(report, source))
     rows += deck_rows(report, source)
