@@ -4,15 +4,14 @@
 # ----------------------------------------------------------------------------
 
 # WRANGEL_MODE picks the mode: func (tie nets, clock drivers, clock-pin
-# slew, register skew, launch advance, capture delay, setup and hold) on
-# the ECO's route, then shift (hold) on its result. Each session reads the
-# extraction of its database (extract.tcl) with sign-off's rules and
-# capacitance factors; on run 19's route that extraction equalled
-# sign-off's SPEF net for net, and the timer read sign-off's figures (setup
-# -0.342 ns, hold -0.130 ns fast). Only the changed cells move, only their
-# nets lose their wires, and the detailed router keeps every other wire:
-# on run 19, 92 hold cells routed to 0 violations in 19 minutes at 8
-# threads.
+# slew, launch advance, capture delay, setup and hold) on the ECO's route,
+# then shift (hold) on its result. Each session reads the extraction of its database
+# (extract.tcl) with sign-off's rules and capacitance factors; on run 19's
+# route that extraction equalled sign-off's SPEF net for net, and the
+# timer read sign-off's figures (setup -0.342 ns, hold -0.130 ns fast).
+# Only the changed cells move, only their nets lose their wires, and the
+# detailed router keeps every other wire: on run 19, 92 hold cells routed
+# to 0 violations in 19 minutes at 8 threads.
 
 source flow/settings.tcl
 source flow/settings_back_end.tcl
@@ -75,9 +74,6 @@ if {$mode eq "func"} {
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew
     puts "Clock pin slew after: [worst_clock_pin_slew]"
-    foreach clock $repair(eco_post_skew_clocks) {
-        delay_early_leaves $clock post_bal
-    }
     advance_launch_registers
     delay_failing_leaves post_skew
     buffer_weak_drivers post_weak
@@ -92,15 +88,12 @@ if {$mode eq "func"} {
 repair_timing -hold -hold_margin $repair(eco_post_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \
     -max_utilization $repair(max_utilization)
-# The tie cells and the late registers' balance buffers are edited in
-# the database itself, which leaves the estimator's nets stale: any later
-# command of the resizer stops with EST-0104 (run 33's first session, at
-# the clock-pin slew repair), so this comes after the last of them
+# The tie cells are edited in the database itself, which leaves the
+# estimator's nets stale: any later command of the resizer stops with
+# EST-0104 (run 33's first session, at the clock-pin slew repair), so
+# this comes after the last of them
 if {$mode eq "func"} {
     share_tie_nets
-    foreach clock $repair(eco_post_skew_clocks) {
-        advance_late_registers $clock
-    }
 }
 
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/post_${mode}_ends.txt
@@ -138,6 +131,5 @@ connect_supplies
 # ============================================================================
 
 global_route -end_incremental -congestion_report_file $report_dir/post_${mode}_congestion.rpt
-destroy_empty_nets
 detail_route_with_antennas
 write_db [expr {$mode eq "func" ? $checkpoint(post_func) : $checkpoint(post)}]

@@ -45,10 +45,3 @@ set repair(eco_post_tie_span_um)   60.0
 set repair(eco_post_clock_net_clocks) {core_clk}
 set repair(eco_post_clock_net_slew_ns) 0.30
 set repair(eco_post_clock_buffer)     sg13g2_buf_8
-
-# Register skew: rounds of balance buffers put ahead of early leaves
-# (delay_early_leaves) and taken off late registers
-# (advance_late_registers), for these clocks, within the window of
-# layout_check(max_skew_ns) about the mean
-set repair(eco_post_skew_clocks)   {core_clk}
-set repair(eco_post_skew_rounds)   3
