@@ -43,6 +43,9 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 30    df3ec0e (16) filled GDS       -0.337   -        +0.071   -          -     -           -
 31    eeb8af2 (18) global route     -        -        -        21, 30     -     -           -
 32    447a043 (19) filled GDS       +0.042   0.000    +0.077   0          0     -           755,140
+33    448968e (20) filled GDS       +0.042   0.000    +0.077   0          0     -           755,159
+34    102a8cb (20) filled GDS       +0.042   0.000    +0.075   0          0     -           754,798
+35    ae641ca (20) filled GDS       +0.042   0.000    +0.062   0          0     -           754,656
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -85,6 +88,12 @@ from synthesis, at 12 and at 8 threads; both stopped on overflow at the
 first global route. (19) ``make`` from a fresh clone of that commit,
 synthesis through global routing at 7 threads (65e6bbd), the rest at 14
 threads with the flow of 275c4fe and the views and pending list of
-447a043; timing is sign-off's, and run 32 is the run recorded in
+447a043; timing is sign-off's, and run 32 was the run recorded in
 runs/signoff.csv. Runs 31 and 32 are recorded
-in r31_bank_synthesis.rst.
+in r31_bank_synthesis.rst. (20) Run 32's build from its ECO route
+through stage eco_post of that commit and the rest of ``make signoff``,
+each in a fresh clone with a copy of run 32's build; timing is
+sign-off's, and run 34, signed off again once its views and pending
+list were committed (83e3f96), is the run recorded in runs/signoff.csv.
+Runs 33 to 35 are recorded in
+r33_tie_and_clock_repair.rst.
