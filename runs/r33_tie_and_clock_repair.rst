@@ -86,6 +86,16 @@ extracted route leaf 145 (bank 6's clear address) sits behind five
 balance buffers at 4.04 ns, while bank 0's merge buffer arrives at 3.18
 ns.
 
+Set against the tree stage's own estimate (run 32's ``9_cts.odb``,
+placement parasitics), each register's arrival on run 34's extracted
+route differs by -0.11 ns on average with a standard deviation of 0.15
+ns, and the two correlate at only 0.41. The tree itself spread 0.50 ns
+from the 1st to the 99th percentile, and clock-pin buffers of the ECO
+add up to 0.41 ns to single leaves. A tree balanced to 0.43 ns needs
+both a tighter leaf balance and clock-wire parasitics at the tree that
+follow the extraction; neither is in this flow. These figures come from
+an analysis script, not from the flow.
+
 Run 35 tried a window of 0.43 ns about the mean. Early leaves gained
 balance buffers before the repairs. Late registers lost balance buffers
 after the repairs, in the database itself, since ``remove_buffers`` had
