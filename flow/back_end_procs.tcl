@@ -167,6 +167,15 @@ proc arrival {pin} {
     return $value
 }
 
+# Timer objects once each, in the order of their names. Their handles
+# carry addresses, whose order changes from one session to the next: a
+# plain lsort -unique made the tree stage differ between runs of the same
+# inputs (the SRAM taps start from the first register of this list).
+proc unique_by_name {objects} {
+    set named [lsort -unique -index 0 [lmap object $objects {list [get_full_name $object] $object}]]
+    return [lmap entry $named {lindex $entry 1}]
+}
+
 # Registers on the functional pins of the macro, on both sides. The BIST
 # registers stand elsewhere and do not count.
 proc macro_flops {inst} {
@@ -185,7 +194,7 @@ proc macro_flops {inst} {
             }
         }
     }
-    return [lsort -unique $clock_pins]
+    return [unique_by_name $clock_pins]
 }
 
 # ============================================================================

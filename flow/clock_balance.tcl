@@ -192,7 +192,7 @@ proc port_register_pins {clock} {
         [get_fanout -from [all_inputs] -endpoints_only -only_cells] \
         [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
     set pins {}
-    foreach pin [get_pins -quiet -of_objects [lsort -unique $cells] -filter "name == CLK"] {
+    foreach pin [get_pins -quiet -of_objects [unique_by_name $cells] -filter "name == CLK"] {
         if {[string match u_tap_controller.* [get_full_name $pin]]} {
             continue
         }

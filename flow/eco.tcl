@@ -123,7 +123,7 @@ proc skew_port_registers {clock} {
         }
     }
     set pins {}
-    foreach pin [get_pins -quiet -of_objects [lsort -unique $cells] -filter "name == CLK"] {
+    foreach pin [get_pins -quiet -of_objects [unique_by_name $cells] -filter "name == CLK"] {
         if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }

@@ -66,7 +66,9 @@ proc tap_flops {port} {
             }
         }
     }
-    return [lsort -unique $found]
+    # In the order of their names: the handles carry addresses
+    set named [lsort -unique -index 0 [lmap inst $found {list [$inst getName] $inst}]]
+    return [lmap entry $named {lindex $entry 1}]
 }
 
 # Ports by edge from the pin order file, buses expanded bit by bit

@@ -1,6 +1,6 @@
-=========================================================
-Runs 33 to 35: tie nets, clock drivers and register skew
-=========================================================
+================================================================
+Runs 33 to 36: tie nets, clock drivers, skew and a clean rebuild
+================================================================
 
 Runs 33 to 35 take run 32's build from its ECO route (``14_eco.odb``,
 unchanged inputs) through a new ``eco_post`` session, the final stage,
@@ -180,3 +180,34 @@ post_func      965     7       stream, fill   193     5
 final          5       7       signoff        2,020   10
 views          238     7       own checks     225     1
 ============== ======= ======= ============== ======= =======
+
+Clean rebuild (run 36)
+======================
+
+Run 36 is ``make global_route THREADS=7`` in a fresh clone of 8291750
+with an empty build, the first step of a whole ``make signoff`` from a
+clean checkout. Synthesis through detailed placement gave what run 32
+gave: the same netlist (equal MD5 of ``1_synth.v``) and the same
+placement figures. The tree stage, at the same 7 threads and with the
+same inputs, did not: its log is the same up to the SRAM taps, where run
+36 moved one tap up in the first round against run 32's three, and the
+placement after the tree differs (HPWL 2,940,926 against 2,941,415 um).
+
+Four more runs of the tree stage on run 36's input, two at 7 threads
+and two at 1 thread, gave four more results (2, 2, 4 and 0 taps moved
+up). The SRAM taps start from the first register of ``macro_flops``,
+which was ``lsort -unique`` over the timer's handles; those carry
+addresses, whose order changes from one session to the next. The list
+is now ordered by name, as are three other such lists (the port
+registers of a clock, the registers that a port reaches, and the TAP
+registers). With that change two runs of the tree stage at 7 threads
+gave the same log and the same placement (HPWL 2,945,138 um), with 8 and
+then 2 taps moved up and SRAM leads of 0.85 to 1.10 ns at the tree. No
+whole run of this flow has been made.
+
+Run 36's global route then read -2.147 ns before repair (run 32:
+-1.946 ns) with 0 overflow. After the setup and hold repairs the
+incremental global route stopped with GRT-0232 (congestion too high),
+and the stage failed. So the flow of 8291750 does not reproduce run
+32's route, and no ``make signoff`` from an empty build has passed;
+run 34 rests on run 32's route.

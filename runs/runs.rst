@@ -46,6 +46,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 33    448968e (20) filled GDS       +0.042   0.000    +0.077   0          0     -           755,159
 34    102a8cb (20) filled GDS       +0.042   0.000    +0.075   0          0     -           754,798
 35    ae641ca (20) filled GDS       +0.042   0.000    +0.062   0          0     -           754,656
+36    8291750 (21) global route     -2.147   -556.6   -0.571   GRT-0232   -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -95,5 +96,7 @@ through stage eco_post of that commit and the rest of ``make signoff``,
 each in a fresh clone with a copy of run 32's build; timing is
 sign-off's, and run 34, signed off again once its views and pending
 list were committed (83e3f96), is the run recorded in runs/signoff.csv.
-Runs 33 to 35 are recorded in
+(21) A fresh clone of that commit with an empty build, ``make
+global_route`` at 7 threads; figures before the stage's repair, whose
+incremental route stopped on congestion. Runs 33 to 36 are recorded in
 r33_tie_and_clock_repair.rst.

@@ -30,7 +30,7 @@ input unchanged since), taken in a fresh clone of 102a8cb through
 7 threads. Its views and pending list were committed at 83e3f96, and
 `make signoff THREADS=10` at that commit ran the whole `signoff run`
 with `--record` (2,020 s) and the own checks. runs/signoff.csv holds
-its figures. Runs 33 to 35 are in runs/r33_tie_and_clock_repair.rst.
+its figures. Runs 33 to 36 are in runs/r33_tie_and_clock_repair.rst.
 
 What changed since run 32: `eco_post` shares out tie nets whose load
 slew passes 0.25 ns among tie cells beside their pins (d2f0d6b,
@@ -81,7 +81,9 @@ is runs/r34_ir_report.rst.
 
 ## Release
 
-Release 1.0 is commit 83e3f96 with run 34. `signoff run
+Release 1.0 is commit 83e3f96 with run 34. Head's flow differs from it
+in the order of four register lists (see Open), which changes every
+back-end stage from the tree on, so a build of head is not run 34. `signoff run
 signoff/wrangel_ras.toml --release` on run 34's build gives SIGNOFF PASS
 with 30 checks passed (record compares the 22 figures of
 runs/signoff.csv) and lock, frozen, levels and faults not applicable.
@@ -126,6 +128,14 @@ Open:
   estimates, and on the extracted route they spread 0.79 ns from the
   1st to the 99th percentile; a window after the route (run 35) could
   not move the latest registers.
+- No `make signoff` from an empty build has passed, and run 34 rests
+  on run 32's route. Run 36, a fresh clone of 8291750, matched run 32
+  through detailed placement, but its tree stage differed at the same 7
+  threads, and the incremental route after the global route's repair
+  stopped with GRT-0232. The SRAM taps started from a register list
+  ordered by the timer's handle addresses; head orders it and three
+  like lists by name, and two tree runs then agreed. No whole run of
+  head's flow has been made.
 - Tie cells on SRAM pins: the detailed placement stage groups tie loads
   by cell centre, so an SRAM's tie cell holds any of its pins from the
   SRAM's edge. `eco_post` shares out the slow ones; the grouping itself
