@@ -1,6 +1,6 @@
-================================================================
-Runs 33 to 36: tie nets, clock drivers, skew and a clean rebuild
-================================================================
+===============================================================
+Runs 33 to 37: tie nets, clock drivers, skew and clean rebuilds
+===============================================================
 
 Runs 33 to 35 take run 32's build from its ECO route (``14_eco.odb``,
 unchanged inputs) through a new ``eco_post`` session, the final stage,
@@ -202,8 +202,16 @@ is now ordered by name, as are three other such lists (the port
 registers of a clock, the registers that a port reaches, and the TAP
 registers). With that change two runs of the tree stage at 7 threads
 gave the same log and the same placement (HPWL 2,945,138 um), with 8 and
-then 2 taps moved up and SRAM leads of 0.85 to 1.10 ns at the tree. No
-whole run of this flow has been made.
+then 2 taps moved up and SRAM leads of 0.85 to 1.10 ns at the tree.
+
+Run 37 is ``make global_route THREADS=7`` in a fresh clone of 97dd94f,
+the commit with that change, and an empty build. Its tree stage gave
+the same placement again (HPWL 2,945,138 um). Its global route had 0
+overflow and read -1.475 ns before repair, and -0.187 ns (TNS -3.80 ns)
+with hold +0.134 ns slow and +0.050 ns fast after it. The stage took
+696 s. Its detailed route was started at 14 threads, short of the +0.1
+ns that the closure issue asks for, so that the cache holds a routed
+database for the next session; it cannot reach sign-off in this one.
 
 Run 36's global route then read -2.147 ns before repair (run 32:
 -1.946 ns) with 0 overflow. After the setup and hold repairs the

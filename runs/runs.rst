@@ -47,6 +47,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 34    102a8cb (20) filled GDS       +0.042   0.000    +0.075   0          0     -           754,798
 35    ae641ca (20) filled GDS       +0.042   0.000    +0.062   0          0     -           754,656
 36    8291750 (21) global route     -2.147   -556.6   -0.571   GRT-0232   -     -           -
+37    97dd94f (22) global route     -0.187   -3.804   +0.050   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -98,5 +99,6 @@ sign-off's, and run 34, signed off again once its views and pending
 list were committed (83e3f96), is the run recorded in runs/signoff.csv.
 (21) A fresh clone of that commit with an empty build, ``make
 global_route`` at 7 threads; figures before the stage's repair, whose
-incremental route stopped on congestion. Runs 33 to 36 are recorded in
-r33_tie_and_clock_repair.rst.
+incremental route stopped on congestion. (22) As (21), at the commit
+that orders the register lists by name; figures after the stage's
+repair. Runs 33 to 37 are recorded in r33_tie_and_clock_repair.rst.

@@ -30,7 +30,7 @@ input unchanged since), taken in a fresh clone of 102a8cb through
 7 threads. Its views and pending list were committed at 83e3f96, and
 `make signoff THREADS=10` at that commit ran the whole `signoff run`
 with `--record` (2,020 s) and the own checks. runs/signoff.csv holds
-its figures. Runs 33 to 36 are in runs/r33_tie_and_clock_repair.rst.
+its figures. Runs 33 to 37 are in runs/r33_tie_and_clock_repair.rst.
 
 What changed since run 32: `eco_post` shares out tie nets whose load
 slew passes 0.25 ns among tie cells beside their pins (d2f0d6b,
@@ -134,8 +134,9 @@ Open:
   threads, and the incremental route after the global route's repair
   stopped with GRT-0232. The SRAM taps started from a register list
   ordered by the timer's handle addresses; head orders it and three
-  like lists by name, and two tree runs then agreed. No whole run of
-  head's flow has been made.
+  like lists by name, and two tree runs then agreed. Run 37, a fresh
+  clone of head (97dd94f), gave the same tree and routed globally with
+  0 overflow at -0.187 ns; no whole run of head's flow has been made.
 - Tie cells on SRAM pins: the detailed placement stage groups tie loads
   by cell centre, so an SRAM's tie cell holds any of its pins from the
   SRAM's edge. `eco_post` shares out the slow ones; the grouping itself
