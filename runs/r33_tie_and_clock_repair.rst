@@ -212,6 +212,8 @@ with hold +0.134 ns slow and +0.050 ns fast after it. The stage took
 696 s. Its detailed route was started at 14 threads, short of the +0.1
 ns that the closure issue asks for, so that the cache holds a routed
 database for the next session; it cannot reach sign-off in this one.
+Run 37 went on to sign-off in the next session:
+runs/r37_clean_build.rst.
 
 Run 36's global route then read -2.147 ns before repair (run 32:
 -1.946 ns) with 0 overflow. After the setup and hold repairs the

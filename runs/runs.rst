@@ -47,7 +47,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 34    102a8cb (20) filled GDS       +0.042   0.000    +0.075   0          0     -           754,798
 35    ae641ca (20) filled GDS       +0.042   0.000    +0.062   0          0     -           754,656
 36    8291750 (21) global route     -2.147   -556.6   -0.571   GRT-0232   -     -           -
-37    97dd94f (22) global route     -0.187   -3.804   +0.050   0          -     -           -
+37    4f9eeab (23) filled GDS       -0.009   -0.009   +0.070   0          0     -           754,986
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed.
@@ -101,4 +101,14 @@ list were committed (83e3f96), is the run recorded in runs/signoff.csv.
 global_route`` at 7 threads; figures before the stage's repair, whose
 incremental route stopped on congestion. (22) As (21), at the commit
 that orders the register lists by name; figures after the stage's
-repair. Runs 33 to 37 are recorded in r33_tie_and_clock_repair.rst.
+repair. Runs 33 to 36 are recorded in r33_tie_and_clock_repair.rst.
+(23) ``make signoff THREADS=14`` in a fresh clone of 97dd94f with an
+empty build, synthesis through global routing at 7 threads, the rest at
+14, in three calls of ``make`` (the first stopped in ``eco_route``, the
+second at its sign-off, since the committed views were run 34's), and
+the recorded sign-off at 4f9eeab, which commits run 37's views; no
+stage input changed between the calls. Timing is sign-off's, and run
+37 is the run recorded in runs/signoff.csv. Its global route read
+-0.187 ns after repair (TNS -3.804 ns, fast hold +0.050 ns). Run 37 is
+recorded in r37_clean_build.rst, its start in
+r33_tie_and_clock_repair.rst.
