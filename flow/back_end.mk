@@ -242,6 +242,10 @@ checklist-selftest:
 	            'Max fanout, all sessions .* 0 pins over in 6 sessions; worst +run test \([0-9a-f]+\) +met'; do \
 	    grep -qE "^$$row$$" $(BUILD)/logs/checklist_test.rst || { echo "checklist has no row $$row"; exit 1; }; \
 	done
+	@python3 -c 'import sys; sys.path.insert(0, "scripts"); import checklist; \
+	    lines = checklist.cell_lines("at clkbuf_1_1_0_u_ x_ y_z", 34); \
+	    sys.exit(0 if lines == ["at clkbuf_1_1_0_u\\_ x\\_ y_z"] else \
+	             "checklist leaves a word ending in _ unescaped: %s" % lines)'
 	@for text in 'buf_3/X 8 (at most 8),' 'shift/typ_1p20V_25C' \
 	             '``checklist-test:electrical:slew/func/fast_*``: test row' '``clock_skew``: test row'; do \
 	    grep -qF "$$text" $(BUILD)/logs/checklist_test.rst || { echo "checklist does not give $$text"; exit 1; }; \

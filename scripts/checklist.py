@@ -571,6 +571,21 @@ def all_rows(report, layout, scan, reset, source):
 WIDTHS = (30, 24, 34, 18, 12)
 
 
+# A word that ends in "_" reads as a hyperlink reference in
+# reStructuredText (run 37: the IR row's clkbuf_1_1_0_u_ at a line end),
+# so the underscore is escaped, and the cell wrapped narrower until every
+# escaped line fits its column
+TRAILING_UNDERSCORE = re.compile(r"(?<=\S)_(?=\s|$)")
+
+
+def cell_lines(text, width):
+    for narrower in range(width, 0, -1):
+        lines = [TRAILING_UNDERSCORE.sub(r"\\_", line) for line in textwrap.wrap(text, narrower)]
+        if all(len(line) <= width for line in lines):
+            return lines or [""]
+    raise Malformed(f"cell does not fit a column of {width}: {text}")
+
+
 def table(rows):
     rule = " ".join("=" * width for width in WIDTHS)
     lines = [rule, " ".join(f"{title:<{width}}" for title, width in zip(
@@ -579,7 +594,7 @@ def table(rows):
         if len(row.target) > WIDTHS[0]:
             raise Malformed(f"target name too long for the table: {row.target}")
         verdict = row.verdict if row.cause is None else f"{row.verdict} ({row.cause})"
-        cells = [[row.target]] + [textwrap.wrap(text, width) or [""] for text, width in zip(
+        cells = [[row.target]] + [cell_lines(text, width) for text, width in zip(
             (row.limit, row.measured, row.source, verdict), WIDTHS[1:])]
         for index in range(max(len(cell) for cell in cells)):
             parts = [cell[index] if index < len(cell) else "" for cell in cells]
