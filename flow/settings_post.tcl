@@ -13,8 +13,11 @@ set checkpoint(post)               $build_dir/14_post.odb
 # Margins over sign-off's own figures, which this stage's extraction
 # reproduces; the changed nets carry estimates until they are routed
 # (trial on run 19: hold repaired to +0.030 ns fast on the estimate read
-# -0.044 ns in sign-off after the route)
-set repair(eco_post_setup_margin)  0.08
+# -0.044 ns in sign-off after the route). The setup margin is wider than
+# that error on a sized cell's nets: on run 37 the stage read +0.028 ns
+# after repair and sign-off -0.009 ns, and at 0.12 ns the sizing reaches
+# every endpoint within that of failing.
+set repair(eco_post_setup_margin)  0.12
 set repair(eco_post_hold_margin)   0.10
 
 # Rounds of the launch advance, one balance buffer for each launching
@@ -23,10 +26,16 @@ set repair(eco_post_advance_rounds) 3
 
 # Gates on failing paths whose output slew at slow passes this bound get
 # a buffer beside them, of the cell that helps most, kept where it helps
-# (buffer_weak_drivers)
+# (buffer_weak_drivers). It runs no round: on run 37 its trials read
+# +0.094 ns on bank 3's read-modify-write for its three buffers, and the
+# routed path gained nothing (-0.003 ns before the stage, -0.009 ns at
+# sign-off). The trial gives the driver's new net the estimate of a
+# buffer on its pin (0.004 pF for _40333_), and the routed net carried
+# 0.009 pF, which slowed the driver and the buffer's input slew by
+# 0.08 ns together; sizing changes no net's length.
 set repair(eco_post_weak_slew_ns)  0.25
 set repair(eco_post_weak_buffers)  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set repair(eco_post_weak_rounds)   3
+set repair(eco_post_weak_rounds)   0
 
 # Tie nets whose worst load slew, at any corner read, passes this bound
 # have their loads shared out by pin position among tie cells beside
