@@ -48,10 +48,11 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 35    ae641ca (20) filled GDS       +0.042   0.000    +0.062   0          0     -           754,656
 36    8291750 (21) global route     -2.147   -556.6   -0.571   GRT-0232   -     -           -
 37    4f9eeab (23) filled GDS       -0.009   -0.009   +0.070   0          0     -           754,986
+38    edef69e (24) filled GDS       +0.031   0.000    +0.070   0          0     -           754,988
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
-(1) Density overflow of the global placer; nothing was routed.
-(2) Router violations; the GDS was not made, so DRC did not run.
+(1) Density overflow of the global placer; nothing was routed. (2)
+Router violations; the GDS was not made, so DRC did not run.
 Run 03 timing is sign-off's, on the routed database before ECO.
 (3) The routed database of run 03, with filler cells, the GDS and fill of
 commit 08c91bf; the ECO stage failed. (4) Two rules, both the
@@ -108,7 +109,13 @@ empty build, synthesis through global routing at 7 threads, the rest at
 second at its sign-off, since the committed views were run 34's), and
 the recorded sign-off at 4f9eeab, which commits run 37's views; no
 stage input changed between the calls. Timing is sign-off's, and run
-37 is the run recorded in runs/signoff.csv. Its global route read
+37 was the run recorded in runs/signoff.csv before run 38. Its global route read
 -0.187 ns after repair (TNS -3.804 ns, fast hold +0.050 ns). Run 37 is
 recorded in r37_clean_build.rst, its start in
 r33_tie_and_clock_repair.rst.
+(24) Run 37's build, in the same clone, from its ECO route through
+stage eco_post with the settings of 2d49b03 and the rest of ``make
+signoff`` at 14 threads; the recorded sign-off ran at edef69e, which
+commits run 38's views. Timing is sign-off's, and run 38 is the run
+recorded in runs/signoff.csv. Run 38 is recorded in
+r38_eco_post_sizing.rst.

@@ -8,7 +8,7 @@ is one flat block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAMs,
 full scan in eight chains, clock gating, and March C- memory BIST under
 an IEEE 1149.1 TAP.
 
-![Routed layout, run 37](runs/r37_layout.png)
+![Routed layout, run 38](runs/r38_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), integration
@@ -17,72 +17,76 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off at head. Run 37, the first `make signoff`
-of head's flow from a fresh clone with an empty build, gives SIGNOFF
-FAIL on one item: setup -0.009 ns in func at slow on one endpoint of
-12,353, bank 3's read-modify-write from the SRAM's data out back to its
-data in. Every other sign-off check passes (28 passed; lock, frozen,
-levels, faults and record not applicable). The own checks pass except
-the register skew of core_clk, 0.959 ns at slow against the 0.43 ns
-target of plan Section 11.6, the best of any run. Both items are in
-signoff/pending. Release 1.0 (below) is an earlier build that passed
-sign-off.
+Run 38 gives SIGNOFF PASS at head: `make signoff` at edef69e, 29
+checks passed, with lock, frozen, levels, faults and record not
+applicable. Setup is +0.031 ns in func at slow, on bank 0's
+read-modify-write. Hold is +0.070 ns at worst (shift, fast). The own
+checks pass except the register skew of core_clk: 0.959 ns at slow
+against the 0.43 ns target of plan Section 11.6. So `make signoff`
+exits with a failure, and that item stays in signoff/pending after
+three attempts. The design is therefore signed off by `signoff` but
+not against that own target. Release 1.0 (below) is an earlier build.
 
-Run 37 ran every stage once from an empty build, in three calls of
-`make` with no stage input changed between them: synthesis through
-global routing at 7 threads, the rest at 14 (97dd94f), and the recorded
-sign-off at 4f9eeab, the commit of its views. The first call was stopped
-in the ECO route, the second at its sign-off, since the committed views
-were then run 34's. runs/signoff.csv holds its figures, and
-runs/r37_clean_build.rst its record: stage times, the congestion map,
-the worst path of each mode and corner and the own checks.
+Run 38 is run 37's build from the ECO route on. Run 37 was the first
+`make signoff` of head's back end from a fresh clone with an empty
+build. Run 38 ran `eco_post` and every later stage again, at 14
+threads. Run 37's synthesis through global routing ran at 7 threads,
+the rest at 14, in three calls of `make`, with no stage input changed
+between them. No single uninterrupted `make signoff` from an empty
+build has been made. runs/signoff.csv holds run 38's figures, and
+runs/r38_eco_post_sizing.rst is its record. runs/r37_clean_build.rst
+holds run 37's stage times, congestion map and worst paths.
 
-What changed from run 34 to run 37: the register lists that the tree
-stage, the port balance, the ECO and the TAP queries build are ordered
-by name (97dd94f), so that the tree stage gives the same placement in
-every session (run 36, before the change, did not, and stopped at global
-route). Run 37 is therefore a new tree, placement and route, not run 32's
-route again. Its ECO stages ended at +0.028 ns on the flow's own
-extraction and -0.009 ns on sign-off's.
+What changed from run 37 to run 38 (2d49b03): `eco_post` no longer
+buffers weak drivers, and it sizes with a setup margin of 0.12 ns. On
+run 37, the three buffers that the weak-driver repair put on bank 3's
+read-modify-write read +0.094 ns in their trials. Once routed they
+gained nothing, since the trial estimates the driver's new net at the
+buffer's pin. So the path missed at sign-off by -0.009 ns. With the
+sizing alone, the path's `sg13g2_buf_1` becomes a `sg13g2_buf_2`, and
+the path reads +0.068 ns at sign-off.
 
 RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
-Table 1 gives each target against its measured result from run 37
-(sign-off at commit 4f9eeab), the run recorded in runs/signoff.csv.
+Table 1 gives each target against its measured result from run 38
+(sign-off at commit edef69e), the run recorded in runs/signoff.csv. The
+bench, gate-level, IR and power figures are that run's sign-off.
 doc/checklist.rst, generated from the same run, lists 35 targets with
 the electrical limits, the register skew of each clock and the SRAM
-leads; 33 are met.
+leads; 34 are met.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 37, bench `test=workload` |
-| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 37, bench `test=mix` |
-| Bench, coverage, mutants | pass | pass (survivors 9, 18, 93, 101, 107 argued in plan Section 12.5) | run 37 |
-| Gate-level bench, synthesised and final netlists | pass | pass | run 37 |
-| Setup, slow corner, both modes | slack >= 0 | **-0.009 ns in func** (bank 3 read-modify-write, 1 endpoint), +6.884 ns in shift | run 37 |
-| Hold, slow, typical and fast corners | slack >= 0 | +0.222, +0.145, +0.070 ns (worst of both modes) | run 37 |
-| Clock-pin slew and port skew of every clock | sign-off's clocks | pass | run 37 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | 0 pins over in both modes at three corners | run 37 |
-| Static IR drop per rail | 1.6% at the workload | 0.496% VSS, 0.495% VDD | run 37 |
-| Power on `test=workload` | none | 97.50 mW | run 37 |
-| Antenna violations | none | 0 nets | run 37 |
-| PDK fill, density, DRC | clean | 0 markers | run 37 |
-| LVS on the filled GDS with spares | clean | clean | run 37 |
-| Decap share in every row | >= 5% of cell width | 5.8%, 0 rows short | run 37, scripts/check_layout.tcl |
-| Spare group within 200 um of any site | yes | 195.6 um | run 37, scripts/check_layout.tcl |
-| Clock skew, core_clk | 0.43 ns (5% of the period) | **0.959 ns slow, 0.533 ns fast** | run 37, scripts/check_layout.tcl |
-| Clock skew, ahb_hclk and tap_tck | 0.83 and 0.6 ns | 0.341 and 0.171 ns | run 37, scripts/check_layout.tcl |
-| SRAM clock lead | 0.70 to 1.50 ns | 0.84 to 1.27 ns slow | run 37, scripts/check_layout.tcl |
-| Scan shift through every chain | 8 chains | 8 of 8 | run 37, scripts/check_scan_shift.sh |
-| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 37, scripts/check_bist_faults.sh |
-| No unknown control output after reset | 0 | 0 of 15 | run 37, scripts/check_reset_x.sh |
-| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 37 |
-| Utilization | 52% | 53.66% routed | run 37 |
-| Cell area | none | 754,986 um2 | run 37 |
+| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 38, bench `test=workload` |
+| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 38, bench `test=mix` |
+| Bench, coverage, mutants | pass | pass (survivors 9, 18, 93, 101, 107 argued in plan Section 12.5) | run 38 |
+| Gate-level bench, synthesised and final netlists | pass | pass | run 38 |
+| Setup, slow corner, both modes | slack >= 0 | +0.031 ns in func (bank 0 read-modify-write), +6.884 ns in shift | run 38 |
+| Hold, slow, typical and fast corners | slack >= 0 | +0.211, +0.145, +0.070 ns (worst of both modes) | run 38 |
+| Clock-pin slew and port skew of every clock | sign-off's clocks | pass | run 38 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | 0 pins over in both modes at three corners | run 38 |
+| Static IR drop per rail | 1.6% at the workload | 0.496% VSS, 0.495% VDD | run 38 |
+| Power on `test=workload` | none | 97.50 mW | run 38 |
+| Antenna violations | none | 0 nets | run 38 |
+| PDK fill, density, DRC | clean | 0 markers | run 38 |
+| LVS on the filled GDS with spares | clean | clean | run 38 |
+| Decap share in every row | >= 5% of cell width | 5.8%, 0 rows short | run 38, scripts/check_layout.tcl |
+| Spare group within 200 um of any site | yes | 195.6 um | run 38, scripts/check_layout.tcl |
+| Clock skew, core_clk | 0.43 ns (5% of the period) | **0.959 ns slow, 0.533 ns fast** | run 38, scripts/check_layout.tcl |
+| Clock skew, ahb_hclk and tap_tck | 0.83 and 0.6 ns | 0.341 and 0.171 ns | run 38, scripts/check_layout.tcl |
+| SRAM clock lead | 0.70 to 1.50 ns | 0.84 to 1.27 ns slow | run 38, scripts/check_layout.tcl |
+| Scan shift through every chain | 8 chains | 8 of 8 | run 38, scripts/check_scan_shift.sh |
+| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 38, scripts/check_bist_faults.sh |
+| No unknown control output after reset | 0 | 0 of 15 | run 38, scripts/check_reset_x.sh |
+| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 38 |
+| Utilization | 52% | 53.66% routed | run 38, scripts/check_layout.tcl |
+| Cell area | none | 754,988 um2 | run 38 |
 
 The IR drop of run 37, with the current at each feed tap and the maps,
-is runs/r37_ir_report.rst (run 34's is runs/r34_ir_report.rst).
+is runs/r37_ir_report.rst (run 34's is runs/r34_ir_report.rst). Run
+38's IR figures equal run 37's to the figures shown; its report and maps
+were not drawn again.
 
 ## Release
 
@@ -99,10 +103,9 @@ Release 1.0 is signed off by `signoff`, but not against its own targets:
 core_clk register skew is 1.047 ns at slow against 0.43 ns there.
 
 The hand-off views in views/ at head (LEF and the func timing models at
-three corners, held by `[[rebuilt]]`) come from run 37's final database,
-which fails sign-off by 0.009 ns of setup; they are not a release.
-`make views` builds them with the GDS, netlists, SPEF, SDC and pin table.
-`--release` was not run on run 37.
+three corners, held by `[[rebuilt]]`) come from run 38's final database,
+which passes sign-off. `make views` builds them with the GDS, netlists,
+SPEF, SDC and pin table. `--release` has not been run on run 38.
 
 ## Closed and open
 
@@ -122,32 +125,30 @@ congestion-map`, runs/r12_congestion.rst); the cause of the ECO's
 router faults (extraction in the routing session, DRT-1010) and a
 repair stage on the routed database (`eco_post`); clocks (port skew of
 every clock in both modes, clock-pin slew), antenna and the SRAM leads;
-hold at every corner in both modes (runs 32 to 37), setup in runs 32 to
-34 (open again in run 37, below); electrical, by sharing out slow tie
-nets (runs 34 and 37); SIGNOFF PASS from `make signoff` and from
-`--release` (run 34, release 1.0); a tree stage that gives the same
-placement in every session, with its register lists ordered by name
-(97dd94f), and every stage of head's flow run from an empty build (run
-37).
+hold at every corner in both modes (runs 32 to 38); setup in runs 32 to
+34 and 38 (run 37 missed by 0.009 ns, and `eco_post` now sizes without
+weak-driver buffers, 2d49b03); electrical, by sharing out slow tie nets
+(runs 34, 37 and 38); SIGNOFF PASS from `make signoff` (runs 34 and 38)
+and from `--release` (run 34, release 1.0); a tree stage that gives the
+same placement in every session, with its register lists ordered by
+name (97dd94f), and every stage of head's flow run from an empty build
+(run 37, with `eco_post` and the later stages again in run 38).
 
 Open:
 
-- Setup in func at slow: -0.009 ns on one endpoint in run 37, bank 3's
-  SRAM data out through 14 cells back to its data in (+0.042 ns on the
-  same path class in run 34). `eco_post` read +0.028 ns on its own
-  extraction; it only buffers on the routed database, so the
-  `sg13g2_buf_1` on the path was not sized. No repair was tried on run
-  37's database (signoff/pending).
 - core_clk register skew (own check, 0.43 ns): 0.959 ns at slow and
-  0.533 ns at fast in run 37 (1.047 ns in run 34). The tree balances its
+  0.533 ns at fast in runs 37 and 38 (1.047 ns in run 34). The tree balances its
   leaves on placement estimates and again on the global routes, and on
   the extracted route they still spread; a window after the route (run
   35) could not move the latest registers. Three attempts have failed;
   it stays in signoff/pending.
 - No single uninterrupted `make signoff` from an empty build has been
   made: run 37 ran every stage once from an empty build, but in three
-  calls of `make`, and the views had to be committed between its views
-  stage and its recorded sign-off, since `[[rebuilt]]` compares them.
+  calls of `make`, and run 38 reran its stages from `eco_post` on. The
+  views have to be committed before a recorded sign-off, since
+  `[[rebuilt]]` compares them. Synthesis through global routing gave
+  byte-identical databases at 7 and 8 threads; 14 threads was not tried
+  for those stages.
 - Tie cells on SRAM pins: the detailed placement stage groups tie loads
   by cell centre, so an SRAM's tie cell holds any of its pins from the
   SRAM's edge. `eco_post` shares out the slow ones; the grouping itself
@@ -158,11 +159,13 @@ Open:
   the flow leaves them out; the shift mode's hold is met without them.
 - The resizer's buffer removal on the routed database stops the
   incremental global route (GRT-0703), and `replace_cell` on a net read
-  from the SPEF stops the estimator (EST-0104); `eco_post` buffers
-  instead of sizing or removing.
+  from the SPEF stops the estimator (EST-0104). `eco_post` sizes only
+  through `repair_timing`, and it removes no buffer. Bank 0's worst path
+  keeps a chain of nine `rebuffer` buffers.
 - Run 32, whose route run 34 keeps, started detailed routing at -0.229
-  ns estimated setup at global route, and run 37 at -0.187 ns, against
-  the +0.1 ns that the closure issue asks for.
+  ns estimated setup at global route, and run 37 (whose route run 38
+  keeps) at -0.187 ns, against the +0.1 ns that the closure issue asks
+  for.
 - The RTL retime of the allocation path was not started; setup does not
   need it.
 - The ECO's incremental route did not converge (runs 23 and 24); it
