@@ -25,7 +25,7 @@ checks pass except the register skew of core_clk: 0.959 ns at slow
 against the 0.43 ns target of plan Section 11.6. So `make signoff`
 exits with a failure, and that item stays in signoff/pending after
 three attempts. The design is therefore signed off by `signoff` but
-not against that own target. Release 1.0 (below) is an earlier build.
+not against that own target. Release 1.1 (below) is run 38.
 
 Run 38 is run 37's build from the ECO route on. Run 37 was the first
 `make signoff` of head's back end from a fresh clone with an empty
@@ -90,22 +90,26 @@ were not drawn again.
 
 ## Release
 
-Release 1.0 is commit 83e3f96 with run 34, and its views, runs/signoff.csv
-and checklist are those at that commit. Head's flow differs from it in
-the order of four register lists, which changes every back-end stage
-from the tree on, so a build of head is not run 34. `signoff run
-signoff/wrangel_ras.toml --release` on run 34's build gives SIGNOFF PASS
-with 30 checks passed (record compares the 22 figures of that commit's
-runs/signoff.csv) and lock, frozen, levels and faults not applicable.
-Its DRC notes that the kit's extra rules were not run, since the design
-has over 10,000 cells, and LVS and DRC treat the SRAMs as black boxes.
-Release 1.0 is signed off by `signoff`, but not against its own targets:
-core_clk register skew is 1.047 ns at slow against 0.43 ns there.
+Release 1.1 is commit 46ba5ea with run 38; its views, runs/signoff.csv
+and checklist are those at that commit. `signoff run
+signoff/wrangel_ras.toml --release` on run 38's build, in a clone at
+46ba5ea, gives SIGNOFF PASS with 30 checks passed. record compares the
+22 figures of that commit's runs/signoff.csv. lock, frozen, levels and
+faults are not applicable. Its DRC notes that the kit's extra rules
+were not run, since the design has over 10,000 cells. LVS and DRC treat
+the SRAMs as black boxes. Release 1.1 is signed off by `signoff`, but
+not against its own targets: core_clk register skew is 0.959 ns at slow
+against 0.43 ns.
 
-The hand-off views in views/ at head (LEF and the func timing models at
-three corners, held by `[[rebuilt]]`) come from run 38's final database,
-which passes sign-off. `make views` builds them with the GDS, netlists,
-SPEF, SDC and pin table. `--release` has not been run on run 38.
+Release 1.0 is commit 83e3f96 with run 34, by the same command (30
+passed). core_clk skew there was 1.047 ns at slow. Head's back end
+differs from release 1.0's in the order of four register lists
+(97dd94f) and in `eco_post`'s settings (2d49b03).
+
+The hand-off views in views/ (LEF and the func timing models at three
+corners, held by `[[rebuilt]]`) come from run 38's final database.
+`make views` builds them with the GDS, netlists, SPEF, SDC and pin
+table.
 
 ## Closed and open
 
@@ -129,7 +133,7 @@ hold at every corner in both modes (runs 32 to 38); setup in runs 32 to
 34 and 38 (run 37 missed by 0.009 ns, and `eco_post` now sizes without
 weak-driver buffers, 2d49b03); electrical, by sharing out slow tie nets
 (runs 34, 37 and 38); SIGNOFF PASS from `make signoff` (runs 34 and 38)
-and from `--release` (run 34, release 1.0); a tree stage that gives the
+and from `--release` (run 34, release 1.0; run 38, release 1.1); a tree stage that gives the
 same placement in every session, with its register lists ordered by
 name (97dd94f), and every stage of head's flow run from an empty build
 (run 37, with `eco_post` and the later stages again in run 38).
