@@ -92,7 +92,8 @@ eco: route
 	    flow/eco_tap.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    $(OPENROAD) flow/eco_tap.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_tap.odb flow/eco_route.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END) $(ECO),\
+	    $(BUILD)/14_eco_tap.odb $(BUILD)/13_route.odb flow/eco_route.tcl flow/eco_snapshot.tcl flow/decap_rows.tcl \
+	    $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 
 # The last repairs on the routed database, in func, routed incrementally

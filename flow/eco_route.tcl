@@ -20,14 +20,18 @@ set block [ord::get_db_block]
 # the routed database, so that its new wires follow the paths that the
 # ECO timed on their extraction. Routed from new guides (run 13), sign-off
 # read 0.2 to 0.4 ns less slack than the ECO's estimate, and the long
-# nets over the macros grew again. Every signal wire goes and the whole
-# design is routed again, inside the kept guides: an incremental route of
-# the changed nets alone did not converge (trials on run 07's route with
-# the ECO of commits 8ce16e1 and 3d2f301: 5,659 nets at 115 violations
-# after 19 iterations, and 2,342 nets, with only the changed cells
-# legalized, between 57 and 102 violations, mostly Metal4 shorts, over
-# iterations 10 to 27). eco_post.tcl takes up the difference on the
-# routed database.
+# nets over the macros grew again.
+#
+# A net keeps its wires as well when the ECO left it alone: the same pins,
+# none of them on a cell that the ECO added, moved or resized. The others
+# lose their wires and are routed again inside their guides. The routed
+# database's cells and nets come from a snapshot of it, written in a
+# session of its own (eco_snapshot.tcl). Until run 38 every signal wire
+# went and the whole design was routed again (8,042 s at 14 threads in
+# run 37), since an incremental route of the changed nets had not
+# converged on run 07's route (runs 23 and 24, before the track and pin
+# access fixes). On run 37's ECO, 5,293 nets of 41,517 lost their wires,
+# and the detailed route reached 0 violations in 23 iterations.
 proc pins_in_guides {net} {
     set boxes {}
     foreach guide [$net getGuides] {
@@ -82,26 +86,82 @@ foreach net [$block getNets] {
 puts "ECO route: [dict size $kept_guides] nets keep their guides,\
     $new_nets nets are routed globally again"
 
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# The routed database's cells and nets
+set snapshot $build_dir/route_snapshot.txt
+file delete $snapshot
+exec env WRANGEL_SNAPSHOT_DB=$checkpoint(route) WRANGEL_SNAPSHOT_OUT=$snapshot \
+    openroad -no_init -exit flow/eco_snapshot.tcl > $report_dir/eco_snapshot.log 2>@1
+if {![file exists $snapshot]} {
+    error "eco_snapshot.tcl wrote no $snapshot, log in $report_dir/eco_snapshot.log"
+}
+set routed_cells [dict create]
+set routed_nets [dict create]
+set file [open $snapshot]
+while {[gets $file line] >= 0} {
+    switch -- [lindex $line 0] {
+        I { dict set routed_cells [lindex $line 1] [lrange $line 2 end] }
+        N { dict set routed_nets [lindex $line 1] [lindex $line 2] }
+        default { error "$snapshot: cannot read '$line'" }
     }
 }
-puts "ECO route: wires of $destroyed nets removed"
+close $file
+
+# Cells that the ECO added, moved or resized
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne $now} {
+        dict set changed_cells $name 1
+    }
+}
+
+# Nets that the ECO changed, or that are globally routed again, lose
+# their wires
+set destroyed 0
+set kept 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set touched 0
+    set net_pins {}
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        lappend net_pins $inst_name/[[$iterm getMTerm] getName]
+        if {[dict exists $changed_cells $inst_name]} {
+            set touched 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend net_pins [$bterm getName]
+    }
+    if {$touched || ![dict exists $kept_guides $name] || ![dict exists $routed_nets $name]
+        || [dict get $routed_nets $name] ne [lsort $net_pins]} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    } else {
+        incr kept
+    }
+}
+puts "ECO route: [dict size $changed_cells] cells new or changed,\
+    wires of $destroyed nets removed, $kept nets keep their wires"
 
 # Rows that received cells after the decap stage, some of which had no
 # decap at all in run 07, are topped up while the wires are out
 set decap_prefix decap_eco
 source flow/decap_rows.tcl
 
-# The global route sees every net, for the congestion that the changed
-# and new nets meet; the kept nets then take their old guides back
+# The global route routes the nets without wires, around the wires that
+# are kept; the nets that keep guides then take their old ones back. The
+# kept wires hold their own tracks, so the layers are not derated: with
+# the flow's adjustments on top of them, the global route of run 37's ECO
+# overflowed by 40.
 set_routing_layers -signal $route(min_layer)-$route(max_layer) \
     -clock $route(clock_min_layer)-$route(max_layer)
 foreach {layer adjustment} $route(adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
+    set_global_routing_layer_adjustment $layer 0
 }
 global_route \
     -congestion_iterations $route(congestion_iterations) \
