@@ -49,6 +49,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 36    8291750 (21) global route     -2.147   -556.6   -0.571   GRT-0232   -     -           -
 37    4f9eeab (23) filled GDS       -0.009   -0.009   +0.070   0          0     -           754,986
 38    edef69e (24) filled GDS       +0.031   0.000    +0.070   0          0     -           754,988
+39    d493c37 (25) filled GDS       +0.050   0.000    +0.033   0          0     -           754,333
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -116,6 +117,11 @@ r33_tie_and_clock_repair.rst.
 (24) Run 37's build, in the same clone, from its ECO route through
 stage eco_post with the settings of 2d49b03 and the rest of ``make
 signoff`` at 14 threads; the recorded sign-off ran at edef69e, which
-commits run 38's views. Timing is sign-off's, and run 38 is the run
-recorded in runs/signoff.csv. Run 38 is recorded in
+commits run 38's views. Timing is sign-off's, and run 38 was the run
+recorded in runs/signoff.csv before run 39; it is release 1.1. Run 38 is recorded in
 r38_eco_post_sizing.rst.
+(25) Run 37's build, in a clone copied before run 38, from the ECO
+route of 45b25e3 through every later stage at 14 threads; the recorded
+sign-off ran at d493c37, which commits run 39's views. Timing is
+sign-off's, and run 39 is the run recorded in runs/signoff.csv. Run 39
+is recorded in r39_incremental_eco_route.rst.

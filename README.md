@@ -8,7 +8,7 @@ is one flat block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAMs,
 full scan in eight chains, clock gating, and March C- memory BIST under
 an IEEE 1149.1 TAP.
 
-![Routed layout, run 38](runs/r38_layout.png)
+![Routed layout, run 39](runs/r39_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), integration
@@ -17,40 +17,62 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Run 38 gives SIGNOFF PASS at head: `make signoff` at edef69e, 29
+Run 39 gives SIGNOFF PASS at head: `make signoff` at d493c37, 29
 checks passed, with lock, frozen, levels, faults and record not
-applicable. Setup is +0.031 ns in func at slow, on bank 0's
-read-modify-write. Hold is +0.070 ns at worst (shift, fast). The own
-checks pass except the register skew of core_clk: 0.959 ns at slow
-against the 0.43 ns target of plan Section 11.6. So `make signoff`
-exits with a failure, and that item stays in signoff/pending after
-three attempts. The design is therefore signed off by `signoff` but
-not against that own target. Release 1.1 (below) is run 38.
+applicable.
 
-Run 38 is run 37's build from the ECO route on. Run 37 was the first
-`make signoff` of head's back end from a fresh clone with an empty
-build. Run 38 ran `eco_post` and every later stage again, at 14
-threads. Run 37's synthesis through global routing ran at 7 threads,
-the rest at 14, in three calls of `make`, with no stage input changed
-between them. No single uninterrupted `make signoff` from an empty
-build has been made. runs/signoff.csv holds run 38's figures, and
-runs/r38_eco_post_sizing.rst is its record. runs/r37_clean_build.rst
-holds run 37's stage times, congestion map and worst paths.
+- Setup is +0.050 ns in func at slow, on bank 0's read-modify-write.
+- Hold is +0.033 ns at worst, on the output `ahb_hrdata[19]` in shift at
+  fast.
+- The own checks pass except the register skew of core_clk: 1.015 ns at
+  slow against the 0.43 ns target of plan Section 11.6. Runs 37 and 38
+  read 0.959 ns.
 
-What changed from run 37 to run 38 (2d49b03): `eco_post` no longer
-buffers weak drivers, and it sizes with a setup margin of 0.12 ns. On
-run 37, the three buffers that the weak-driver repair put on bank 3's
-read-modify-write read +0.094 ns in their trials. Once routed they
-gained nothing, since the trial estimates the driver's new net at the
-buffer's pin. So the path missed at sign-off by -0.009 ns. With the
-sizing alone, the path's `sg13g2_buf_1` becomes a `sg13g2_buf_2`, and
-the path reads +0.068 ns at sign-off.
+So `make signoff` exits with a failure. The skew item stays in
+signoff/pending after three attempts. The design is signed off by
+`signoff`, but not against that own target. Release 1.1 (below) is run
+38, the build before the change that run 39 brings in.
+
+How the runs were made:
+
+- Run 37 was the first `make signoff` of head's back end from a fresh
+  clone with an empty build. Synthesis through global routing ran at 7
+  threads, the rest at 14, in three calls of `make`; no stage input
+  changed between them.
+- Run 38 ran `eco_post` and every later stage again on run 37's build.
+- Run 39 ran the ECO route and every later stage again on run 37's
+  build, at 14 threads.
+- No single uninterrupted `make signoff` from an empty build has been
+  made.
+
+runs/signoff.csv holds run 39's figures, and
+runs/r39_incremental_eco_route.rst is its record, with run 38's in
+runs/r38_eco_post_sizing.rst. runs/r37_clean_build.rst holds run 37's
+stage times, congestion map and worst paths.
+
+What changed from run 37:
+
+- **Run 38 (2d49b03): `eco_post` no longer buffers weak drivers, and
+  it sizes with a setup margin of 0.12 ns.**
+  - On run 37, the three buffers that the weak-driver repair put on
+    bank 3's read-modify-write read +0.094 ns in their trials.
+  - Once routed they gained nothing, since the trial estimates the
+    driver's new net at the buffer's pin. The path missed at sign-off
+    by -0.009 ns.
+  - With sizing alone, the path's `sg13g2_buf_1` becomes a
+    `sg13g2_buf_2`, and the path read +0.068 ns at sign-off.
+- **Run 39 (45b25e3): the ECO route keeps the wires of every net that
+  the ECO left alone.**
+  - 5,293 of 41,517 nets are routed again.
+  - The stage took 2,225 s against 8,042 s.
+  - `eco_post`'s extraction read setup +0.032 ns before repair, against
+    -0.003 ns after the whole reroute.
 
 RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
-Table 1 gives each target against its measured result from run 38
-(sign-off at commit edef69e), the run recorded in runs/signoff.csv. The
+Table 1 gives each target against its measured result from run 39
+(sign-off at commit d493c37), the run recorded in runs/signoff.csv. The
 bench, gate-level, IR and power figures are that run's sign-off.
 doc/checklist.rst, generated from the same run, lists 35 targets with
 the electrical limits, the register skew of each clock and the SRAM
@@ -58,35 +80,35 @@ leads; 34 are met.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 38, bench `test=workload` |
-| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 38, bench `test=mix` |
-| Bench, coverage, mutants | pass | pass (survivors 9, 18, 93, 101, 107 argued in plan Section 12.5) | run 38 |
-| Gate-level bench, synthesised and final netlists | pass | pass | run 38 |
-| Setup, slow corner, both modes | slack >= 0 | +0.031 ns in func (bank 0 read-modify-write), +6.884 ns in shift | run 38 |
-| Hold, slow, typical and fast corners | slack >= 0 | +0.211, +0.145, +0.070 ns (worst of both modes) | run 38 |
-| Clock-pin slew and port skew of every clock | sign-off's clocks | pass | run 38 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | 0 pins over in both modes at three corners | run 38 |
-| Static IR drop per rail | 1.6% at the workload | 0.496% VSS, 0.495% VDD | run 38 |
-| Power on `test=workload` | none | 97.50 mW | run 38 |
-| Antenna violations | none | 0 nets | run 38 |
-| PDK fill, density, DRC | clean | 0 markers | run 38 |
-| LVS on the filled GDS with spares | clean | clean | run 38 |
-| Decap share in every row | >= 5% of cell width | 5.8%, 0 rows short | run 38, scripts/check_layout.tcl |
-| Spare group within 200 um of any site | yes | 195.6 um | run 38, scripts/check_layout.tcl |
-| Clock skew, core_clk | 0.43 ns (5% of the period) | **0.959 ns slow, 0.533 ns fast** | run 38, scripts/check_layout.tcl |
-| Clock skew, ahb_hclk and tap_tck | 0.83 and 0.6 ns | 0.341 and 0.171 ns | run 38, scripts/check_layout.tcl |
-| SRAM clock lead | 0.70 to 1.50 ns | 0.84 to 1.27 ns slow | run 38, scripts/check_layout.tcl |
-| Scan shift through every chain | 8 chains | 8 of 8 | run 38, scripts/check_scan_shift.sh |
-| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 38, scripts/check_bist_faults.sh |
-| No unknown control output after reset | 0 | 0 of 15 | run 38, scripts/check_reset_x.sh |
-| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 38 |
-| Utilization | 52% | 53.66% routed | run 38, scripts/check_layout.tcl |
-| Cell area | none | 754,988 um2 | run 38 |
+| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 39, bench `test=workload` |
+| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 39, bench `test=mix` |
+| Bench, coverage, mutants | pass | pass (survivors 9, 18, 93, 101, 107 argued in plan Section 12.5) | run 39 |
+| Gate-level bench, synthesised and final netlists | pass | pass | run 39 |
+| Setup, slow corner, both modes | slack >= 0 | +0.050 ns in func (bank 0 read-modify-write), +12.088 ns in shift | run 39 |
+| Hold, slow, typical and fast corners | slack >= 0 | +0.059, +0.049, +0.033 ns (worst of both modes, output ports included) | run 39 |
+| Clock-pin slew and port skew of every clock | sign-off's clocks | pass | run 39 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | 0 pins over in both modes at three corners | run 39 |
+| Static IR drop per rail | 1.6% at the workload | 0.492% VSS, 0.491% VDD | run 39 |
+| Power on `test=workload` | none | 97.30 mW | run 39 |
+| Antenna violations | none | 0 nets | run 39 |
+| PDK fill, density, DRC | clean | 0 markers | run 39 |
+| LVS on the filled GDS with spares | clean | clean | run 39 |
+| Decap share in every row | >= 5% of cell width | 5.9%, 0 rows short | run 39, scripts/check_layout.tcl |
+| Spare group within 200 um of any site | yes | 195.6 um | run 39, scripts/check_layout.tcl |
+| Clock skew, core_clk | 0.43 ns (5% of the period) | **1.015 ns slow, 0.521 ns fast** | run 39, scripts/check_layout.tcl |
+| Clock skew, ahb_hclk and tap_tck | 0.83 and 0.6 ns | 0.352 and 0.177 ns | run 39, scripts/check_layout.tcl |
+| SRAM clock lead | 0.70 to 1.50 ns | 0.82 to 1.27 ns slow | run 39, scripts/check_layout.tcl |
+| Scan shift through every chain | 8 chains | 8 of 8 | run 39, scripts/check_scan_shift.sh |
+| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 39, scripts/check_bist_faults.sh |
+| No unknown control output after reset | 0 | 0 of 15 | run 39, scripts/check_reset_x.sh |
+| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 39 |
+| Utilization | 52% | 53.65% routed | run 39, scripts/check_layout.tcl |
+| Cell area | none | 754,333 um2 | run 39 |
 
 The IR drop of run 37, with the current at each feed tap and the maps,
-is runs/r37_ir_report.rst (run 34's is runs/r34_ir_report.rst). Run
-38's IR figures equal run 37's to the figures shown; its report and maps
-were not drawn again.
+is runs/r37_ir_report.rst (run 34's is runs/r34_ir_report.rst). The
+report and maps were not drawn again for runs 38 and 39, whose drop
+differs from run 37's by less than 0.005 percentage points.
 
 ## Release
 
@@ -102,12 +124,14 @@ not against its own targets: core_clk register skew is 0.959 ns at slow
 against 0.43 ns.
 
 Release 1.0 is commit 83e3f96 with run 34, by the same command (30
-passed). core_clk skew there was 1.047 ns at slow. Head's back end
-differs from release 1.0's in the order of four register lists
-(97dd94f) and in `eco_post`'s settings (2d49b03).
+passed). core_clk skew there was 1.047 ns at slow.
+
+Head's back end differs from release 1.1's in the ECO route (45b25e3).
+Run 39 is head's build. It passes `make signoff` (29 passed), but
+`--release` was not run on it, so it is not a release.
 
 The hand-off views in views/ (LEF and the func timing models at three
-corners, held by `[[rebuilt]]`) come from run 38's final database.
+corners, held by `[[rebuilt]]`) come from run 39's final database.
 `make views` builds them with the GDS, netlists, SPEF, SDC and pin
 table.
 
@@ -129,30 +153,35 @@ congestion-map`, runs/r12_congestion.rst); the cause of the ECO's
 router faults (extraction in the routing session, DRT-1010) and a
 repair stage on the routed database (`eco_post`); clocks (port skew of
 every clock in both modes, clock-pin slew), antenna and the SRAM leads;
-hold at every corner in both modes (runs 32 to 38); setup in runs 32 to
-34 and 38 (run 37 missed by 0.009 ns, and `eco_post` now sizes without
-weak-driver buffers, 2d49b03); electrical, by sharing out slow tie nets
-(runs 34, 37 and 38); SIGNOFF PASS from `make signoff` (runs 34 and 38)
-and from `--release` (run 34, release 1.0; run 38, release 1.1); a tree stage that gives the
-same placement in every session, with its register lists ordered by
-name (97dd94f), and every stage of head's flow run from an empty build
-(run 37, with `eco_post` and the later stages again in run 38).
+hold at every corner in both modes (runs 32 to 39); setup in runs 32 to
+34, 38 and 39 (run 37 missed by 0.009 ns, and `eco_post` now sizes
+without weak-driver buffers, 2d49b03); electrical, by sharing out slow
+tie nets (runs 34, 37 to 39); SIGNOFF PASS from `make signoff` (runs
+34, 38 and 39) and from `--release` (run 34, release 1.0; run 38,
+release 1.1); a tree stage that gives the same placement in every
+session, with its register lists ordered by name (97dd94f); every stage
+of the flow run from an empty build (run 37, with its later stages
+again in runs 38 and 39); an ECO route that routes again only the nets
+that the ECO changed (45b25e3, run 39).
 
 Open:
 
-- core_clk register skew (own check, 0.43 ns): 0.959 ns at slow and
-  0.533 ns at fast in runs 37 and 38 (1.047 ns in run 34). The tree balances its
+- core_clk register skew (own check, 0.43 ns): 1.015 ns at slow and
+  0.521 ns at fast in run 39 (0.959 ns in runs 37 and 38, 1.047 ns in
+  run 34). The tree balances its
   leaves on placement estimates and again on the global routes, and on
   the extracted route they still spread; a window after the route (run
   35) could not move the latest registers. Three attempts have failed;
   it stays in signoff/pending.
 - No single uninterrupted `make signoff` from an empty build has been
   made: run 37 ran every stage once from an empty build, but in three
-  calls of `make`, and run 38 reran its stages from `eco_post` on. The
+  calls of `make`, and runs 38 and 39 reran its later stages. The
   views have to be committed before a recorded sign-off, since
   `[[rebuilt]]` compares them. Synthesis through global routing gave
   byte-identical databases at 7 and 8 threads; 14 threads was not tried
-  for those stages.
+  for those stages. From the stage times of runs 37 and 39, a whole
+  build at 14 threads (7 before the detailed route) would take about
+  3.1 hours; no such build was made.
 - Tie cells on SRAM pins: the detailed placement stage groups tie loads
   by cell centre, so an SRAM's tie cell holds any of its pins from the
   SRAM's edge. `eco_post` shares out the slow ones; the grouping itself
@@ -167,14 +196,17 @@ Open:
   through `repair_timing`, and it removes no buffer. Bank 0's worst path
   keeps a chain of nine `rebuffer` buffers.
 - Run 32, whose route run 34 keeps, started detailed routing at -0.229
-  ns estimated setup at global route, and run 37 (whose route run 38
-  keeps) at -0.187 ns, against the +0.1 ns that the closure issue asks
+  ns estimated setup at global route, and run 37 (whose route runs 38
+  and 39 keep) at -0.187 ns, against the +0.1 ns that the closure issue asks
   for.
 - The RTL retime of the allocation path was not started; setup does not
   need it.
-- The ECO's incremental route did not converge (runs 23 and 24); it
-  routes the whole design again (5,738 s at 14 threads in run 32, 8,042
-  s in run 37).
+- The ECO route's detailed route still takes 18 iterations and four
+  antenna rounds (2,225 s at 14 threads in run 39), not the few
+  iterations that the closure issue asks for. The comment in
+  flow/eco_route.tcl cites the first trial's 23 iterations.
+- The worst hold of run 39 is an output port, `ahb_hrdata[19]` in shift
+  at fast, at +0.033 ns (run 38: +0.070 ns on an input path).
 - The kit's extra DRC rules were not run by the release (over 10,000
   cells).
 - Saturation at 32,767 is covered by the unit test only.
