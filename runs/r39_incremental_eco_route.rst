@@ -194,7 +194,10 @@ core_clk skew, slow / fast 0.959 / 0.533 1.015 / 0.521
 
 runs/signoff.csv holds run 39's figures, written by ``--record``.
 doc/checklist.rst is generated from run 39: 34 of 35 targets are met,
-and core_clk skew is not. The layout picture, runs/r39_layout.png, is
+and core_clk skew is not. ``signoff run --release`` on run 39's build, in
+a clone at 36e5538 (the commit of this record), gave SIGNOFF PASS with
+30 passed; record compared 22 figures. That is release 1.2. The layout
+picture, runs/r39_layout.png, is
 the GDS before fill.
 
 Stage times of run 39, in seconds at 14 threads (own checks at one
@@ -214,5 +217,4 @@ What was not run
 - Synthesis through global routing gave byte-identical databases at 7
   and 8 threads. 14 threads was not tried for those stages, so a whole
   build at 14 threads is not known to repeat run 39.
-- ``--release`` was not run on run 39. Release 1.1 is run 38.
 - The IR report and maps were not drawn again for run 39.

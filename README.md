@@ -30,8 +30,7 @@ applicable.
 
 So `make signoff` exits with a failure. The skew item stays in
 signoff/pending after three attempts. The design is signed off by
-`signoff`, but not against that own target. Release 1.1 (below) is run
-38, the build before the change that run 39 brings in.
+`signoff`, but not against that own target. Release 1.2 (below) is run 39.
 
 How the runs were made:
 
@@ -112,23 +111,21 @@ differs from run 37's by less than 0.005 percentage points.
 
 ## Release
 
-Release 1.1 is commit 46ba5ea with run 38; its views, runs/signoff.csv
+Release 1.2 is commit 36e5538 with run 39; its views, runs/signoff.csv
 and checklist are those at that commit. `signoff run
-signoff/wrangel_ras.toml --release` on run 38's build, in a clone at
-46ba5ea, gives SIGNOFF PASS with 30 checks passed. record compares the
+signoff/wrangel_ras.toml --release` on run 39's build, in a clone at
+36e5538, gives SIGNOFF PASS with 30 checks passed. record compares the
 22 figures of that commit's runs/signoff.csv. lock, frozen, levels and
 faults are not applicable. Its DRC notes that the kit's extra rules
 were not run, since the design has over 10,000 cells. LVS and DRC treat
-the SRAMs as black boxes. Release 1.1 is signed off by `signoff`, but
-not against its own targets: core_clk register skew is 0.959 ns at slow
+the SRAMs as black boxes. Release 1.2 is signed off by `signoff`, but
+not against its own targets: core_clk register skew is 1.015 ns at slow
 against 0.43 ns.
 
-Release 1.0 is commit 83e3f96 with run 34, by the same command (30
-passed). core_clk skew there was 1.047 ns at slow.
-
-Head's back end differs from release 1.1's in the ECO route (45b25e3).
-Run 39 is head's build. It passes `make signoff` (29 passed), but
-`--release` was not run on it, so it is not a release.
+Release 1.1 is commit 46ba5ea with run 38, by the same command (30
+passed). It has the whole reroute in the ECO route, and core_clk skew
+0.959 ns at slow. Release 1.0 is commit 83e3f96 with run 34 (30
+passed, core_clk skew 1.047 ns).
 
 The hand-off views in views/ (LEF and the func timing models at three
 corners, held by `[[rebuilt]]`) come from run 39's final database.
@@ -158,7 +155,7 @@ hold at every corner in both modes (runs 32 to 39); setup in runs 32 to
 without weak-driver buffers, 2d49b03); electrical, by sharing out slow
 tie nets (runs 34, 37 to 39); SIGNOFF PASS from `make signoff` (runs
 34, 38 and 39) and from `--release` (run 34, release 1.0; run 38,
-release 1.1); a tree stage that gives the same placement in every
+release 1.1; run 39, release 1.2); a tree stage that gives the same placement in every
 session, with its register lists ordered by name (97dd94f); every stage
 of the flow run from an empty build (run 37, with its later stages
 again in runs 38 and 39); an ECO route that routes again only the nets
