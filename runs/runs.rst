@@ -50,6 +50,8 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 37    4f9eeab (23) filled GDS       -0.009   -0.009   +0.070   0          0     -           754,986
 38    edef69e (24) filled GDS       +0.031   0.000    +0.070   0          0     -           754,988
 39    d493c37 (25) filled GDS       +0.050   0.000    +0.033   0          0     -           754,333
+40    f2a47a3 (26) filled GDS       +0.050   0.000    +0.033   0          0     -           754,333
+41    scratch (27) global route     -0.216   -3.815   +0.048   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -123,5 +125,15 @@ r38_eco_post_sizing.rst.
 (25) Run 37's build, in a clone copied before run 38, from the ECO
 route of 45b25e3 through every later stage at 14 threads; the recorded
 sign-off ran at d493c37, which commits run 39's views. Timing is
-sign-off's, and run 39 is the run recorded in runs/signoff.csv. Run 39
-is recorded in r39_incremental_eco_route.rst.
+sign-off's, and run 39 was the run recorded in runs/signoff.csv before
+run 40; it is release 1.2. Run 39 is recorded in r39_incremental_eco_route.rst.
+(26) ``make signoff THREADS=14`` in a fresh clone of that commit with an
+empty build, one call of ``make``, every stage at 14 threads; its
+databases equal run 39's (GDS but for its dates), and its views the
+committed ones. Timing is sign-off's, and run 40 is the run recorded in
+runs/signoff.csv. Run 40 is recorded in r40_one_make_signoff.rst.
+(27) A clone of f2a47a3 with run 37's stages through the spares, and
+the tree and global-route stages of runs/r41_tree_trial.diff at 1
+thread; figures are the global-route stage's own estimate after antenna
+repair (hold at fast). It was not routed. Run 41 is recorded in
+r41_clock_skew_cause.rst.

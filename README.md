@@ -17,16 +17,20 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Run 39 gives SIGNOFF PASS at head: `make signoff` at d493c37, 29
-checks passed, with lock, frozen, levels, faults and record not
-applicable.
+Run 40 gives SIGNOFF PASS at head: one call of `make signoff
+THREADS=14` in a fresh clone of f2a47a3 with an empty build, every stage
+at 14 threads, 29 checks passed, with lock, frozen, levels, faults and
+record not applicable. Its databases, views and runs/signoff.csv equal
+run 39's (the GDS but for its dates), so every figure below is both
+runs'.
 
 - Setup is +0.050 ns in func at slow, on bank 0's read-modify-write.
 - Hold is +0.033 ns at worst, on the output `ahb_hrdata[19]` in shift at
   fast.
 - The own checks pass except the register skew of core_clk: 1.015 ns at
   slow against the 0.43 ns target of plan Section 11.6. Runs 37 and 38
-  read 0.959 ns.
+  read 0.959 ns. Run 41 found its causes (below); their fix is a trial,
+  not in the flow.
 
 So `make signoff` exits with a failure. The skew item stays in
 signoff/pending after three attempts. The design is signed off by
@@ -41,11 +45,13 @@ How the runs were made:
 - Run 38 ran `eco_post` and every later stage again on run 37's build.
 - Run 39 ran the ECO route and every later stage again on run 37's
   build, at 14 threads.
-- No single uninterrupted `make signoff` from an empty build has been
-  made.
+- Run 40 ran every stage from an empty build in one call of `make`, at
+  14 threads, in 11,705 s (3 h 15 min) of wall time.
 
-runs/signoff.csv holds run 39's figures, and
-runs/r39_incremental_eco_route.rst is its record, with run 38's in
+runs/signoff.csv holds run 39's figures, which run 40's `--record`
+wrote again unchanged. runs/r40_one_make_signoff.rst is run 40's record
+(stage times, repeatability), runs/r41_clock_skew_cause.rst the skew
+analysis and trial, runs/r39_incremental_eco_route.rst run 39's record, with run 38's in
 runs/r38_eco_post_sizing.rst. runs/r37_clean_build.rst holds run 37's
 stage times, congestion map and worst paths.
 
@@ -71,7 +77,8 @@ RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
 Table 1 gives each target against its measured result from run 39
-(sign-off at commit d493c37), the run recorded in runs/signoff.csv. The
+(sign-off at commit d493c37), the run recorded in runs/signoff.csv; run
+40 (f2a47a3) measured the same figures. The
 bench, gate-level, IR and power figures are that run's sign-off.
 doc/checklist.rst, generated from the same run, lists 35 targets with
 the electrical limits, the register skew of each clock and the SRAM
@@ -156,29 +163,35 @@ without weak-driver buffers, 2d49b03); electrical, by sharing out slow
 tie nets (runs 34, 37 to 39); SIGNOFF PASS from `make signoff` (runs
 34, 38 and 39) and from `--release` (run 34, release 1.0; run 38,
 release 1.1; run 39, release 1.2); a tree stage that gives the same placement in every
-session, with its register lists ordered by name (97dd94f); every stage
-of the flow run from an empty build (run 37, with its later stages
-again in runs 38 and 39); an ECO route that routes again only the nets
+session, with its register lists ordered by name (97dd94f); one `make
+signoff` from an empty build, every stage at 14 threads, equal to run
+39 to the byte (run 40); an ECO route that routes again only the nets
 that the ECO changed (45b25e3, run 39).
 
 Open:
 
 - core_clk register skew (own check, 0.43 ns): 1.015 ns at slow and
-  0.521 ns at fast in run 39 (0.959 ns in runs 37 and 38, 1.047 ns in
-  run 34). The tree balances its
-  leaves on placement estimates and again on the global routes, and on
-  the extracted route they still spread; a window after the route (run
-  35) could not move the latest registers. Three attempts have failed;
-  it stays in signoff/pending.
-- No single uninterrupted `make signoff` from an empty build has been
-  made: run 37 ran every stage once from an empty build, but in three
-  calls of `make`, and runs 38 and 39 reran its later stages. The
-  views have to be committed before a recorded sign-off, since
-  `[[rebuilt]]` compares them. Synthesis through global routing gave
-  byte-identical databases at 7 and 8 threads; 14 threads was not tried
-  for those stages. From the stage times of runs 37 and 39, a whole
-  build at 14 threads (7 before the detailed route) would take about
-  3.1 hours; no such build was made.
+  0.521 ns at fast in runs 39 and 40 (0.959 ns in runs 37 and 38, 1.047
+  ns in run 34). Three attempts have failed; it stays in
+  signoff/pending, and `make signoff` exits with a failure on it. Run 41
+  (runs/r41_clock_skew_cause.rst) traced the spread through run 39's
+  stages: the balance step delays whole branches for the few registers
+  that the tree builder hangs on upper tree nets (295 registers up to
+  0.50 ns after the 90th percentile at the tree stage); its leaf list kept one register per
+  leaf net (a `dict lappend` with two keys); bank 7's request gate, of
+  the kit's one size, took 1.13 ns on its global route; and the
+  estimates differ from the extraction by up to 0.45 ns between
+  branches, the global routes the least (0.10 ns standard deviation).
+  A trial of the first three fixes (runs/r41_tree_trial.diff) read 0.712
+  ns on its global routes against 1.526 ns for run 37's stages, with
+  setup -0.216 ns and hold met there. It was not routed, and is not in
+  the flow. Late gated branches (bank 4's drain gate) still need their
+  gate moved up the tree, and a balance on the extraction in the ECO is
+  the one step that sees sign-off's arrivals.
+- Run 40 is the first single `make signoff` from an empty build. It
+  repeats run 39 at 14 threads. A flow change still needs two builds,
+  since the views have to be committed before a recorded sign-off
+  (`[[rebuilt]]` compares them).
 - Tie cells on SRAM pins: the detailed placement stage groups tie loads
   by cell centre, so an SRAM's tie cell holds any of its pins from the
   SRAM's edge. `eco_post` shares out the slow ones; the grouping itself
@@ -242,6 +255,7 @@ sign-off on the placed database.
 | `make model` | both Murphi models (outside CI) |
 | `make unit` | merge buffer and bank port unit test, and its planted fault |
 | `scripts/entries_study.sh` | bench rates for each merge entry count |
+| `scripts/clock_arrivals.tcl`, `.py` | register clock arrivals with their tree path, and their spread (analysis, outside `make` and CI) |
 | `signoff run signoff/wrangel_ras.toml` | the whole sign-off |
 
 `build/` is a scratch folder and may be a link to a cache folder.
