@@ -110,46 +110,6 @@ proc unannotated_nets {file} {
 # Useful skew on the launch side
 # ============================================================================
 
-# Balance buffers of the tree stage (clkbal_), of the global route
-# (grbal_) and of the ECOs (eco_skew_, post_skew_)
-proc is_balance_buffer {inst} {
-    return [expr {[regexp {^(clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
-                  && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return ""
-}
-
-# Cells clocked below a clock net: registers, clock gates (and the cells
-# below them) and SRAMs
-proc clocked_cells_below {net depth} {
-    set cells {}
-    foreach iterm [input_iterms $net] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set out [output_net $inst]
-        if {[$master isBlock]} {
-            lappend cells $inst
-        } elseif {[regexp {gcp_} [$master getName]]} {
-            lappend cells $inst
-            if {$out ne "" && $depth < 40} {
-                lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
-            }
-        } elseif {![$master isSequential] && $out ne "" && $depth < 40} {
-            lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
-        } else {
-            lappend cells $inst
-        }
-    }
-    return $cells
-}
-
 # The room for clocking the cells earlier by a delay: the setup slack at
 # their data inputs (captured earlier) and the hold slack at their outputs
 # (launched earlier), less the margins. An SRAM below leaves no room,
@@ -179,38 +139,6 @@ proc advance_room {cells} {
         }
     }
     return $room
-}
-
-# The balance buffers on the clock path of a register, nearest first
-proc balance_buffers_above {clock_pin} {
-    set found {}
-    set net [[sta::sta_to_db_pin $clock_pin] getNet]
-    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            break
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential] && ![regexp {gcp_} [[$inst getMaster] getName]]} {
-            break
-        }
-        if {[is_balance_buffer $inst]} {
-            lappend found $inst
-        }
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-                && [[$iterm getNet] getSigType] ni {POWER GROUND}
-                && [[$iterm getMTerm] getName] in {A CLK}} {
-                set input $iterm
-            }
-        }
-        if {$input eq ""} {
-            break
-        }
-        set net [$input getNet]
-    }
-    return $found
 }
 
 # A register that launches a path missing setup is clocked earlier: a

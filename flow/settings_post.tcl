@@ -54,3 +54,14 @@ set repair(eco_post_tie_span_um)   60.0
 set repair(eco_post_clock_net_clocks) {core_clk}
 set repair(eco_post_clock_net_slew_ns) 0.30
 set repair(eco_post_clock_buffer)     sg13g2_buf_8
+
+# Register skew on this stage's extraction (balance_register_skew in
+# register_skew.tcl, buffers added only): the registers of each listed
+# clock are brought into a window of this width that ends at the latest of
+# them. The ECO stage (settings_eco.tcl) took out the balance buffers
+# above the late ones on the extraction of the route; the rest of the own
+# target (0.43 ns for core_clk, settings_back_end.tcl) is left to the
+# route of the changed nets and to sign-off's extraction.
+set repair(eco_post_skew_clocks)      {core_clk}
+set repair(eco_post_skew_window_ns)   0.33
+set repair(eco_post_skew_rounds)      3

@@ -1,0 +1,446 @@
+# ----------------------------------------------------------------------------
+# register_skew.tcl
+# Register skew of a clock on an extraction: balance buffers above late
+# registers taken out, balance buffers added at early ones (eco.tcl and
+# eco_post.tcl). Needs back_end_procs.tcl (arrival, driver_of, pin_of) and
+# clock_balance.tcl (input_iterms).
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# The tree above and below a clock net
+# ============================================================================
+
+# Balance buffers of the tree stage (clkbal_), of the global route
+# (grbal_) and of the ECOs (eco_skew_, post_skew_)
+proc is_balance_buffer {inst} {
+    return [expr {[regexp {^(clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
+                  && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Cells clocked below a clock net: registers, clock gates (and the cells
+# below them) and SRAMs
+proc clocked_cells_below {net depth} {
+    set cells {}
+    foreach iterm [input_iterms $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set out [output_net $inst]
+        if {[$master isBlock]} {
+            lappend cells $inst
+        } elseif {[regexp {gcp_} [$master getName]]} {
+            lappend cells $inst
+            if {$out ne "" && $depth < 40} {
+                lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+            }
+        } elseif {![$master isSequential] && $out ne "" && $depth < 40} {
+            lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+        } else {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# The balance buffers on the clock path of a register, nearest first
+proc balance_buffers_above {clock_pin} {
+    set found {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] && ![regexp {gcp_} [[$inst getMaster] getName]]} {
+            break
+        }
+        if {[is_balance_buffer $inst]} {
+            lappend found $inst
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getNet] getSigType] ni {POWER GROUND}
+                && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $found
+}
+
+# ============================================================================
+# Register skew on the extraction
+# ============================================================================
+
+# The tree is balanced on placement estimates (cts.tcl) and again on the
+# global routes (global_route.tcl); the extraction of the detailed route
+# differs from either by branch. On run 41's trial tree the global route
+# read 0.712 ns of register skew for core_clk and the extraction of its
+# detailed route 1.058 ns: the registers moved by -0.138 ns on average,
+# with a spread of 0.133 ns between branches (spare flops under
+# clkbuf_5_0__f_core_clock_regs 0.43 ns earlier, bank 5's entry gates
+# 0.15 ns later than the mean). Here the registers of a clock are brought
+# into one window on the extraction: balance buffers above the late ones
+# go, where no register below them falls out of the window's early edge,
+# and the early ones get balance buffers on their leaf, ahead of the
+# leaf's driver when the whole leaf net is early and drives registers
+# alone, else at their own clock pins.
+#
+# Removal is an edit of the database (eco.tcl, whose route follows). On
+# the routed database under the incremental global route, the resizer's
+# remove_buffers stopped the next timing update with GRT-0703 (no segment
+# at the new pin), wires taken off before or after it (trial on run 41's
+# route); eco_post.tcl only adds buffers.
+
+# Register clock pins of a clock and their arrivals at the latest corner
+# read, as check_layout.tcl takes them: a register behind an inverted
+# clock counts from the falling edge. Returns a list of {pin value}.
+proc skew_register_arrivals {clock_name} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        set rise [arrival $pin]
+        if {$rise eq ""} {
+            continue
+        }
+        set fall [get_property $pin arrival_max_fall]
+        foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] ne $clock_name} {
+                continue
+            }
+            set value $rise
+            if {$fall ni {"" INF -INF} && $fall < $rise} {
+                set value [expr {$rise - [get_property $clock period] / 2.0}]
+            }
+            lappend found [list $pin $value]
+        }
+    }
+    return $found
+}
+
+# The early edge of the window of the given width that costs least: a
+# register before it costs one, a register after its late edge the
+# given weight (a late register needs a balance buffer above it that can
+# go, an early one only a new buffer)
+proc skew_window_low {values width late_weight} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set best ""
+    set best_cost ""
+    set late 0
+    for {set i 0} {$i < $count} {incr i} {
+        set low [lindex $values $i]
+        while {$late < $count && [lindex $values $late] <= $low + $width} {
+            incr late
+        }
+        set cost [expr {$i + $late_weight * ($count - $late)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best $low
+        }
+    }
+    return $best
+}
+
+proc skew_summary {arrivals} {
+    set values [lmap entry $arrivals {lindex $entry 1}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    return [format "%d registers, %.3f to %.3f ns, skew %.3f ns" [llength $values] $low $high [expr {$high - $low}]]
+}
+
+# Registers clocked below a clock net, with their clock pins' arrivals;
+# "" when an SRAM is clocked below it (its lead has a bound of its own)
+proc skew_registers_below {net} {
+    set values {}
+    foreach inst [clocked_cells_below $net 0] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            return ""
+        }
+        if {[regexp {gcp_} [$master getName]] || ![$master isSequential]} {
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/CLK]
+        if {$pin eq ""} {
+            continue
+        }
+        set value [arrival $pin]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    return $values
+}
+
+# A cell of the tree that a delay can go ahead of: a buffer, an inverter
+# or a clock gate, none under a dont-touch
+proc skew_tree_cell {inst} {
+    return [expr {[regexp {^sg13g2_(buf|inv)_|gcp_} [[$inst getMaster] getName]]
+                  && ![$inst isDoNotTouch]}]
+}
+
+# The clock input of a tree cell (odb iterm) and its timer pin
+proc skew_tree_input {inst} {
+    if {[regexp {gcp_} [[$inst getMaster] getName]]} {
+        return [pin_of $inst CLK]
+    }
+    return [pin_of $inst A]
+}
+
+proc skew_tree_input_pin {inst} {
+    return [get_pins [$inst getName]/[[[skew_tree_input $inst] getMTerm] getName]]
+}
+
+# Whether a tree cell lies below another chosen cell
+proc skew_under_covered {inst covered} {
+    for {set level 0} {$level < 40} {incr level} {
+        set net [[skew_tree_input $inst] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[dict exists $covered [$inst getName]]} {
+            return 1
+        }
+        if {![skew_tree_cell $inst]} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# A balance buffer taken out by editing the database: its loads join its
+# input net, and the cell and its output net go (as trim_late_port_registers
+# in eco.tcl)
+proc skew_remove_buffer {buffer} {
+    set input [[pin_of $buffer A] getNet]
+    set out [output_net $buffer]
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] eq $buffer} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $input
+    }
+    [pin_of $buffer A] disconnect
+    [pin_of $buffer X] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+}
+
+# One clock: rounds of removal above the late registers (when removal is
+# allowed) and insertion at the early ones, into a window of the given
+# width. A register after the window costs the choice of the window
+# late_weight registers before it. After the removals of a round the
+# command given runs to give the timer its parasitics again: the
+# resizer's next insertion stopped with EST-0104 (inconsistent
+# parasitics) after database edits (trial on run 41's route). Returns the
+# number of cells removed and added.
+proc balance_register_skew {clock_name prefix width rounds late_weight remove {reset_command ""}} {
+    global cts
+    set block [ord::get_db_block]
+    set step $cts(balance_step_ns)
+    # Early branches are brought this far into the window
+    set target_offset [expr {min(0.1, $width / 3.0)}]
+    set removed 0
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set arrivals [skew_register_arrivals $clock_name]
+        if {![llength $arrivals]} {
+            error "balance_register_skew: no register of $clock_name with an arrival"
+        }
+        set values [lmap entry $arrivals {lindex $entry 1}]
+        set low [skew_window_low $values $width [expr {$remove ? $late_weight : 1e9}]]
+        set high [expr {$low + $width}]
+        set centre [expr {$low + $width / 2.0}]
+        puts [format "Register skew: %s round %d, %s, window %.3f to %.3f ns" \
+            $clock_name $round [skew_summary $arrivals] $low $high]
+        if {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] <= $width} {
+            break
+        }
+
+        # Late registers, latest first: the nearest balance buffer above
+        # whose removal leaves every register below it within the window
+        set round_removed 0
+        set unmoved 0
+        if {$remove} {
+            set handled [dict create]
+            foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+                lassign $entry pin value
+                if {$value <= $high} {
+                    break
+                }
+                set name [get_full_name $pin]
+                if {[dict exists $handled $name]} {
+                    continue
+                }
+                set done 0
+                foreach buffer [balance_buffers_above $pin] {
+                    set delay [expr {[arrival [get_pins [$buffer getName]/X]] - [arrival [get_pins [$buffer getName]/A]]}]
+                    set out [output_net $buffer]
+                    set below [skew_registers_below $out]
+                    if {![llength $below] || [tcl::mathfunc::min {*}$below] - $delay < $low} {
+                        continue
+                    }
+                    foreach inst [clocked_cells_below $out 0] {
+                        dict set handled [string map {\\ ""} [$inst getName]]/CLK 1
+                    }
+                    set buffer_name [$buffer getName]
+                    skew_remove_buffer $buffer
+                    puts [format "Register skew: %s at %.3f ns, %s removed (%.3f ns, %d registers below)" \
+                        $name $value $buffer_name $delay [llength $below]]
+                    incr round_removed
+                    set done 1
+                    break
+                }
+                if {!$done} {
+                    incr unmoved
+                    dict set handled $name 1
+                }
+            }
+            if {$round_removed && $reset_command ne ""} {
+                uplevel #0 $reset_command
+            }
+        }
+
+        # Early registers by leaf net. A leaf net whose registers are all
+        # early and that drives registers alone is delayed at its driver's
+        # input, and that point moves up the tree while every register
+        # below the driver's input net is early too, so that one chain of
+        # buffers serves a whole early branch (trial on run 41's route:
+        # 1,791 buffers at the leaves alone, to the window's centre).
+        set by_net [dict create]
+        set net_values [dict create]
+        foreach entry $arrivals {
+            lassign $entry pin value
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} {
+                continue
+            }
+            set net_name [[$db_pin getNet] getName]
+            dict lappend net_values $net_name $value
+            if {$value < $low} {
+                dict lappend by_net $net_name [list $pin $value]
+            }
+        }
+        # Insertion points: name -> {load pins, arrivals below}
+        set points [dict create]
+        set covered [dict create]
+        dict for {net_name early} $by_net {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set early_values [lmap entry $early {lindex $entry 1}]
+            set all_values [dict get $net_values $net_name]
+            set whole [expr {[llength $early] == [llength $all_values]
+                             && [llength [input_iterms $net]] == [llength $all_values]}]
+            set driver [driver_of $net]
+            if {!$whole || $driver eq "" || ![skew_tree_cell [$driver getInst]]} {
+                dict set points pins:$net_name [list [lmap entry $early {lindex $entry 0}] $early_values]
+                continue
+            }
+            # Up the tree while the branch stays early
+            set cell [$driver getInst]
+            set values $early_values
+            while {1} {
+                set input_net [[skew_tree_input $cell] getNet]
+                if {$input_net eq "NULL"} {
+                    break
+                }
+                set parent [driver_of $input_net]
+                if {$parent eq "" || ![skew_tree_cell [$parent getInst]]} {
+                    break
+                }
+                set below [skew_registers_below $input_net]
+                if {![llength $below] || [tcl::mathfunc::max {*}$below] >= $low} {
+                    break
+                }
+                set cell [$parent getInst]
+                set values $below
+            }
+            set name [$cell getName]
+            if {[dict exists $covered $name]} {
+                continue
+            }
+            dict set covered $name 1
+            dict set points cell:$name [list [list [skew_tree_input_pin $cell]] $values]
+        }
+        # A point below another chosen point is left to it
+        set round_added 0
+        dict for {key point} $points {
+            lassign $point load_pins values
+            if {[string match cell:* $key] && [skew_under_covered [$block findInst [string range $key 5 end]] $covered]} {
+                continue
+            }
+            set mean [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
+            set room [expr {$high - [tcl::mathfunc::max {*}$values]}]
+            set count [expr {int(round(min($low + $target_offset - $mean, $room) / $step))}]
+            if {$count < 1} {
+                set count [expr {$room >= 0.8 * $step ? 1 : 0}]
+            }
+            if {$count < 1} {
+                puts [format "Register skew: %s at %.3f ns, %.3f ns of room, left as it is" $key $mean $room]
+                continue
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                set buffer_name ${prefix}_$::register_skew_index
+                insert_buffer -buffer_cell $cts(balance_buffer) -load_pins $load_pins \
+                    -buffer_name $buffer_name -net_name ${prefix}_net_$::register_skew_index
+                incr ::register_skew_index
+                # insert_buffer appends a number to the name given: the new
+                # buffer is the driver of the pins it took
+                set new ""
+                set first [sta::sta_to_db_pin [lindex $load_pins 0]]
+                if {[$first getNet] ne "NULL"} {
+                    set new_driver [driver_of [$first getNet]]
+                    if {$new_driver ne ""} {
+                        set new [$new_driver getInst]
+                    }
+                }
+                if {$new eq "" || ![string match ${buffer_name}* [$new getName]]} {
+                    error "balance_register_skew: the buffer $buffer_name was not found after insertion"
+                }
+                set load_pins [get_pins [$new getName]/A]
+                incr round_added
+            }
+            if {$count > 1 || [llength $values] > 8} {
+                puts [format "Register skew: %s, %d registers at %.3f ns (latest %.3f), %d buffers" \
+                    $key [llength $values] $mean [tcl::mathfunc::max {*}$values] $count]
+            }
+        }
+        puts [format "Register skew: %s round %d, %d buffers removed above late registers (%d late registers without one), %d added at early ones" \
+            $clock_name $round $round_removed $unmoved $round_added]
+        incr removed $round_removed
+        incr added $round_added
+        if {$round_removed + $round_added == 0} {
+            break
+        }
+    }
+    puts [format "Register skew: %s, %s after %d removed and %d added" \
+        $clock_name [skew_summary [skew_register_arrivals $clock_name]] $removed $added]
+    return [expr {$removed + $added}]
+}
+set register_skew_index 0
