@@ -10,10 +10,13 @@
 # The tree above and below a clock net
 # ============================================================================
 
-# Balance buffers of the tree stage (clkbal_), of the global route
-# (grbal_) and of the ECOs (eco_skew_, post_skew_)
+# Balance buffers of the tree builder's latency balance (delaybuf_), of
+# the tree stage (clkbal_), of the global route (grbal_) and of the ECOs
+# (eco_skew_, post_skew_). The builder's delay buffers came in with run 42:
+# bank 7's request gate had no other above it, and its registers stood
+# 0.08 ns after the window on run 41's route.
 proc is_balance_buffer {inst} {
-    return [expr {[regexp {^(clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
+    return [expr {[regexp {^(delaybuf|clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
                   && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
 }
 
@@ -282,7 +285,11 @@ proc balance_register_skew {clock_name prefix width rounds late_weight remove {r
         }
 
         # Late registers, latest first: the nearest balance buffer above
-        # whose removal leaves every register below it within the window
+        # whose removal leaves every register below it within the window,
+        # else the nearest one with no SRAM below, whose registers that
+        # fall before the window then get buffers of their own (run 42's
+        # first ECO: four registers 0.22 ns after the window had no
+        # buffer of the first kind above them)
         set round_removed 0
         set unmoved 0
         if {$remove} {
@@ -296,33 +303,49 @@ proc balance_register_skew {clock_name prefix width rounds late_weight remove {r
                 if {[dict exists $handled $name]} {
                     continue
                 }
-                set done 0
+                set chosen ""
+                set fallback ""
                 foreach buffer [balance_buffers_above $pin] {
                     set delay [expr {[arrival [get_pins [$buffer getName]/X]] - [arrival [get_pins [$buffer getName]/A]]}]
-                    set out [output_net $buffer]
-                    set below [skew_registers_below $out]
-                    if {![llength $below] || [tcl::mathfunc::min {*}$below] - $delay < $low} {
+                    set below [skew_registers_below [output_net $buffer]]
+                    if {![llength $below]} {
                         continue
                     }
-                    foreach inst [clocked_cells_below $out 0] {
-                        dict set handled [string map {\\ ""} [$inst getName]]/CLK 1
+                    if {[tcl::mathfunc::min {*}$below] - $delay >= $low} {
+                        set chosen [list $buffer $delay $below]
+                        break
                     }
-                    set buffer_name [$buffer getName]
-                    skew_remove_buffer $buffer
-                    puts [format "Register skew: %s at %.3f ns, %s removed (%.3f ns, %d registers below)" \
-                        $name $value $buffer_name $delay [llength $below]]
-                    incr round_removed
-                    set done 1
-                    break
+                    if {$fallback eq ""} {
+                        set fallback [list $buffer $delay $below]
+                    }
                 }
-                if {!$done} {
+                if {$chosen eq ""} {
+                    set chosen $fallback
+                }
+                if {$chosen eq ""} {
+                    puts [format "Register skew: %s at %.3f ns, no balance buffer above it to take out" $name $value]
                     incr unmoved
                     dict set handled $name 1
+                    continue
                 }
+                lassign $chosen buffer delay below
+                foreach inst [clocked_cells_below [output_net $buffer] 0] {
+                    dict set handled [string map {\\ ""} [$inst getName]]/CLK 1
+                }
+                set buffer_name [$buffer getName]
+                skew_remove_buffer $buffer
+                puts [format "Register skew: %s at %.3f ns, %s removed (%.3f ns, %d registers below, earliest %.3f ns)" \
+                    $name $value $buffer_name $delay [llength $below] [tcl::mathfunc::min {*}$below]]
+                incr round_removed
             }
             if {$round_removed && $reset_command ne ""} {
                 uplevel #0 $reset_command
             }
+        }
+        # The registers below a removed buffer are measured again, so
+        # that those it moved before the window get buffers in this round
+        if {$round_removed} {
+            set arrivals [skew_register_arrivals $clock_name]
         }
 
         # Early registers by leaf net. A leaf net whose registers are all

@@ -91,5 +91,5 @@ set repair(eco_long_net_near_um)   40
 # slow).
 set repair(eco_register_skew_clocks)      {core_clk}
 set repair(eco_register_skew_window_ns)   0.30
-set repair(eco_register_skew_rounds)      3
+set repair(eco_register_skew_rounds)      4
 set repair(eco_register_skew_late_weight) 4

@@ -59,9 +59,11 @@ set repair(eco_post_clock_buffer)     sg13g2_buf_8
 # register_skew.tcl, buffers added only): the registers of each listed
 # clock are brought into a window of this width that ends at the latest of
 # them. The ECO stage (settings_eco.tcl) took out the balance buffers
-# above the late ones on the extraction of the route; the rest of the own
-# target (0.43 ns for core_clk, settings_back_end.tcl) is left to the
-# route of the changed nets and to sign-off's extraction.
+# above the late ones on the extraction of the route. This stage's
+# extraction is sign-off's, so only the route of the changed nets comes
+# between it and the own target (0.43 ns for core_clk,
+# settings_back_end.tcl); a window ended at the latest register moves the
+# bulk, and a wide one moves fewer.
 set repair(eco_post_skew_clocks)      {core_clk}
-set repair(eco_post_skew_window_ns)   0.33
+set repair(eco_post_skew_window_ns)   0.38
 set repair(eco_post_skew_rounds)      3
