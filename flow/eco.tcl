@@ -340,12 +340,10 @@ if {$mode eq "func"} {
         trim_late_port_registers $clock
         report_port_skew $clock
     }
-    # Register skew on the extraction, after the edits above have their
-    # parasitics again (register_skew.tcl)
-    read_corner_spefs
+    # Register skew on the extraction (register_skew.tcl)
     foreach clock $repair(eco_register_skew_clocks) {
         balance_register_skew $clock eco_bal $repair(eco_register_skew_window_ns) \
-            $repair(eco_register_skew_rounds) $repair(eco_register_skew_late_weight) 1 read_corner_spefs
+            $repair(eco_register_skew_rounds) $repair(eco_register_skew_late_weight) 1
     }
     foreach clock $repair(eco_port_skew_clocks) {
         report_port_skew $clock

@@ -103,11 +103,11 @@ proc balance_buffers_above {clock_pin} {
 # leaf's driver when the whole leaf net is early and drives registers
 # alone, else at their own clock pins.
 #
-# Removal is an edit of the database (eco.tcl, whose route follows). On
-# the routed database under the incremental global route, the resizer's
-# remove_buffers stopped the next timing update with GRT-0703 (no segment
-# at the new pin), wires taken off before or after it (trial on run 41's
-# route); eco_post.tcl only adds buffers.
+# Removal is the resizer's, in eco.tcl, whose route follows. On the
+# routed database under the incremental global route, remove_buffers
+# stopped the next timing update with GRT-0703 (no segment at the new
+# pin), wires taken off before or after it (trial on run 41's route), so
+# eco_post.tcl only adds buffers.
 
 # Register clock pins of a clock and their arrivals at the latest corner
 # read, as check_layout.tcl takes them: a register behind an inverted
@@ -234,34 +234,29 @@ proc skew_under_covered {inst covered} {
     return 0
 }
 
-# A balance buffer taken out by editing the database: its loads join its
-# input net, and the cell and its output net go (as trim_late_port_registers
-# in eco.tcl)
+# A balance buffer taken out by the resizer, whose parasitics then follow
+# the net that takes its loads. An edit of the database alone kept that
+# net's extracted parasitics, without the wire to the loads it took: on
+# run 42's first ECO a buffer of 0.341 ns so removed read 0.62 ns earlier
+# for its seven registers, which then got three buffers and came 0.30 ns
+# after the window once routed. Returns 1 when the buffer went.
 proc skew_remove_buffer {buffer} {
-    set input [[pin_of $buffer A] getNet]
-    set out [output_net $buffer]
-    foreach iterm [$out getITerms] {
-        if {[$iterm getInst] eq $buffer} {
-            continue
-        }
-        $iterm disconnect
-        $iterm connect $input
+    set name [$buffer getName]
+    # remove_buffers with a name that matches nothing strips every buffer,
+    # the clock tree too
+    if {[get_cells -quiet $name] eq ""} {
+        return 0
     }
-    [pin_of $buffer A] disconnect
-    [pin_of $buffer X] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out
+    remove_buffers $name
+    return [expr {[[ord::get_db_block] findInst $name] eq "NULL"}]
 }
 
 # One clock: rounds of removal above the late registers (when removal is
 # allowed) and insertion at the early ones, into a window of the given
 # width. A register after the window costs the choice of the window
-# late_weight registers before it. After the removals of a round the
-# command given runs to give the timer its parasitics again: the
-# resizer's next insertion stopped with EST-0104 (inconsistent
-# parasitics) after database edits (trial on run 41's route). Returns the
-# number of cells removed and added.
-proc balance_register_skew {clock_name prefix width rounds late_weight remove {reset_command ""}} {
+# late_weight registers before it. Returns the number of cells removed
+# and added.
+proc balance_register_skew {clock_name prefix width rounds late_weight remove} {
     global cts
     set block [ord::get_db_block]
     set step $cts(balance_step_ns)
@@ -333,13 +328,15 @@ proc balance_register_skew {clock_name prefix width rounds late_weight remove {r
                     dict set handled [string map {\\ ""} [$inst getName]]/CLK 1
                 }
                 set buffer_name [$buffer getName]
-                skew_remove_buffer $buffer
+                if {![skew_remove_buffer $buffer]} {
+                    puts "Register skew: the resizer left $buffer_name"
+                    incr unmoved
+                    dict set handled $name 1
+                    continue
+                }
                 puts [format "Register skew: %s at %.3f ns, %s removed (%.3f ns, %d registers below, earliest %.3f ns)" \
                     $name $value $buffer_name $delay [llength $below] [tcl::mathfunc::min {*}$below]]
                 incr round_removed
-            }
-            if {$round_removed && $reset_command ne ""} {
-                uplevel #0 $reset_command
             }
         }
         # The registers below a removed buffer are measured again, so
