@@ -343,7 +343,8 @@ if {$mode eq "func"} {
     # Register skew on the extraction (register_skew.tcl)
     foreach clock $repair(eco_register_skew_clocks) {
         balance_register_skew $clock eco_bal $repair(eco_register_skew_window_ns) \
-            $repair(eco_register_skew_rounds) $repair(eco_register_skew_late_weight) 1
+            $repair(eco_register_skew_rounds) $repair(eco_register_skew_late_weight) 1 \
+            $repair(eco_register_skew_setup_margin)
     }
     foreach clock $repair(eco_port_skew_clocks) {
         report_port_skew $clock

@@ -77,7 +77,7 @@ if {$mode eq "func"} {
     puts "Clock pin slew after: [worst_clock_pin_slew]"
     foreach clock $repair(eco_post_skew_clocks) {
         balance_register_skew $clock post_bal $repair(eco_post_skew_window_ns) \
-            $repair(eco_post_skew_rounds) 0 0
+            $repair(eco_post_skew_rounds) 0 0 $repair(eco_register_skew_setup_margin)
     }
     advance_launch_registers
     delay_failing_leaves post_skew

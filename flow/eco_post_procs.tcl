@@ -110,37 +110,6 @@ proc unannotated_nets {file} {
 # Useful skew on the launch side
 # ============================================================================
 
-# The room for clocking the cells earlier by a delay: the setup slack at
-# their data inputs (captured earlier) and the hold slack at their outputs
-# (launched earlier), less the margins. An SRAM below leaves no room,
-# since its lead is held by its own bound.
-proc advance_room {cells} {
-    global repair
-    set room INF
-    foreach inst $cells {
-        if {[[$inst getMaster] isBlock]} {
-            return 0.0
-        }
-        foreach pin [get_pins -quiet [$inst getName]/*] {
-            set name [get_property $pin lib_pin_name]
-            if {$name in {CLK GCLK}} {
-                continue
-            }
-            if {[get_property $pin direction] eq "input"} {
-                set value [get_property $pin slack_max]
-                set margin $repair(eco_setup_margin)
-            } else {
-                set value [get_property $pin slack_min]
-                set margin $repair(eco_hold_margin)
-            }
-            if {$value ni {"" INF -INF}} {
-                set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
-            }
-        }
-    }
-    return $room
-}
-
 # A register that launches a path missing setup is clocked earlier: a
 # balance buffer on its clock path goes, when every cell clocked below it
 # has the room for the buffer's delay (run 19: need_q[22] launched 1.6 ns

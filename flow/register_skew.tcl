@@ -85,6 +85,65 @@ proc balance_buffers_above {clock_pin} {
     return $found
 }
 
+# The room for clocking the cells earlier by a delay: the setup slack at
+# their data inputs (captured earlier) and the hold slack at their outputs
+# (launched earlier), less the margins. An SRAM below leaves no room,
+# since its lead is held by its own bound.
+proc advance_room {cells} {
+    global repair
+    set room INF
+    foreach inst $cells {
+        if {[[$inst getMaster] isBlock]} {
+            return 0.0
+        }
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            set name [get_property $pin lib_pin_name]
+            if {$name in {CLK GCLK}} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set value [get_property $pin slack_max]
+                set margin $repair(eco_setup_margin)
+            } else {
+                set value [get_property $pin slack_min]
+                set margin $repair(eco_hold_margin)
+            }
+            if {$value ni {"" INF -INF}} {
+                set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+            }
+        }
+    }
+    return $room
+}
+
+# The setup room for moving the cells by a delay: clocked later (delay),
+# the setup slack of the paths they launch, at their outputs; clocked
+# earlier (advance), the setup slack of the paths they capture, at their
+# data inputs; less the margin. Hold is repaired after the step. An SRAM
+# below leaves no room.
+proc skew_setup_room {cells direction margin} {
+    set room INF
+    foreach inst $cells {
+        if {[[$inst getMaster] isBlock]} {
+            return 0.0
+        }
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            if {[get_property $pin lib_pin_name] in {CLK GCLK}} {
+                continue
+            }
+            set input [expr {[get_property $pin direction] eq "input"}]
+            if {$input != ($direction eq "advance")} {
+                continue
+            }
+            set value [get_property $pin slack_max]
+            if {$value ni {"" INF -INF}} {
+                set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+            }
+        }
+    }
+    return $room
+}
+
 # ============================================================================
 # Register skew on the extraction
 # ============================================================================
@@ -254,9 +313,14 @@ proc skew_remove_buffer {buffer} {
 # One clock: rounds of removal above the late registers (when removal is
 # allowed) and insertion at the early ones, into a window of the given
 # width. A register after the window costs the choice of the window
-# late_weight registers before it. Returns the number of cells removed
-# and added.
-proc balance_register_skew {clock_name prefix width rounds late_weight remove} {
+# late_weight registers before it. No move takes more than the setup
+# room of the paths that the moved cells launch (delay) or capture
+# (advance), less the margin given: on run 44 the step raised half of
+# core_clk's registers, 1,102 of them behind one chain, toward a window
+# set late, and the paths from them into the SRAMs' data inputs missed
+# setup by 0.180 ns after the ECO route. Returns the number of cells
+# removed and added.
+proc balance_register_skew {clock_name prefix width rounds late_weight remove setup_margin} {
     global cts
     set block [ord::get_db_block]
     set step $cts(balance_step_ns)
@@ -304,6 +368,10 @@ proc balance_register_skew {clock_name prefix width rounds late_weight remove} {
                     set delay [expr {[arrival [get_pins [$buffer getName]/X]] - [arrival [get_pins [$buffer getName]/A]]}]
                     set below [skew_registers_below [output_net $buffer]]
                     if {![llength $below]} {
+                        continue
+                    }
+                    set room [skew_setup_room [clocked_cells_below [output_net $buffer] 0] advance $setup_margin]
+                    if {$room ne "INF" && $room < $delay} {
                         continue
                     }
                     if {[tcl::mathfunc::min {*}$below] - $delay >= $low} {
@@ -417,6 +485,17 @@ proc balance_register_skew {clock_name prefix width rounds late_weight remove} {
             }
             set mean [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
             set room [expr {$high - [tcl::mathfunc::max {*}$values]}]
+            # The setup room of the paths that the cells below launch
+            if {[string match cell:* $key]} {
+                set cell [$block findInst [string range $key 5 end]]
+                set moved [concat [list $cell] [clocked_cells_below [output_net $cell] 0]]
+            } else {
+                set moved [lmap pin $load_pins {[sta::sta_to_db_pin $pin] getInst}]
+            }
+            set setup_room [skew_setup_room $moved delay $setup_margin]
+            if {$setup_room ne "INF"} {
+                set room [expr {min($room, $setup_room)}]
+            }
             set count [expr {int(round(min($low + $target_offset - $mean, $room) / $step))}]
             if {$count < 1} {
                 set count [expr {$room >= 0.8 * $step ? 1 : 0}]

@@ -64,6 +64,9 @@ set repair(eco_post_clock_buffer)     sg13g2_buf_8
 # between it and the own target (0.43 ns for core_clk,
 # settings_back_end.tcl); a window ended at the latest register moves the
 # bulk, and a wide one moves fewer.
-set repair(eco_post_skew_clocks)      {core_clk}
+# None on run 45: on run 44 the window ended at a register 0.6 ns after
+# the bulk, 261 buffers delayed the bulk toward it, and the SRAM
+# data-input paths missed setup by 0.144 ns after repair.
+set repair(eco_post_skew_clocks)      {}
 set repair(eco_post_skew_window_ns)   0.38
 set repair(eco_post_skew_rounds)      3
