@@ -81,12 +81,11 @@ route: global_route
 # the repaired placement is routed again
 eco: route
 	$(call stage,eco_func,$(BUILD)/14_eco_func.odb,\
-	    $(BUILD)/13_route.odb flow/eco.tcl flow/eco_procs.tcl flow/register_skew.tcl flow/extract.tcl flow/clock_balance.tcl \
-	    $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    $(BUILD)/13_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_shift,$(BUILD)/14_eco_repair.odb,\
 	    $(BUILD)/14_eco_func.odb $(BUILD)/eco_route_slow.spef $(BUILD)/eco_route_typ.spef $(BUILD)/eco_route_fast.spef \
-	    flow/eco.tcl flow/eco_procs.tcl flow/register_skew.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
+	    flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_tap,$(BUILD)/14_eco_tap.odb,\
 	    $(BUILD)/14_eco_repair.odb $(BUILD)/eco_route_slow.spef \
@@ -102,7 +101,7 @@ eco: route
 # is left out, see final.tcl.
 eco_post: eco
 	$(call stage,post_func,$(BUILD)/14_post_func.odb,\
-	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/register_skew.tcl flow/extract.tcl flow/clock_balance.tcl \
+	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl)
 

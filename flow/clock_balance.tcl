@@ -20,16 +20,7 @@ proc leaf_nets {} {
         if {$net eq "NULL"} {
             continue
         }
-        # dict lappend takes one key: with the clock and the net as two
-        # keys it appended the net's name and the pin to the clock's list,
-        # so each leaf net counted as its last register alone (up to run
-        # 39: the target percentile weighed nets, not registers)
-        set name [$net getName]
-        if {[dict exists $leaves $clock $name]} {
-            dict set leaves $clock $name [linsert [dict get $leaves $clock $name] end $pin]
-        } else {
-            dict set leaves $clock $name [list $pin]
-        }
+        dict lappend leaves $clock [$net getName] $pin
     }
     return $leaves
 }
@@ -96,7 +87,6 @@ proc weighted_percentile {means share} {
 # weighted by registers, taken in the first round of a session: one taken
 # again in every round climbs as the early leaves arrive.
 set balance_index 0
-set balance_mixed 0
 set balance_log {}
 
 proc balance_leaves {round prefix} {
@@ -149,8 +139,7 @@ proc balance_leaves {round prefix} {
             if {[dict exists $done $name]} {
                 continue
             }
-            set net [$block findNet $name]
-            set driver [driver_of $net]
+            set driver [driver_of [$block findNet $name]]
             if {$driver eq ""} {
                 continue
             }
@@ -163,44 +152,18 @@ proc balance_leaves {round prefix} {
             } else {
                 continue
             }
-            # A leaf net that also drives tree buffers, gates or macros
-            # (the builder hangs a few registers on upper levels) is
-            # delayed at its registers alone: a buffer ahead of its driver
-            # delays every branch below it too. Run 39: one register on
-            # clkbuf_5_23__f put four balance buffers ahead of that net,
-            # and its five leaves came 0.45 ns late at the tree
-            # (4.173 ns against a 90th percentile of 3.669 ns); 300
-            # registers sat below such nets.
-            set registers [dict get $pins_by_net $name]
-            set mixed [expr {[llength [input_iterms $net]] > [llength $registers]}]
-            if {$mixed} {
-                set load_pins $registers
-                incr ::balance_mixed
-            } else {
-                set load_pins [get_pins [$cell getName]/$input]
-            }
-            # Two thirds of the deficit a round, so that no leaf overshoots;
-            # one buffer a round at the registers of a mixed net, whose
-            # first buffer also carries the wire from the driver (run 40's
-            # tree: four took one register from 3.292 to 3.864 ns)
+            # Two thirds of the deficit a round, so that no leaf overshoots
             set count [expr {max(1, int(0.67 * ($deficit + $cts(balance_tolerance_ns)) / $cts(balance_step_ns)))}]
-            if {$mixed} {
-                set count 1
-            }
             for {set k 0} {$k < $count} {incr k} {
                 insert_buffer -buffer_cell $cts(balance_buffer) \
-                    -load_pins $load_pins \
+                    -load_pins [get_pins [$cell getName]/$input] \
                     -buffer_name ${prefix}_$balance_index -net_name ${prefix}_net_$balance_index
-                # Further buffers go ahead of the one just added
-                if {$mixed} {
-                    set load_pins [get_pins ${prefix}_$balance_index/A]
-                }
                 incr balance_index
                 incr inserted
             }
         }
-        lappend balance_log [format "round %d %-10s target %.3f ns, %d of %d leaves early, %d mixed nets so far" \
-            $round $clock $target $early [llength $means] $::balance_mixed]
+        lappend balance_log [format "round %d %-10s target %.3f ns, %d of %d leaves early" \
+            $round $clock $target $early [llength $means]]
     }
     return $inserted
 }

@@ -134,22 +134,6 @@ for {set round 0} {$round < 2} {incr round} {
             lappend clock_pins {*}[get_pins -quiet [$inst getName]/A_CLK]
         }
     }
-    # The loads of every clock gate, whatever they are: the kit's gate has
-    # one size, and a gate that drives a branch's root buffer far away
-    # took 1.13 ns on its global route in run 39 (bank 7's request gate,
-    # 0.41 ns on placement estimates), whose registers came 1.2 ns late
-    foreach inst [$block getInsts] {
-        if {![regexp {gcp_} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set gate_net [[pin_of $inst GCLK] getNet]
-        if {$gate_net eq "NULL"} {
-            continue
-        }
-        foreach iterm [input_iterms $gate_net] {
-            lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
     foreach pin $clock_pins {
         set value [get_property $pin slew_max]
         if {$value eq "" || $value eq "INF"} {

@@ -15,7 +15,6 @@ source flow/back_end_procs.tcl
 source flow/settings_eco.tcl
 source flow/clock_balance.tcl
 source flow/eco_procs.tcl
-source flow/register_skew.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
@@ -338,15 +337,6 @@ if {$mode eq "func"} {
     foreach clock $repair(eco_port_skew_clocks) {
         report_port_skew $clock
         trim_late_port_registers $clock
-        report_port_skew $clock
-    }
-    # Register skew on the extraction (register_skew.tcl)
-    foreach clock $repair(eco_register_skew_clocks) {
-        balance_register_skew $clock eco_bal $repair(eco_register_skew_window_ns) \
-            $repair(eco_register_skew_rounds) $repair(eco_register_skew_late_weight) 1 \
-            $repair(eco_register_skew_setup_margin)
-    }
-    foreach clock $repair(eco_port_skew_clocks) {
         report_port_skew $clock
     }
     # The scan enable stands under case analysis in both modes, and its

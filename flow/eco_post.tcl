@@ -20,7 +20,6 @@ source flow/settings_eco.tcl
 source flow/settings_post.tcl
 source flow/clock_balance.tcl
 source flow/eco_procs.tcl
-source flow/register_skew.tcl
 source flow/eco_post_procs.tcl
 set_thread_count $threads
 
@@ -75,10 +74,6 @@ if {$mode eq "func"} {
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew
     puts "Clock pin slew after: [worst_clock_pin_slew]"
-    foreach clock $repair(eco_post_skew_clocks) {
-        balance_register_skew $clock post_bal $repair(eco_post_skew_window_ns) \
-            $repair(eco_post_skew_rounds) 0 0 $repair(eco_register_skew_setup_margin)
-    }
     advance_launch_registers
     delay_failing_leaves post_skew
     buffer_weak_drivers post_weak

@@ -110,6 +110,109 @@ proc unannotated_nets {file} {
 # Useful skew on the launch side
 # ============================================================================
 
+# Balance buffers of the tree stage (clkbal_), of the global route
+# (grbal_) and of the ECOs (eco_skew_, post_skew_)
+proc is_balance_buffer {inst} {
+    return [expr {[regexp {^(clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
+                  && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Cells clocked below a clock net: registers, clock gates (and the cells
+# below them) and SRAMs
+proc clocked_cells_below {net depth} {
+    set cells {}
+    foreach iterm [input_iterms $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set out [output_net $inst]
+        if {[$master isBlock]} {
+            lappend cells $inst
+        } elseif {[regexp {gcp_} [$master getName]]} {
+            lappend cells $inst
+            if {$out ne "" && $depth < 40} {
+                lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+            }
+        } elseif {![$master isSequential] && $out ne "" && $depth < 40} {
+            lappend cells {*}[clocked_cells_below $out [expr {$depth + 1}]]
+        } else {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# The room for clocking the cells earlier by a delay: the setup slack at
+# their data inputs (captured earlier) and the hold slack at their outputs
+# (launched earlier), less the margins. An SRAM below leaves no room,
+# since its lead is held by its own bound.
+proc advance_room {cells} {
+    global repair
+    set room INF
+    foreach inst $cells {
+        if {[[$inst getMaster] isBlock]} {
+            return 0.0
+        }
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            set name [get_property $pin lib_pin_name]
+            if {$name in {CLK GCLK}} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set value [get_property $pin slack_max]
+                set margin $repair(eco_setup_margin)
+            } else {
+                set value [get_property $pin slack_min]
+                set margin $repair(eco_hold_margin)
+            }
+            if {$value ni {"" INF -INF}} {
+                set room [expr {$room eq "INF" ? $value - $margin : min($room, $value - $margin)}]
+            }
+        }
+    }
+    return $room
+}
+
+# The balance buffers on the clock path of a register, nearest first
+proc balance_buffers_above {clock_pin} {
+    set found {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] && ![regexp {gcp_} [[$inst getMaster] getName]]} {
+            break
+        }
+        if {[is_balance_buffer $inst]} {
+            lappend found $inst
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getNet] getSigType] ni {POWER GROUND}
+                && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $found
+}
+
 # A register that launches a path missing setup is clocked earlier: a
 # balance buffer on its clock path goes, when every cell clocked below it
 # has the room for the buffer's delay (run 19: need_q[22] launched 1.6 ns

@@ -53,59 +53,7 @@ report_scenes $report_dir/global_route_timing.txt
 detailed_placement
 source flow/clock_balance.tcl
 set cts(balance_percentile) [setting_from_env WRANGEL_BALANCE_PERCENTILE $cts(balance_percentile)]
-
-# Weak drivers of the tree first, so that the balance sees their
-# branches as they will be clocked: a clock gate (the kit has one size)
-# or a balance buffer whose net's worst load slew passes the bound on the
-# global routes gets a tree buffer beside its output for the whole net.
-# Run 41's trial: bank 7's request gate took 1.10 ns on its global route
-# to the branch's root buffer, and its 30 registers came 1.2 ns after the
-# bulk of core_clk.
-set clock_driver_slew_ns 0.30
-set strengthened 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-        continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {gcp_|^sg13g2_buf_[124]$} $master]} {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [input_iterms $net] {
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} {
-            continue
-        }
-        set value [get_property $pin slew_max]
-        if {$value ni {"" INF -INF} && $value > $worst} {
-            set worst $value
-        }
-    }
-    if {$worst <= $clock_driver_slew_ns} {
-        continue
-    }
-    lassign [$driver getAvgXY] ok x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $cts(root_buffer) -net [get_nets [$net getName]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name grdrv_$strengthened -net_name grdrv_net_$strengthened
-    puts [format "Clock driver at global route: %s (%s), %.3f ns, grdrv_%d beside it" \
-        [$inst getName] $master $worst $strengthened]
-    incr strengthened
-}
-puts "Clock drivers at global route: $strengthened buffers"
-if {$strengthened} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental {*}$congestion_flag
-}
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -global_routing
     if {[balance_leaves $round grbal] == 0} {
         break

@@ -66,7 +66,7 @@ set cts(buffer_distance)           200
 # the percentile of their clock's leaves get buffers of about the step
 # each ahead of their driver. The skew budget is 5% of the core period
 # (0.43 ns) in the plan's setup budget.
-set cts(balance_rounds)            8
+set cts(balance_rounds)            5
 set cts(balance_percentile)        0.9
 set cts(balance_tolerance_ns)      0.08
 set cts(balance_step_ns)           0.10

@@ -78,22 +78,3 @@ set repair(eco_skew_step_ns)       0.13
 set repair(eco_long_net_margin)    15
 set repair(eco_long_net_buffer)    sg13g2_buf_8
 set repair(eco_long_net_near_um)   40
-
-# Register skew on the extraction of the route (balance_register_skew in
-# register_skew.tcl, eco.tcl in func): balance buffers above the late
-# registers of each listed clock go and the early ones get balance
-# buffers, into a window of this width, in rounds. A register after the
-# window costs its choice this many registers before it: at 4 (run 44)
-# the window stood late and half the registers were delayed toward it. The own target is 0.43 ns for
-# core_clk (settings_back_end.tcl); the route of the changed nets and the
-# stage after (settings_post.tcl) take the rest. ahb_hclk and tap_tck
-# meet their targets on the tree alone (run 40: 0.352 and 0.177 ns at
-# slow).
-set repair(eco_register_skew_clocks)      {core_clk}
-set repair(eco_register_skew_window_ns)   0.30
-set repair(eco_register_skew_rounds)      4
-set repair(eco_register_skew_late_weight) 1
-# No move of the step takes more than the setup slack of the paths that
-# it moves the wrong way less this margin: run 44's ECO route moved setup
-# by -0.23 ns from the ECO's estimate (+0.052 to -0.180 ns)
-set repair(eco_register_skew_setup_margin) 0.25

@@ -54,19 +54,3 @@ set repair(eco_post_tie_span_um)   60.0
 set repair(eco_post_clock_net_clocks) {core_clk}
 set repair(eco_post_clock_net_slew_ns) 0.30
 set repair(eco_post_clock_buffer)     sg13g2_buf_8
-
-# Register skew on this stage's extraction (balance_register_skew in
-# register_skew.tcl, buffers added only): the registers of each listed
-# clock are brought into a window of this width that ends at the latest of
-# them. The ECO stage (settings_eco.tcl) took out the balance buffers
-# above the late ones on the extraction of the route. This stage's
-# extraction is sign-off's, so only the route of the changed nets comes
-# between it and the own target (0.43 ns for core_clk,
-# settings_back_end.tcl); a window ended at the latest register moves the
-# bulk, and a wide one moves fewer.
-# None on run 45: on run 44 the window ended at a register 0.6 ns after
-# the bulk, 261 buffers delayed the bulk toward it, and the SRAM
-# data-input paths missed setup by 0.144 ns after repair.
-set repair(eco_post_skew_clocks)      {}
-set repair(eco_post_skew_window_ns)   0.38
-set repair(eco_post_skew_rounds)      3
