@@ -52,6 +52,11 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 39    d493c37 (25) filled GDS       +0.050   0.000    +0.033   0          0     -           754,333
 40    f2a47a3 (26) filled GDS       +0.050   0.000    +0.033   0          0     -           754,333
 41    scratch (27) global route     -0.216   -3.815   +0.048   0          -     -           -
+42    f5d9bc2 (28) ECO route        -0.151   -0.202   -0.114   0          -     -           -
+43    26ab3b4 (29) ECO              +0.053   0.000    +0.050   0          -     -           -
+44    65abc98 (30) final database   -0.144   -0.162   +0.100   0          -     -           -
+45    a4e5cfe (31) final database   -0.199   -0.199   +0.100   0          -     -           -
+46    65abc98 (32) ECO              +0.052   0.000    +0.050   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -137,3 +142,16 @@ the tree and global-route stages of runs/r41_tree_trial.diff at 1
 thread; figures are the global-route stage's own estimate after antenna
 repair (hold at fast). It was not routed. Run 41 is recorded in
 r41_clock_skew_cause.rst.
+(28) A clone of that commit with run 41's build through the detailed
+route (``make route`` at 14 threads on run 41's global routes); figures
+are the last stage's extraction before its repair (hold at fast), after
+the ECO route. Stopped in that stage. (29) As (28) at its commit;
+figures are the ECO's estimate after its repair. Stopped in the ECO
+route. (30) As (28) at its commit; figures are the last stage's
+estimate after its repair. Stopped in the views; sign-off did not run.
+(31) As (30). (32) A fresh clone of f5d9bc2 with an empty build, pulled
+to 65abc98 during its route; its databases equal run 41's through the
+route and run 44's through ``eco_tap``, and its figures are run 44's
+ECO estimate. Stopped in the ECO route. Runs 42 to 46 are recorded in
+r42_register_skew.rst; their flow change is r42_register_skew.diff,
+not in head's flow.

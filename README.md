@@ -22,19 +22,24 @@ THREADS=14` in a fresh clone of f2a47a3 with an empty build, every stage
 at 14 threads, 29 checks passed, with lock, frozen, levels, faults and
 record not applicable. Its databases, views and runs/signoff.csv equal
 run 39's (the GDS but for its dates), so every figure below is both
-runs'.
+runs'. Head's flow, views and constraints are f2a47a3's: the flow
+commits of runs 42 to 45 are reverted (90606a3).
 
 - Setup is +0.050 ns in func at slow, on bank 0's read-modify-write.
 - Hold is +0.033 ns at worst, on the output `ahb_hrdata[19]` in shift at
   fast.
 - The own checks pass except the register skew of core_clk: 1.015 ns at
   slow against the 0.43 ns target of plan Section 11.6. Runs 37 and 38
-  read 0.959 ns. Run 41 found its causes (below); their fix is a trial,
-  not in the flow.
+  read 0.959 ns. Run 41 found its causes; runs 42 to 45 routed its
+  trial tree and balanced the registers on the extraction in the ECO
+  (runs/r42_register_skew.rst). The best final figure was 0.843 ns
+  (run 45), with setup missed on an SRAM data-input path, so none of it
+  is in the flow.
 
 So `make signoff` exits with a failure. The skew item stays in
-signoff/pending after three attempts. The design is signed off by
-`signoff`, but not against that own target. Release 1.2 (below) is run 39.
+signoff/pending after more than three attempts (runs 35, 41, and 42 to
+45). The design is signed off by `signoff`, but not against that own
+target. Release 1.2 (below) is run 39.
 
 How the runs were made:
 
@@ -51,7 +56,9 @@ How the runs were made:
 runs/signoff.csv holds run 39's figures, which run 40's `--record`
 wrote again unchanged. runs/r40_one_make_signoff.rst is run 40's record
 (stage times, repeatability), runs/r41_clock_skew_cause.rst the skew
-analysis and trial, runs/r39_incremental_eco_route.rst run 39's record, with run 38's in
+analysis and trial, runs/r42_register_skew.rst runs 42 to 46 (the
+trial routed, the skew step on the extraction, their flow change in
+runs/r42_register_skew.diff), runs/r39_incremental_eco_route.rst run 39's record, with run 38's in
 runs/r38_eco_post_sizing.rst. runs/r37_clean_build.rst holds run 37's
 stage times, congestion map and worst paths.
 
@@ -172,22 +179,34 @@ Open:
 
 - core_clk register skew (own check, 0.43 ns): 1.015 ns at slow and
   0.521 ns at fast in runs 39 and 40 (0.959 ns in runs 37 and 38, 1.047
-  ns in run 34). Three attempts have failed; it stays in
-  signoff/pending, and `make signoff` exits with a failure on it. Run 41
-  (runs/r41_clock_skew_cause.rst) traced the spread through run 39's
-  stages: the balance step delays whole branches for the few registers
-  that the tree builder hangs on upper tree nets (295 registers up to
-  0.50 ns after the 90th percentile at the tree stage); its leaf list kept one register per
-  leaf net (a `dict lappend` with two keys); bank 7's request gate, of
-  the kit's one size, took 1.13 ns on its global route; and the
-  estimates differ from the extraction by up to 0.45 ns between
-  branches, the global routes the least (0.10 ns standard deviation).
-  A trial of the first three fixes (runs/r41_tree_trial.diff) read 0.712
-  ns on its global routes against 1.526 ns for run 37's stages, with
-  setup -0.216 ns and hold met there. It was not routed, and is not in
-  the flow. Late gated branches (bank 4's drain gate) still need their
-  gate moved up the tree, and a balance on the extraction in the ECO is
-  the one step that sees sign-off's arrivals.
+  ns in run 34). It stays in signoff/pending, and `make signoff` exits
+  with a failure on it. Run 41 (runs/r41_clock_skew_cause.rst) traced
+  the spread: the balance step delays whole branches for the registers
+  that the tree builder hangs on upper tree nets, its leaf list kept one
+  register per leaf net, bank 7's request gate took 1.13 ns on its
+  global route, and the estimates differ from the extraction by up to
+  0.45 ns between branches. Runs 42 to 45 (runs/r42_register_skew.rst)
+  routed run 41's trial tree, which read 1.058 ns on its extraction, and
+  balanced the registers on that extraction in the ECO, by taking out
+  balance buffers above late registers and delaying early branches. The
+  step read 0.300 to 0.538 ns at the ECO and 0.684 to 0.940 ns after the
+  ECO route. The changed clock nets routed up to 0.25 ns slower than
+  their estimates, and the last stage can only add buffers, since the
+  resizer's buffer removal stops its incremental global route
+  (GRT-0703). Run 44 ended at 0.861 ns at slow, with eight SRAM leads
+  over 1.50 ns and setup -0.144 ns. Run 45, with every move bounded by
+  setup room, ended at 0.843 ns, with setup -0.199 ns on
+  `g_bank[0].u_bank_ram.u_macro/A_DIN[2]` and two 12 um rows without
+  decap. Neither was signed off. The change is
+  runs/r42_register_skew.diff, not in the flow. What is left:
+  - a balance on sign-off's extraction that can also take buffers out
+    (the last stage, with the removal made before its incremental
+    route);
+  - registers of gated branches placed far from their branch
+    (`g_bank[7].u_bank_port.readout_q` behind its own clock-pin slew
+    buffer, 0.29 ns);
+  - a skew target that leaves the SRAM interface registers to the lead
+    bound, since moving them costs the SRAM data-input paths.
 - Run 40 is the first single `make signoff` from an empty build. It
   repeats run 39 at 14 threads. A flow change still needs two builds,
   since the views have to be committed before a recorded sign-off
