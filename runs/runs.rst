@@ -57,6 +57,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 44    65abc98 (30) final database   -0.144   -0.162   +0.100   0          -     -           -
 45    a4e5cfe (31) final database   -0.199   -0.199   +0.100   0          -     -           -
 46    65abc98 (32) ECO              +0.052   0.000    +0.050   0          -     -           -
+47    scratch (33) final database   +0.095   0.000    +0.100   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -155,3 +156,7 @@ route and run 44's through ``eco_tap``, and its figures are run 44's
 ECO estimate. Stopped in the ECO route. Runs 42 to 46 are recorded in
 r42_register_skew.rst; their flow change is r42_register_skew.diff,
 not in head's flow.
+(33) Run 40's ECO route, the last stage of runs/r47_post_balance.diff
+and the final stage by hand in a clone of 697ea46; figures are the last
+stage's estimate after its repair. Not signed off. Recorded in
+r42_register_skew.rst.

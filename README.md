@@ -32,9 +32,10 @@ commits of runs 42 to 45 are reverted (90606a3).
   slow against the 0.43 ns target of plan Section 11.6. Runs 37 and 38
   read 0.959 ns. Run 41 found its causes; runs 42 to 45 routed its
   trial tree and balanced the registers on the extraction in the ECO
-  (runs/r42_register_skew.rst). The best final figure was 0.843 ns
-  (run 45), with setup missed on an SRAM data-input path, so none of it
-  is in the flow.
+  (runs/r42_register_skew.rst). Run 45 ended at 0.843 ns with setup
+  missed on an SRAM data-input path. Run 47, the last stage balanced by
+  hand on run 40's ECO route, ended at 0.701 ns at slow with setup met
+  on its estimate, and was not signed off. None of it is in the flow.
 
 So `make signoff` exits with a failure. The skew item stays in
 signoff/pending after more than three attempts (runs 35, 41, and 42 to
@@ -56,9 +57,9 @@ How the runs were made:
 runs/signoff.csv holds run 39's figures, which run 40's `--record`
 wrote again unchanged. runs/r40_one_make_signoff.rst is run 40's record
 (stage times, repeatability), runs/r41_clock_skew_cause.rst the skew
-analysis and trial, runs/r42_register_skew.rst runs 42 to 46 (the
-trial routed, the skew step on the extraction, their flow change in
-runs/r42_register_skew.diff), runs/r39_incremental_eco_route.rst run 39's record, with run 38's in
+analysis and trial, runs/r42_register_skew.rst runs 42 to 47 (the
+trial routed, the skew step on the extraction, their flow changes in
+runs/r42_register_skew.diff and runs/r47_post_balance.diff), runs/r39_incremental_eco_route.rst run 39's record, with run 38's in
 runs/r38_eco_post_sizing.rst. runs/r37_clean_build.rst holds run 37's
 stage times, congestion map and worst paths.
 
@@ -199,9 +200,12 @@ Open:
   `g_bank[0].u_bank_ram.u_macro/A_DIN[2]` and two 12 um rows without
   decap. Neither was signed off. The change is
   runs/r42_register_skew.diff, not in the flow. What is left:
-  - a balance on sign-off's extraction that can also take buffers out
-    (the last stage, with the removal made before its incremental
-    route);
+  - a balance on sign-off's extraction that can also take buffers out.
+    Run 47 did it by hand in the last stage, before its incremental
+    route, on run 40's ECO route (runs/r47_post_balance.diff): 0.701 ns
+    at slow and 0.575 ns at fast on its final database, with setup
+    +0.095 ns on the stage's estimate and every other layout check
+    passed. It was not signed off and is not in the flow;
   - registers of gated branches placed far from their branch
     (`g_bank[7].u_bank_port.readout_q` behind its own clock-pin slew
     buffer, 0.29 ns);
