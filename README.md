@@ -192,9 +192,9 @@ Open:
   balance buffers above late registers and delaying early branches. The
   step read 0.300 to 0.538 ns at the ECO and 0.684 to 0.940 ns after the
   ECO route. The changed clock nets routed up to 0.25 ns slower than
-  their estimates, and the last stage can only add buffers, since the
-  resizer's buffer removal stops its incremental global route
-  (GRT-0703). Run 44 ended at 0.861 ns at slow, with eight SRAM leads
+  their estimates, and the last stage as run there could only add
+  buffers, since the resizer's buffer removal under its incremental
+  global route stops it (GRT-0703). Run 44 ended at 0.861 ns at slow, with eight SRAM leads
   over 1.50 ns and setup -0.144 ns. Run 45, with every move bounded by
   setup room, ended at 0.843 ns, with setup -0.199 ns on
   `g_bank[0].u_bank_ram.u_macro/A_DIN[2]` and two 12 um rows without
@@ -209,8 +209,8 @@ Open:
   - registers of gated branches placed far from their branch
     (`g_bank[7].u_bank_port.readout_q` behind its own clock-pin slew
     buffer, 0.29 ns);
-  - a skew target that leaves the SRAM interface registers to the lead
-    bound, since moving them costs the SRAM data-input paths.
+  - the registers at the SRAM interfaces, whose moves cost the SRAM
+    data-input paths (runs 44 and 45).
 - Run 40 is the first single `make signoff` from an empty build. It
   repeats run 39 at 14 threads. A flow change still needs two builds,
   since the views have to be committed before a recorded sign-off
