@@ -5,7 +5,7 @@
 
 BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
 ECO      := flow/settings_eco.tcl
-POST     := flow/settings_post.tcl flow/eco_post_procs.tcl
+POST     := flow/settings_post.tcl flow/eco_post_procs.tcl flow/register_skew.tcl
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT  := klayout -b -r
 VIEWS    := $(BUILD)/views
@@ -97,17 +97,21 @@ eco: route
 	    $(OPENROAD) flow/eco_route.tcl)
 
 # The last repairs on the routed database, in func, routed incrementally
-# around the wires that it keeps. The shift session (WRANGEL_MODE=shift)
-# is left out, see final.tcl.
+# around the wires that they keep: the first session on the ECO's route,
+# the second (register skew, setup and hold) on the first one's.
 eco_post: eco
 	$(call stage,post_func,$(BUILD)/14_post_func.odb,\
 	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl)
+	$(call stage,post_skew,$(BUILD)/14_post.odb,\
+	    $(BUILD)/14_post_func.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
+	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
+	    WRANGEL_MODE=skew $(OPENROAD) flow/eco_post.tcl)
 
 final: eco_post
 	$(call stage,final,$(BUILD)/15_final.odb,\
-	    $(BUILD)/14_post_func.odb flow/final.tcl $(SETTINGS) $(BACK_END) flow/settings_post.tcl,\
+	    $(BUILD)/14_post.odb flow/final.tcl $(SETTINGS) $(BACK_END) flow/settings_post.tcl,\
 	    $(OPENROAD) flow/final.tcl)
 
 # ============================================================================

@@ -3,9 +3,10 @@
 # Last repairs on the routed database, routed incrementally
 # ----------------------------------------------------------------------------
 
-# WRANGEL_MODE picks the mode: func (tie nets, clock drivers, clock-pin
-# slew, launch advance, capture delay, setup and hold) on the ECO's route,
-# then shift (hold) on its result. Each session reads the extraction of its database
+# WRANGEL_MODE picks the session: func (clock drivers, clock-pin slew,
+# register skew, launch advance, capture delay, setup, hold and tie nets)
+# on the ECO's route, then skew (register skew, setup and hold) on its
+# result. Both time the func mode. Each session reads the extraction of its database
 # (extract.tcl) with sign-off's rules and capacitance factors; on run 19's
 # route that extraction equalled sign-off's SPEF net for net, and the
 # timer read sign-off's figures (setup -0.342 ns, hold -0.130 ns fast).
@@ -21,9 +22,15 @@ source flow/settings_post.tcl
 source flow/clock_balance.tcl
 source flow/eco_procs.tcl
 source flow/eco_post_procs.tcl
+source flow/register_skew.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
+if {$mode ni {func skew}} {
+    error "eco_post.tcl: WRANGEL_MODE $mode, not func or skew"
+}
+# Both sessions time the func mode; shift's hold was repaired by the ECO
+set sdc_mode func
 read_db [expr {$mode eq "func" ? $checkpoint(eco) : $checkpoint(post_func)}]
 file mkdir $report_dir
 set block [ord::get_db_block]
@@ -48,14 +55,15 @@ foreach line [kit_rc_lines set_layer_rc] {
     eval $line
 }
 set ::clock_tree_built 1
-# The incremental global route follows every change from here; the
-# changed nets are estimated, the others keep the extraction
-global_route -start_incremental
+# The clock edits come before the incremental global route: the resizer's
+# buffer removal under that route stopped the next timing update with
+# GRT-0703 (trial on run 41's route), and before it ran clean (run 47).
+# The changed nets are estimated, the others keep the extraction.
 estimate_parasitics -placement
 foreach corner [dict keys $repair(eco_cap_scale)] {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
-read_sdc $sdc($mode)
+read_sdc $sdc($sdc_mode)
 set_dont_use $synth(dont_use)
 report_scenes $report_dir/post_${mode}_before.txt
 # Open nets of the database read are routed again in this session, after
@@ -65,7 +73,7 @@ set open_nets [lmap net [unannotated_nets $report_dir/post_${mode}_unannotated.t
 puts "Open nets with loads: [llength $open_nets]"
 
 # ============================================================================
-# Repair
+# Clock edits
 # ============================================================================
 
 set snapshot [cell_snapshot]
@@ -74,17 +82,31 @@ if {$mode eq "func"} {
     puts "Clock pin slew before: [worst_clock_pin_slew]"
     repair_clock_pin_slew
     puts "Clock pin slew after: [worst_clock_pin_slew]"
+}
+# core_clk's registers into one window (register_skew.tcl), in the first
+# session on the ECO's route and again in the second on the extraction of
+# the first one's route
+balance_register_skew core_clk $repair(eco_post_skew_prefix_$mode) $repair(eco_post_skew_window_ns) \
+    $repair(eco_post_skew_rounds) 1 1 $repair(eco_post_setup_margin) $repair(eco_post_straighten_um)
+report_scenes $report_dir/post_${mode}_balanced.txt
+global_route -start_incremental
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+if {$mode eq "func"} {
     advance_launch_registers
     delay_failing_leaves post_skew
     buffer_weak_drivers post_weak
-    # Sizing and pin swaps only: on the routed database the resizer's
-    # buffering and buffer removal build their trees from the global
-    # route and stopped (RSZ-0074, and a crash in buffer removal, trials on
-    # run 19's route)
-    repair_timing -setup -setup_margin $repair(eco_post_setup_margin) \
-        -max_utilization $repair(max_utilization) -repair_tns 100 \
-        -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
+# Sizing and pin swaps only: on the routed database the resizer's
+# buffering and buffer removal build their trees from the global route
+# and stopped (RSZ-0074, and a crash in buffer removal, trials on run 19's
+# route)
+repair_timing -setup -setup_margin $repair(eco_post_setup_margin) \
+    -max_utilization $repair(max_utilization) -repair_tns 100 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $repair(eco_post_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \
     -max_utilization $repair(max_utilization)

@@ -110,10 +110,17 @@ proc unannotated_nets {file} {
 # Useful skew on the launch side
 # ============================================================================
 
-# Balance buffers of the tree stage (clkbal_), of the global route
-# (grbal_) and of the ECOs (eco_skew_, post_skew_)
+# Balance buffers of the tree builder's latency balance (delaybuf_), of
+# the tree stage (clkbal_), of the global route (grbal_), of the ECOs
+# (eco_skew_, post_skew_) and of the register skew step in the two
+# sessions of eco_post.tcl (post_bal_N, post_bal2_N; its buffers on
+# straightened paths, post_bal_path_, are tree cells). The builder's delay
+# buffers came in with run 42: bank 7's request gate had no other above
+# it. post_bal_ came in after run 47, whose first session left the
+# crossbar's slot_valid[10] and need_q[9..10] 0.12 ns after the window
+# behind two of them once routed.
 proc is_balance_buffer {inst} {
-    return [expr {[regexp {^(clkbal|grbal|eco_skew|post_skew)_} [$inst getName]]
+    return [expr {[regexp {^((delaybuf|clkbal|grbal|eco_skew|post_skew)_|post_bal2?_[0-9])} [$inst getName]]
                   && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
 }
 

@@ -9,10 +9,11 @@ source flow/back_end_procs.tcl
 source flow/settings_post.tcl
 set_thread_count $threads
 
-# The shift session of eco_post is left out: on run 32 it stopped with a
-# segmentation fault in the incremental global route (dbNet::destroy in
-# renew_nets), and shift hold was met before it (+0.071 ns fast)
-read_db $checkpoint(post_func)
+# The last stage's second session (eco_post.tcl, skew). Its shift
+# session is left out: on run 32 it stopped with a segmentation fault in
+# the incremental global route (dbNet::destroy in renew_nets), and shift
+# hold was met before it (+0.071 ns fast)
+read_db $checkpoint(post)
 
 # Plain fill only. Decap cells at this stage break the kit's M1.b spacing,
 # so they went in before routing.

@@ -54,3 +54,16 @@ set repair(eco_post_tie_span_um)   60.0
 set repair(eco_post_clock_net_clocks) {core_clk}
 set repair(eco_post_clock_net_slew_ns) 0.30
 set repair(eco_post_clock_buffer)     sg13g2_buf_8
+
+# Register skew of core_clk in both sessions (balance_register_skew,
+# register_skew.tcl): its registers into a window of this width on the
+# session's timing, narrower than the target of 0.43 ns for the error of
+# the changed nets' estimates, in at most this many rounds, with removal
+# of balance buffers and paths straightened where their worst detour is
+# at least this long. Run 47 took 0.33 ns and four rounds in its first
+# session (1.085 to 0.327 ns, 0.701 ns on its final database).
+set repair(eco_post_skew_window_ns)  0.33
+set repair(eco_post_skew_rounds)     4
+set repair(eco_post_straighten_um)   250
+set repair(eco_post_skew_prefix_func) post_bal
+set repair(eco_post_skew_prefix_skew) post_bal2
