@@ -13,6 +13,10 @@ MERGE_ENTRIES ?=
 CELL_AREA     ?= frozen
 ABC           ?=
 THREADS       ?= 8
+# The two sessions of the last stage run at this thread count whatever
+# THREADS is, so that a build repeats run 48's databases, whose last
+# stage ran at 7 threads
+POST_THREADS  ?= 7
 PLACE_DENSITY ?=
 
 # A merge entry count other than the RTL's builds in a folder of its own
@@ -47,8 +51,9 @@ all: place
 # Flow stages
 # ============================================================================
 
-# $(call stage,NAME,OUTPUT,INPUTS,COMMAND) reruns a stage only when the
-# content of its inputs has changed
+# $(call stage,NAME,OUTPUT,INPUTS,COMMAND[,THREADS]) reruns a stage only
+# when the content of its inputs has changed, at the thread count given or
+# else THREADS
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@if tclsh flow/stale.tcl check $(BUILD)/$(1).hash $(2) $(3); then \
@@ -56,11 +61,11 @@ define stage
 	else \
 	    echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
 	    start=$$(date +%s); \
-	    if ! $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
+	    if ! $(if $(5),WRANGEL_THREADS=$(5)) $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
 	        tail -20 $(BUILD)/logs/$(1).log; \
 	        exit 1; \
 	    fi; \
-	    printf '%s\t%d\t%s\n' $(1) $$(( $$(date +%s) - start )) $(THREADS) >> $(BUILD)/stage_times.tsv; \
+	    printf '%s\t%d\t%s\n' $(1) $$(( $$(date +%s) - start )) $(if $(5),$(5),$(THREADS)) >> $(BUILD)/stage_times.tsv; \
 	    tclsh flow/stale.tcl record $(BUILD)/$(1).hash $(2) $(3); \
 	fi
 endef

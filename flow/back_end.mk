@@ -103,11 +103,11 @@ eco_post: eco
 	$(call stage,post_func,$(BUILD)/14_post_func.odb,\
 	    $(BUILD)/14_eco.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
-	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl)
+	    WRANGEL_MODE=func $(OPENROAD) flow/eco_post.tcl,$(POST_THREADS))
 	$(call stage,post_skew,$(BUILD)/14_post.odb,\
 	    $(BUILD)/14_post_func.odb flow/eco_post.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC),\
-	    WRANGEL_MODE=skew $(OPENROAD) flow/eco_post.tcl)
+	    WRANGEL_MODE=skew $(OPENROAD) flow/eco_post.tcl,$(POST_THREADS))
 
 final: eco_post
 	$(call stage,final,$(BUILD)/15_final.odb,\
