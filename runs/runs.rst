@@ -58,6 +58,8 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 45    a4e5cfe (31) final database   -0.199   -0.199   +0.100   0          -     -           -
 46    65abc98 (32) ECO              +0.052   0.000    +0.050   0          -     -           -
 47    scratch (33) final database   +0.095   0.000    +0.100   0          -     -           -
+48    a33ec03 (34) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
+49    scratch (35) final database   +0.058   0.000    +0.100   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -160,3 +162,13 @@ not in head's flow.
 and the final stage by hand in a clone of 697ea46; figures are the last
 stage's estimate after its repair. Not signed off. Recorded in
 r42_register_skew.rst.
+(34) Run 40's build through its ECO route; the two last-stage sessions
+and the final stage of ee1d77b's flow by ``make`` at 7 threads in a
+clone with that flow, then GDS, fill, views and ``make signoff
+THREADS=14`` at a33ec03 (views committed). Timing is sign-off's, and
+run 48 is the run recorded in runs/signoff.csv; core_clk skew 0.386 ns
+at slow. Recorded in r48_two_session_balance.rst.
+(35) Run 48 without straightened clock paths, on the same build;
+figures are the second session's estimate after its repair; core_clk
+skew 0.632 ns at slow on its final database. Not signed off. Recorded
+in r48_two_session_balance.rst.

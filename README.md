@@ -8,7 +8,7 @@ is one flat block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAMs,
 full scan in eight chains, clock gating, and March C- memory BIST under
 an IEEE 1149.1 TAP.
 
-![Routed layout, run 39](runs/r39_layout.png)
+![Routed layout, run 48](runs/r48_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), integration
@@ -17,112 +17,102 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Run 40 gives SIGNOFF PASS at head: one call of `make signoff
-THREADS=14` in a fresh clone of f2a47a3 with an empty build, every stage
-at 14 threads, 29 checks passed, with lock, frozen, levels, faults and
-record not applicable. Its databases, views and runs/signoff.csv equal
-run 39's (the GDS but for its dates), so every figure below is both
-runs'. Head's flow, views and constraints are f2a47a3's: the flow
-commits of runs 42 to 45 are reverted (90606a3).
+Run 48 gives SIGNOFF PASS, and every own check passes with it, so
+`make signoff` exits 0 for the first time:
 
-- Setup is +0.050 ns in func at slow, on bank 0's read-modify-write.
-- Hold is +0.033 ns at worst, on the output `ahb_hrdata[19]` in shift at
+- Sign-off: 29 checks passed, with lock, frozen, levels, faults and
+  record not applicable.
+- Setup: +0.067 ns in func at slow, on bank 0's read-modify-write.
+- Hold: +0.026 ns at worst, a synchronizer input of the TAP in shift at
   fast.
-- The own checks pass except the register skew of core_clk: 1.015 ns at
-  slow against the 0.43 ns target of plan Section 11.6. Runs 37 and 38
-  read 0.959 ns. Run 41 found its causes; runs 42 to 45 routed its
-  trial tree and balanced the registers on the extraction in the ECO
-  (runs/r42_register_skew.rst). Run 45 ended at 0.843 ns with setup
-  missed on an SRAM data-input path. Run 47, the last stage balanced by
-  hand on run 40's ECO route, ended at 0.701 ns at slow with setup met
-  on its estimate, and was not signed off. None of it is in the flow.
+- core_clk register skew: 0.386 ns at slow and 0.265 ns at fast,
+  against the 0.43 ns target of plan Section 11.6 (run 40: 1.015 ns).
+  The item has left signoff/pending.
 
-So `make signoff` exits with a failure. The skew item stays in
-signoff/pending after more than three attempts (runs 35, 41, and 42 to
-45). The design is signed off by `signoff`, but not against that own
-target. Release 1.2 (below) is run 39.
+The change that met the skew is ee1d77b
+(runs/r48_two_session_balance.rst). The last stage now runs in two
+sessions, the second on the extraction of the first one's route. Each
+session balances core_clk's registers before its incremental global
+route:
 
-How the runs were made:
+- it takes out balance buffers above late registers, the step's own
+  included;
+- where a late register has no such buffer, it straightens the
+  register's clock path around tree cells placed off the way from their
+  driver;
+- it adds balance buffers at early registers.
 
-- Run 37 was the first `make signoff` of head's back end from a fresh
-  clone with an empty build. Synthesis through global routing ran at 7
-  threads, the rest at 14, in three calls of `make`; no stage input
-  changed between them.
-- Run 38 ran `eco_post` and every later stage again on run 37's build.
-- Run 39 ran the ECO route and every later stage again on run 37's
-  build, at 14 threads.
-- Run 40 ran every stage from an empty build in one call of `make`, at
-  14 threads, in 11,705 s (3 h 15 min) of wall time.
+The same change without the straightening (run 49) ended at 0.632 ns.
 
-runs/signoff.csv holds run 39's figures, which run 40's `--record`
-wrote again unchanged. runs/r40_one_make_signoff.rst is run 40's record
-(stage times, repeatability), runs/r41_clock_skew_cause.rst the skew
-analysis and trial, runs/r42_register_skew.rst runs 42 to 47 (the
-trial routed, the skew step on the extraction, their flow changes in
-runs/r42_register_skew.diff and runs/r47_post_balance.diff), runs/r39_incremental_eco_route.rst run 39's record, with run 38's in
-runs/r38_eco_post_sizing.rst. runs/r37_clean_build.rst holds run 37's
-stage times, congestion map and worst paths.
+How run 48 was made:
 
-What changed from run 37:
+- Stages through the ECO route are run 40's: one `make signoff
+  THREADS=14` from an empty build at f2a47a3. No input of those stages
+  has changed since.
+- The two last-stage sessions and the final stage ran by `make` at 7
+  threads. The GDS, fill and views ran at 14.
+- The views were committed (a33ec03), and `make signoff THREADS=14`
+  ran at that commit.
+- c27f580 then pins the last stage at 7 threads whatever THREADS is,
+  so that a build repeats run 48's databases.
 
-- **Run 38 (2d49b03): `eco_post` no longer buffers weak drivers, and
-  it sizes with a setup margin of 0.12 ns.**
-  - On run 37, the three buffers that the weak-driver repair put on
-    bank 3's read-modify-write read +0.094 ns in their trials.
-  - Once routed they gained nothing, since the trial estimates the
-    driver's new net at the buffer's pin. The path missed at sign-off
-    by -0.009 ns.
-  - With sizing alone, the path's `sg13g2_buf_1` becomes a
-    `sg13g2_buf_2`, and the path read +0.068 ns at sign-off.
-- **Run 39 (45b25e3): the ECO route keeps the wires of every net that
-  the ECO left alone.**
-  - 5,293 of 41,517 nets are routed again.
-  - The stage took 2,225 s against 8,042 s.
-  - `eco_post`'s extraction read setup +0.032 ns before repair, against
-    -0.003 ns after the whole reroute.
+Run 50, one `make signoff THREADS=14` from an empty build at c27f580,
+is reported in runs/r48_two_session_balance.rst. Until it is there,
+run 48 is not a single call of `make` from an empty build.
+
+runs/signoff.csv holds run 48's figures. Records:
+
+- runs/r48_two_session_balance.rst: runs 48 to 50 (the change, the
+  step's figures, own checks, worst paths, class table, stage times).
+- runs/r48_ir_report.rst: the IR report and maps.
+- runs/r48_layout.png: the layout picture.
+- runs/r42_register_skew.rst: runs 42 to 47, the skew step's earlier
+  versions, with their diffs.
+- runs/r41_clock_skew_cause.rst: the skew analysis.
+- runs/r40_one_make_signoff.rst: run 40 (stage times, repeatability).
+- runs/r39_incremental_eco_route.rst and runs/r38_eco_post_sizing.rst:
+  the ECO route and last-stage sizing.
+- runs/r37_clean_build.rst: run 37's congestion map and worst paths.
 
 RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
-Table 1 gives each target against its measured result from run 39
-(sign-off at commit d493c37), the run recorded in runs/signoff.csv; run
-40 (f2a47a3) measured the same figures. The
+Table 1 gives each target against its measured result from run 48
+(sign-off at commit a33ec03), the run recorded in runs/signoff.csv. The
 bench, gate-level, IR and power figures are that run's sign-off.
 doc/checklist.rst, generated from the same run, lists 35 targets with
 the electrical limits, the register skew of each clock and the SRAM
-leads; 34 are met.
+leads; all 35 are met.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 39, bench `test=workload` |
-| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 39, bench `test=mix` |
-| Bench, coverage, mutants | pass | pass (survivors 9, 18, 93, 101, 107 argued in plan Section 12.5) | run 39 |
-| Gate-level bench, synthesised and final netlists | pass | pass | run 39 |
-| Setup, slow corner, both modes | slack >= 0 | +0.050 ns in func (bank 0 read-modify-write), +12.088 ns in shift | run 39 |
-| Hold, slow, typical and fast corners | slack >= 0 | +0.059, +0.049, +0.033 ns (worst of both modes, output ports included) | run 39 |
-| Clock-pin slew and port skew of every clock | sign-off's clocks | pass | run 39 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | 0 pins over in both modes at three corners | run 39 |
-| Static IR drop per rail | 1.6% at the workload | 0.492% VSS, 0.491% VDD | run 39 |
-| Power on `test=workload` | none | 97.30 mW | run 39 |
-| Antenna violations | none | 0 nets | run 39 |
-| PDK fill, density, DRC | clean | 0 markers | run 39 |
-| LVS on the filled GDS with spares | clean | clean | run 39 |
-| Decap share in every row | >= 5% of cell width | 5.9%, 0 rows short | run 39, scripts/check_layout.tcl |
-| Spare group within 200 um of any site | yes | 195.6 um | run 39, scripts/check_layout.tcl |
-| Clock skew, core_clk | 0.43 ns (5% of the period) | **1.015 ns slow, 0.521 ns fast** | run 39, scripts/check_layout.tcl |
-| Clock skew, ahb_hclk and tap_tck | 0.83 and 0.6 ns | 0.352 and 0.177 ns | run 39, scripts/check_layout.tcl |
-| SRAM clock lead | 0.70 to 1.50 ns | 0.82 to 1.27 ns slow | run 39, scripts/check_layout.tcl |
-| Scan shift through every chain | 8 chains | 8 of 8 | run 39, scripts/check_scan_shift.sh |
-| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 39, scripts/check_bist_faults.sh |
-| No unknown control output after reset | 0 | 0 of 15 | run 39, scripts/check_reset_x.sh |
-| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 39 |
-| Utilization | 52% | 53.65% routed | run 39, scripts/check_layout.tcl |
-| Cell area | none | 754,333 um2 | run 39 |
+| Rate at one sample per column | 4.0 samples per clock | 4.0 | run 48, bench `test=workload` |
+| Rate over the decimation mix | 3.5 samples per clock | 4.0 | run 48, bench `test=mix` |
+| Bench, coverage, mutants | pass | pass (survivors 9, 18, 93, 101, 107 argued in plan Section 12.5) | run 48 |
+| Gate-level bench, synthesised and final netlists | pass | pass | run 48 |
+| Setup, slow corner, both modes | slack >= 0 | +0.067 ns in func (bank 0 read-modify-write), +22.462 ns in shift | run 48 |
+| Hold, slow, typical and fast corners | slack >= 0 | +0.087, +0.065, +0.026 ns (worst of both modes, output ports included) | run 48 |
+| Clock-pin slew and port skew of every clock | sign-off's clocks | pass | run 48 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | 0 pins over in both modes at three corners | run 48 |
+| Static IR drop per rail | 1.6% at the workload | 0.481% VSS, 0.487% VDD | run 48 |
+| Power on `test=workload` | none | 96.92 mW | run 48 |
+| Antenna violations | none | 0 nets | run 48 |
+| PDK fill, density, DRC | clean | 0 markers | run 48 |
+| LVS on the filled GDS with spares | clean | clean | run 48 |
+| Decap share in every row | >= 5% of cell width | 5.9%, 0 rows short | run 48, scripts/check_layout.tcl |
+| Spare group within 200 um of any site | yes | 195.6 um | run 48, scripts/check_layout.tcl |
+| Clock skew, core_clk | 0.43 ns (5% of the period) | 0.386 ns slow, 0.265 ns fast | run 48, scripts/check_layout.tcl |
+| Clock skew, ahb_hclk and tap_tck | 0.83 and 0.6 ns | 0.351 and 0.177 ns | run 48, scripts/check_layout.tcl |
+| SRAM clock lead | 0.70 to 1.50 ns | 0.83 to 1.10 ns slow | run 48, scripts/check_layout.tcl |
+| Scan shift through every chain | 8 chains | 8 of 8 | run 48, scripts/check_scan_shift.sh |
+| Memory BIST and TAP, final netlist | pass, faults detected | pass, 4 of 4 cases | run 48, scripts/check_bist_faults.sh |
+| No unknown control output after reset | 0 | 0 of 15 | run 48, scripts/check_reset_x.sh |
+| Outline and aspect | die within 1% of 4,190,101 um2, 1.485 to 1.515 | 4,190,101 um2, 1.494 | run 48 |
+| Utilization | 52% | 53.66% routed | run 48, scripts/check_layout.tcl |
+| Cell area | none | 754,522 um2 | run 48 |
 
-The IR drop of run 37, with the current at each feed tap and the maps,
-is runs/r37_ir_report.rst (run 34's is runs/r34_ir_report.rst). The
-report and maps were not drawn again for runs 38 and 39, whose drop
-differs from run 37's by less than 0.005 percentage points.
+The IR drop of run 48, with the current at each feed tap and the maps,
+is runs/r48_ir_report.rst (run 37's is runs/r37_ir_report.rst).
 
 ## Release
 
@@ -143,7 +133,8 @@ passed). It has the whole reroute in the ECO route, and core_clk skew
 passed, core_clk skew 1.047 ns).
 
 The hand-off views in views/ (LEF and the func timing models at three
-corners, held by `[[rebuilt]]`) come from run 39's final database.
+corners, held by `[[rebuilt]]`) come from run 48's final database;
+release 1.2's are those of commit 36e5538.
 `make views` builds them with the GDS, netlists, SPEF, SDC and pin
 table.
 
@@ -165,83 +156,74 @@ congestion-map`, runs/r12_congestion.rst); the cause of the ECO's
 router faults (extraction in the routing session, DRT-1010) and a
 repair stage on the routed database (`eco_post`); clocks (port skew of
 every clock in both modes, clock-pin slew), antenna and the SRAM leads;
-hold at every corner in both modes (runs 32 to 39); setup in runs 32 to
-34, 38 and 39 (run 37 missed by 0.009 ns, and `eco_post` now sizes
+hold at every corner in both modes (runs 32 to 40 and 48); setup in runs 32 to
+34, 38 to 40 and 48 (run 37 missed by 0.009 ns, and `eco_post` now sizes
 without weak-driver buffers, 2d49b03); electrical, by sharing out slow
-tie nets (runs 34, 37 to 39); SIGNOFF PASS from `make signoff` (runs
-34, 38 and 39) and from `--release` (run 34, release 1.0; run 38,
+tie nets (runs 34, 37 to 40 and 48); SIGNOFF PASS from `make signoff` (runs
+34, 38 to 40 and 48) and from `--release` (run 34, release 1.0; run 38,
 release 1.1; run 39, release 1.2); a tree stage that gives the same placement in every
 session, with its register lists ordered by name (97dd94f); one `make
 signoff` from an empty build, every stage at 14 threads, equal to run
 39 to the byte (run 40); an ECO route that routes again only the nets
-that the ECO changed (45b25e3, run 39).
+that the ECO changed (45b25e3, run 39); core_clk register skew, by the
+two-session last stage with register balance and straightened clock
+paths (ee1d77b, run 48: 0.386 ns at slow), with `make signoff` passing
+sign-off and every own check (run 48).
 
 Open:
 
-- core_clk register skew (own check, 0.43 ns): 1.015 ns at slow and
-  0.521 ns at fast in runs 39 and 40 (0.959 ns in runs 37 and 38, 1.047
-  ns in run 34). It stays in signoff/pending, and `make signoff` exits
-  with a failure on it. Run 41 (runs/r41_clock_skew_cause.rst) traced
-  the spread: the balance step delays whole branches for the registers
-  that the tree builder hangs on upper tree nets, its leaf list kept one
-  register per leaf net, bank 7's request gate took 1.13 ns on its
-  global route, and the estimates differ from the extraction by up to
-  0.45 ns between branches. Runs 42 to 45 (runs/r42_register_skew.rst)
-  routed run 41's trial tree, which read 1.058 ns on its extraction, and
-  balanced the registers on that extraction in the ECO, by taking out
-  balance buffers above late registers and delaying early branches. The
-  step read 0.300 to 0.538 ns at the ECO and 0.684 to 0.940 ns after the
-  ECO route. The changed clock nets routed up to 0.25 ns slower than
-  their estimates, and the last stage as run there could only add
-  buffers, since the resizer's buffer removal under its incremental
-  global route stops it (GRT-0703). Run 44 ended at 0.861 ns at slow, with eight SRAM leads
-  over 1.50 ns and setup -0.144 ns. Run 45, with every move bounded by
-  setup room, ended at 0.843 ns, with setup -0.199 ns on
-  `g_bank[0].u_bank_ram.u_macro/A_DIN[2]` and two 12 um rows without
-  decap. Neither was signed off. The change is
-  runs/r42_register_skew.diff, not in the flow. What is left:
-  - a balance on sign-off's extraction that can also take buffers out.
-    Run 47 did it by hand in the last stage, before its incremental
-    route, on run 40's ECO route (runs/r47_post_balance.diff): 0.701 ns
-    at slow and 0.575 ns at fast on its final database, with setup
-    +0.095 ns on the stage's estimate and every other layout check
-    passed. It was not signed off and is not in the flow;
-  - registers of gated branches placed far from their branch
-    (`g_bank[7].u_bank_port.readout_q` behind its own clock-pin slew
-    buffer, 0.29 ns);
-  - the registers at the SRAM interfaces, whose moves cost the SRAM
-    data-input paths (runs 44 and 45).
-- Run 40 is the first single `make signoff` from an empty build. It
-  repeats run 39 at 14 threads. A flow change still needs two builds,
-  since the views have to be committed before a recorded sign-off
-  (`[[rebuilt]]` compares them).
+- One `make signoff` from an empty build with the two-session last
+  stage. Run 48 rests on run 40's build through the ECO route, and its
+  last stage ran in a separate `make` call at 7 threads. Run 50 (a
+  fresh clone of c27f580, empty build) is reported in
+  runs/r48_two_session_balance.rst.
+- A flow change still needs two builds, since the views have to be
+  committed before a recorded sign-off (`[[rebuilt]]` compares them).
+- Weaknesses of the skew step (flow/register_skew.tcl), found by
+  reasoning, not by a failing run:
+  - The straightened path's new buffer stands halfway between the
+    detour buffer's driver and the child. That place is not searched,
+    and the step leaves the result to the balance that follows.
+  - Each session judges the nets that it changed on their placement
+    estimates. The first session read 0.328 ns and its route 0.732 ns,
+    so the skew is met only through the second session. A third
+    session is not run, and nothing bounds the second one's estimate
+    error but its 0.10 ns of margin to the target (0.329 ns read, 0.386
+    ns routed in run 48).
+  - The second session's setup sizing ends at +0.061 ns on its
+    estimate, short of its 0.12 ns margin, on bank 0's read-modify-write
+    (RSZ-0062). Sign-off read +0.067 ns.
 - Tie cells on SRAM pins: the detailed placement stage groups tie loads
   by cell centre, so an SRAM's tie cell holds any of its pins from the
   SRAM's edge. `eco_post` shares out the slow ones; the grouping itself
   is unchanged, since a change there reruns every stage after it.
-- `eco_post` runs one func session. Its shift session and a second func
-  session stop with a segmentation fault in the incremental global
-  route (`renew_nets`) on a database that `eco_post` wrote (run 32), so
-  the flow leaves them out; the shift mode's hold is met without them.
-- The resizer's buffer removal on the routed database stops the
-  incremental global route (GRT-0703), and `replace_cell` on a net read
-  from the SPEF stops the estimator (EST-0104). `eco_post` sizes only
-  through `repair_timing`, and it removes no buffer. Bank 0's worst path
-  keeps a chain of nine `rebuffer` buffers.
+- `eco_post`'s shift session stopped with a segmentation fault in the
+  incremental global route (`renew_nets`) on a database that `eco_post`
+  wrote (run 32), so the flow leaves it out; the shift mode's hold is
+  met without it. The second func session (post_skew) runs to its end
+  on the first one's database (runs 47 and 48).
+- `replace_cell` on a net read from the SPEF stops the estimator
+  (EST-0104), so `eco_post` sizes only through `repair_timing`. The
+  resizer's buffer removal runs only before the incremental global route
+  (GRT-0703 under it). Bank 0's worst path keeps a chain of nine
+  `rebuffer` buffers.
 - Run 32, whose route run 34 keeps, started detailed routing at -0.229
-  ns estimated setup at global route, and run 37 (whose route runs 38
-  and 39 keep) at -0.187 ns, against the +0.1 ns that the closure issue asks
-  for.
+  ns estimated setup at global route. Run 37 started at -0.187 ns, and
+  runs 38 to 40 and 48 keep its route. The closure issue asks for
+  +0.1 ns.
 - The RTL retime of the allocation path was not started; setup does not
   need it.
 - The ECO route's detailed route still takes 18 iterations and four
-  antenna rounds (2,225 s at 14 threads in run 39), not the few
+  antenna rounds (1,815 s at 14 threads in run 40), not the few
   iterations that the closure issue asks for. The comment in
-  flow/eco_route.tcl cites the first trial's 23 iterations.
-- The worst hold of run 39 is an output port, `ahb_hrdata[19]` in shift
-  at fast, at +0.033 ns (run 38: +0.070 ns on an input path).
-- The kit's extra DRC rules were not run by the release (over 10,000
-  cells).
+  flow/eco_route.tcl cites the first trial's 23 iterations. It is left
+  as it is, since the file is an input of the ECO route and of every
+  stage after it.
+- The worst hold of run 48 is +0.026 ns, on
+  `u_tap_controller.g_status_sync[1].u_sync.stage1_reg/D` in shift at
+  fast. Run 40's was +0.033 ns on the output `ahb_hrdata[19]`.
+- The kit's extra DRC rules and its stricter antenna deck were not run
+  (over 10,000 cells).
 - Saturation at 32,767 is covered by the unit test only.
 
 ## Tools
