@@ -266,9 +266,21 @@ Run 50 is ``make signoff THREADS=14`` in a fresh clone of c27f580 with
 an empty build, started at 08:27 UTC while run 48's sign-off ran. Its
 result is in the section below.
 
+Release 1.3
+===========
+
+``signoff run signoff/wrangel_ras.toml -D build=build/wrangel_ras
+--release -j 6`` on run 48's build, in the same clone at facf66a (run
+48's records, runs/signoff.csv and checklist committed), gives
+``SIGNOFF PASS wrangel_ras: 30 passed; not applicable: lock, frozen,
+levels, faults``. record compares 22 of 22 figures. Its DRC notes that
+the kit's extra rules were not run (over 10,000 cells). LVS and DRC
+treat the SRAMs as black boxes. A first call at ``-j 1`` was stopped
+after its antenna and placement checks had taken 1,145 and 1,473 s; the
+call at ``-j 6`` took 1,209 s to its last check.
+
 What was not run
 ================
 
-- ``--release`` was not run on run 48.
 - The kit's stricter antenna deck and extra DRC rules were not run.
 - Run 49 was not signed off.

@@ -44,6 +44,8 @@ route:
 
 The same change without the straightening (run 49) ended at 0.632 ns.
 
+Release 1.3 (below) is run 48, signed off with `--release`.
+
 How run 48 was made:
 
 - Stages through the ECO route are run 40's: one `make signoff
@@ -116,6 +118,17 @@ is runs/r48_ir_report.rst (run 37's is runs/r37_ir_report.rst).
 
 ## Release
 
+Release 1.3 is commit facf66a with run 48; its views, runs/signoff.csv
+and checklist are those at that commit. `signoff run
+signoff/wrangel_ras.toml --release -j 6` on run 48's build, in a clone
+at facf66a, gives SIGNOFF PASS with 30 checks passed. record compares
+the 22 figures of that commit's runs/signoff.csv. lock, frozen, levels
+and faults are not applicable. Its DRC notes that the kit's extra rules
+were not run, since the design has over 10,000 cells. LVS and DRC treat
+the SRAMs as black boxes. Release 1.3 is the first release that meets
+the own targets too: core_clk register skew is 0.386 ns at slow against
+0.43 ns, and doc/checklist.rst gives 35 of 35 targets met.
+
 Release 1.2 is commit 36e5538 with run 39; its views, runs/signoff.csv
 and checklist are those at that commit. `signoff run
 signoff/wrangel_ras.toml --release` on run 39's build, in a clone at
@@ -133,8 +146,8 @@ passed). It has the whole reroute in the ECO route, and core_clk skew
 passed, core_clk skew 1.047 ns).
 
 The hand-off views in views/ (LEF and the func timing models at three
-corners, held by `[[rebuilt]]`) come from run 48's final database;
-release 1.2's are those of commit 36e5538.
+corners, held by `[[rebuilt]]`) come from run 48's final database, as
+in release 1.3.
 `make views` builds them with the GDS, netlists, SPEF, SDC and pin
 table.
 
@@ -161,7 +174,7 @@ hold at every corner in both modes (runs 32 to 40 and 48); setup in runs 32 to
 without weak-driver buffers, 2d49b03); electrical, by sharing out slow
 tie nets (runs 34, 37 to 40 and 48); SIGNOFF PASS from `make signoff` (runs
 34, 38 to 40 and 48) and from `--release` (run 34, release 1.0; run 38,
-release 1.1; run 39, release 1.2); a tree stage that gives the same placement in every
+release 1.1; run 39, release 1.2; run 48, release 1.3); a tree stage that gives the same placement in every
 session, with its register lists ordered by name (97dd94f); one `make
 signoff` from an empty build, every stage at 14 threads, equal to run
 39 to the byte (run 40); an ECO route that routes again only the nets
