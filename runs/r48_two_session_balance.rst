@@ -275,9 +275,10 @@ Release 1.3
 ``SIGNOFF PASS wrangel_ras: 30 passed; not applicable: lock, frozen,
 levels, faults``. record compares 22 of 22 figures. Its DRC notes that
 the kit's extra rules were not run (over 10,000 cells). LVS and DRC
-treat the SRAMs as black boxes. A first call at ``-j 1`` was stopped
-after its antenna and placement checks had taken 1,145 and 1,473 s; the
-call at ``-j 6`` took 1,209 s to its last check.
+treat the SRAMs as black boxes. The call at ``-j 6`` ran from 09:29 to
+09:49 UTC beside run 50's detailed route. A first call at ``-j 1`` was
+stopped before its end, after its antenna and placement checks had
+reported 1,145 and 1,473 s.
 
 What was not run
 ================
