@@ -5,7 +5,9 @@ Runs 48 to 50: the last stage in two sessions, core_clk skew met
 Run 48 is the first run whose ``make signoff`` passes every check:
 SIGNOFF PASS (29 passed) and every own script, core_clk register skew
 included (0.386 ns at slow against 0.43 ns). Its flow is ee1d77b's;
-c27f580 pins the last stage at the 7 threads that run 48 used.
+c27f580 pins the last stage at the 7 threads that run 48 used. Run 50,
+one ``make signoff`` from an empty build at c27f580, repeats it to the
+database and gives the same SIGNOFF PASS and own checks.
 
 The change (ee1d77b)
 ====================
@@ -262,9 +264,51 @@ detoured branches. The straightening is what brings them in.
 Run 50: one make signoff from an empty build
 ============================================
 
-Run 50 is ``make signoff THREADS=14`` in a fresh clone of c27f580 with
-an empty build, started at 08:27 UTC while run 48's sign-off ran. Its
-result is in the section below.
+Run 50 is ``make signoff THREADS=14``, one call of ``make``, in a fresh
+clone of c27f580 with an empty build folder. Every stage ran in that
+call: the last stage's two sessions at the 7 threads that c27f580 pins,
+every other stage at 14. No stage input changed during the run. It ran
+from 08:27 to 12:13 UTC and exited 0.
+
+- Sign-off: ``SIGNOFF PASS wrangel_ras: 29 passed; not applicable:
+  lock, frozen, levels, faults, record``. The figures line equals run
+  48's, and ``--record`` wrote a runs/signoff.csv equal, byte for byte,
+  to the committed one (run 48's). rebuilt passed on the views
+  committed at a33ec03.
+- scripts/check_layout.tcl: all passed; core_clk 0.386 ns at slow and
+  0.265 ns at fast.
+- scripts/check_scan_shift.sh 8 passed, scripts/check_reset_x.sh 15
+  passed, scripts/check_bist_faults.sh 4 of 4 cases as expected.
+
+Its databases against the builds of runs 40 and 48 (MD5):
+
+- 1_synth.v, 5_global_place.odb, 9_cts.odb, 10_repair.odb,
+  12_global_route.odb, 13_route.odb, 14_eco_func.odb,
+  14_eco_repair.odb, 14_eco_tap.odb and 14_eco.odb equal run 40's.
+- 14_post_func.odb, 14_post.odb and 15_final.odb equal run 48's.
+- 15_final.gds differs from run 48's from byte 18, in the library's
+  header dates. Run 40 found the same, and the GDS was not compared
+  record by record here.
+
+Table 5. Stage wall times of run 50 (s), from its build's
+stage_times.tsv. Run 48's release call ran beside the detailed route
+from 09:29 to 09:49, and the CI run beside the first last-stage
+session.
+
+=============================== ====== =================================== ======
+Stage                           Time   Stage                               Time
+=============================== ====== =================================== ======
+synth to grid                   34     eco_func, eco_shift, eco_tap        189
+global_place                    216    eco_route                           2,095
+detail_place, scan, spares      35     post_func (7 threads)               1,407
+cts                             125    post_skew (7 threads)               1,097
+repair_func, repair_shift       87     final, stream, fill                 214
+decap, global_route             652    views and pin table                 293
+route                           5,424  sign-off                            1,572
+-                               -      own checks (1 thread each)          139
+=============================== ====== =================================== ======
+
+The stages add to 13,579 s (3 h 46 min).
 
 Release 1.3
 ===========

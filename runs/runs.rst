@@ -60,6 +60,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 47    scratch (33) final database   +0.095   0.000    +0.100   0          -     -           -
 48    a33ec03 (34) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
 49    scratch (35) final database   +0.058   0.000    +0.100   0          -     -           -
+50    c27f580 (36) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -172,3 +173,9 @@ at slow. Recorded in r48_two_session_balance.rst.
 figures are the second session's estimate after its repair; core_clk
 skew 0.632 ns at slow on its final database. Not signed off. Recorded
 in r48_two_session_balance.rst.
+(36) ``make signoff THREADS=14`` in a fresh clone of that commit with an
+empty build, one call of ``make``; the last stage at 7 threads as the
+commit pins, every other stage at 14. Its databases equal run 40's
+through the ECO route and run 48's from the last stage to the final
+database, and its runs/signoff.csv equals run 48's. Timing is
+sign-off's. Recorded in r48_two_session_balance.rst.

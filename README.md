@@ -58,9 +58,16 @@ How run 48 was made:
 - c27f580 then pins the last stage at 7 threads whatever THREADS is,
   so that a build repeats run 48's databases.
 
-Run 50, one `make signoff THREADS=14` from an empty build at c27f580,
-is reported in runs/r48_two_session_balance.rst. Until it is there,
-run 48 is not a single call of `make` from an empty build.
+Run 50 is one call of `make signoff THREADS=14` in a fresh clone of
+c27f580 with an empty build. It ran every stage, the last stage's two
+sessions at 7 threads and the rest at 14, in 13,579 s (3 h 46 min).
+
+- It exited 0 with SIGNOFF PASS (29 passed), and every own check
+  passed.
+- Its databases equal run 40's through the ECO route and run 48's from
+  the last stage to the final database.
+- Its runs/signoff.csv equals run 48's, so every figure below is both
+  runs'.
 
 runs/signoff.csv holds run 48's figures. Records:
 
@@ -80,7 +87,8 @@ RTL freeze is declared at commit abdc34c, the last RTL change. The west
 edge takes the controller's pin order of flow/pin_order.txt.
 
 Table 1 gives each target against its measured result from run 48
-(sign-off at commit a33ec03), the run recorded in runs/signoff.csv. The
+(sign-off at commit a33ec03), the run recorded in runs/signoff.csv; run
+50 (c27f580, from an empty build) measured the same figures. The
 bench, gate-level, IR and power figures are that run's sign-off.
 doc/checklist.rst, generated from the same run, lists 35 targets with
 the electrical limits, the register skew of each clock and the SRAM
@@ -181,15 +189,12 @@ signoff` from an empty build, every stage at 14 threads, equal to run
 that the ECO changed (45b25e3, run 39); core_clk register skew, by the
 two-session last stage with register balance and straightened clock
 paths (ee1d77b, run 48: 0.386 ns at slow), with `make signoff` passing
-sign-off and every own check (run 48).
+sign-off and every own check (run 48); one `make signoff` from an
+empty build with that flow, exit 0, every check passed (run 50, the
+closure issue's done criterion).
 
 Open:
 
-- One `make signoff` from an empty build with the two-session last
-  stage. Run 48 rests on run 40's build through the ECO route, and its
-  last stage ran in a separate `make` call at 7 threads. Run 50 (a
-  fresh clone of c27f580, empty build) is reported in
-  runs/r48_two_session_balance.rst.
 - A flow change still needs two builds, since the views have to be
   committed before a recorded sign-off (`[[rebuilt]]` compares them).
 - Weaknesses of the skew step (flow/register_skew.tcl), found by
