@@ -310,6 +310,76 @@ route                           5,424  sign-off                            1,572
 
 The stages add to 13,579 s (3 h 46 min).
 
+Run 51: the same make signoff on a replaced machine
+===================================================
+
+The machine that ran run 50 was replaced between sessions, and its
+build cache went with it. Run 51 is ``make signoff THREADS=14``, one
+call of ``make``, in a fresh clone of 5aa7dcd (c27f580's flow, with
+records only added since) with an empty build folder, on the new
+machine. ``signoff --version`` there reads ``signoff 1.6d``; run 50's
+version was not written down. It ran from 12:28 to 15:49 UTC and
+exited 0, with nothing else running beside it.
+
+- Sign-off: ``SIGNOFF PASS wrangel_ras: 29 passed; not applicable:
+  lock, frozen, levels, faults, record``. The figures line equals run
+  48's, and ``--record`` wrote a runs/signoff.csv equal, byte for byte,
+  to the committed one (run 48's). rebuilt passed on the committed
+  views, and the clone's work tree stayed clean.
+- scripts/check_layout.tcl: all passed; core_clk 0.386 ns at slow and
+  0.265 ns at fast, ahb_hclk 0.351 and 0.179 ns, tap_tck 0.177 and
+  0.062 ns.
+- scripts/check_scan_shift.sh 8 passed, 0 failed;
+  scripts/check_reset_x.sh 15 passed, 0 failed;
+  scripts/check_bist_faults.sh 4 of 4 cases as expected (the logs of
+  the build's check stages).
+- The skew step's own lines equal run 48's: the first session 0.328 ns
+  (233 removed, 1 straightened, 50 added), the second 0.329 ns (10
+  removed, 4 straightened, 49 added).
+
+Run 50's databases were lost with its machine, so run 51's were not
+compared with them. Their MD5 sums, for the next build to compare:
+
+=========================== ================================
+File                        MD5 (run 51)
+=========================== ================================
+1_synth.v                   208ff66d3384cb4abec59be462282515
+5_global_place.odb          f245b7af97acf275e4c4e21f0d60c6e6
+9_cts.odb                   c2f01374e1fbb05467bd0f5bc96303a6
+10_repair.odb               5fb1d00d0c18953e192bba0642de38d6
+12_global_route.odb         80346dbaebca4bf111f07005787e42e0
+13_route.odb                9cc5698e688912364e91ee7597c3894c
+14_eco.odb                  38ea0828e23ac99dc616bf70346495da
+14_post_func.odb            be4d8dc44396f27a39c9a847f156b4a1
+14_post.odb                 2824becbfe2bda1e609a55894ea75fd5
+15_final.odb                413f5b3ad86f4aaee867b5e2c6dedf3c
+15_final.gds                82bb8fb8e0d461da1b1743cbbc92896b
+=========================== ================================
+
+The GDS carries the library's header dates, so its sum changes with the
+day it is written (run 50's against run 48's differed from byte 18).
+
+Table 6. Stage wall times of run 51 (s), from its build's
+stage_times.tsv, at the same thread counts as run 50.
+
+=============================== ====== =================================== ======
+Stage                           Time   Stage                               Time
+=============================== ====== =================================== ======
+synth to grid                   45     eco_func, eco_shift, eco_tap        149
+global_place                    110    eco_route                           1,746
+detail_place, scan, spares      38     post_func (7 threads)               1,004
+cts                             143    post_skew (7 threads)               893
+repair_func, repair_shift       93     final, stream, fill                 190
+decap, global_route             735    views and pin table                 201
+route                           4,752  sign-off                            1,747
+-                               -      own checks (1 thread each)          191
+=============================== ====== =================================== ======
+
+The stages add to 12,037 s (3 h 21 min), against run 50's 13,579 s.
+Run 50 shared its machine with a release call and a CI run; run 51 ran
+alone after a CI run of 5aa7dcd (11 passed, 0 failed) on the same
+machine had ended.
+
 Release 1.3
 ===========
 
@@ -329,3 +399,5 @@ What was not run
 
 - The kit's stricter antenna deck and extra DRC rules were not run.
 - Run 49 was not signed off.
+- Run 51's databases were not compared with run 50's (lost with
+  the replaced machine).

@@ -61,6 +61,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 48    a33ec03 (34) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
 49    scratch (35) final database   +0.058   0.000    +0.100   0          -     -           -
 50    c27f580 (36) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
+51    5aa7dcd (37) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -179,3 +180,8 @@ commit pins, every other stage at 14. Its databases equal run 40's
 through the ECO route and run 48's from the last stage to the final
 database, and its runs/signoff.csv equals run 48's. Timing is
 sign-off's. Recorded in r48_two_session_balance.rst.
+(37) As (36), on the machine that replaced run 50's, with signoff 1.6d.
+Its runs/signoff.csv equals run 48's, byte for byte. Its databases
+could not be compared with run 50's, whose build was lost with that
+machine; their MD5 sums are in r48_two_session_balance.rst. Recorded
+there.

@@ -69,9 +69,16 @@ sessions at 7 threads and the rest at 14, in 13,579 s (3 h 46 min).
 - Its runs/signoff.csv equals run 48's, so every figure below is both
   runs'.
 
+Run 51 is the same call in a fresh clone of 5aa7dcd on the machine
+that replaced run 50's (signoff 1.6d), in 12,037 s (3 h 21 min). It
+exited 0 with SIGNOFF PASS (29 passed) and every own check passed, and
+its runs/signoff.csv equals run 48's byte for byte. Its databases were
+not compared with run 50's, which were lost with that machine; their
+MD5 sums are in runs/r48_two_session_balance.rst.
+
 runs/signoff.csv holds run 48's figures. Records:
 
-- runs/r48_two_session_balance.rst: runs 48 to 50 (the change, the
+- runs/r48_two_session_balance.rst: runs 48 to 51 (the change, the
   step's figures, own checks, worst paths, class table, stage times).
 - runs/r48_ir_report.rst: the IR report and maps.
 - runs/r48_layout.png: the layout picture.
@@ -88,7 +95,8 @@ edge takes the controller's pin order of flow/pin_order.txt.
 
 Table 1 gives each target against its measured result from run 48
 (sign-off at commit a33ec03), the run recorded in runs/signoff.csv; run
-50 (c27f580, from an empty build) measured the same figures. The
+50 (c27f580, from an empty build) and run 51 (5aa7dcd, from an empty
+build on a replaced machine) measured the same figures. The
 bench, gate-level, IR and power figures are that run's sign-off.
 doc/checklist.rst, generated from the same run, lists 35 targets with
 the electrical limits, the register skew of each clock and the SRAM
@@ -191,7 +199,8 @@ two-session last stage with register balance and straightened clock
 paths (ee1d77b, run 48: 0.386 ns at slow), with `make signoff` passing
 sign-off and every own check (run 48); one `make signoff` from an
 empty build with that flow, exit 0, every check passed (run 50, the
-closure issue's done criterion).
+closure issue's done criterion; repeated on a replaced machine, run
+51).
 
 Open:
 
