@@ -26,7 +26,10 @@ module ahb_regs (
     output logic [3:0]  chan_en,
     output logic [79:0] seg_count,
 
+    output logic        config_load,
+
     output logic        command_valid,
+    output logic        command_incoming,
     output logic [2:0]  command_plane,
     input  logic        command_done,
 
@@ -262,11 +265,18 @@ module ahb_regs (
 
     // Template high word and posted word
     // TMPL_ADDR and TMPL_DATA_LO stay writable while a post is in flight, so
-    // the post keeps its own copy of them. TMPL_DATA_HI itself is refused
-    // until the post completes and needs no copy.
+    // the post keeps its own copy of them. TMPL_DATA_HI reads 0 after an AHB
+    // reset, so the post keeps its own copy of the high half too.
+    // The posted word is the data of a crossing and has no reset: a request
+    // that rose before an AHB reset may still be in the core's synchronizer,
+    // and the core then takes this word, which the reset must not change.
+    // A new post is accepted only once core_ready has been seen after the
+    // reset, two HCLK cycles after its release, and by then the core has
+    // taken any request that rose before it.
     logic        tmpl_post_clock;
     logic [7:0]  post_addr;
     logic [31:0] post_lo;
+    logic [31:0] post_hi;
 
     clock_gate u_tmpl_post_gate (
         .clk         (hclk),
@@ -278,13 +288,15 @@ module ahb_regs (
     always_ff @(posedge tmpl_post_clock or negedge hresetn) begin
         if (!hresetn) begin
             tmpl_hi_reg <= '0;
-            post_addr   <= '0;
-            post_lo     <= '0;
         end else begin
             tmpl_hi_reg <= hwdata;
-            post_addr   <= tmpl_addr_reg;
-            post_lo     <= tmpl_lo_reg;
         end
+    end
+
+    always_ff @(posedge tmpl_post_clock) begin
+        post_addr <= tmpl_addr_reg;
+        post_lo   <= tmpl_lo_reg;
+        post_hi   <= hwdata;
     end
 
     // ------------------------------------------------------------------------
@@ -404,6 +416,10 @@ module ahb_regs (
     end
 
     // Configuration snapshot
+    // Held data of the configuration crossing, with no reset for the same
+    // reason as the posted word: a copy that rose before an AHB reset lands
+    // with its own values. After the reset the next copy starts only once
+    // ahb_settled is high, three HCLK cycles after the release.
     logic        config_clock;
     logic [3:0]  snapshot_chan_en;
     logic [79:0] snapshot_seg_count;
@@ -415,15 +431,10 @@ module ahb_regs (
         .gated_clk   (config_clock)
     );
 
-    always_ff @(posedge config_clock or negedge hresetn) begin
-        if (!hresetn) begin
-            snapshot_chan_en   <= '0;
-            snapshot_seg_count <= '0;
-        end else begin
-            snapshot_chan_en   <= chan_en_reg;
-            snapshot_seg_count <= {seg_count_reg[4], seg_count_reg[3], seg_count_reg[2],
-                                   seg_count_reg[1], seg_count_reg[0]};
-        end
+    always_ff @(posedge config_clock) begin
+        snapshot_chan_en   <= chan_en_reg;
+        snapshot_seg_count <= {seg_count_reg[4], seg_count_reg[3], seg_count_reg[2],
+                               seg_count_reg[1], seg_count_reg[0]};
     end
 
     // Readout command
@@ -435,17 +446,20 @@ module ahb_regs (
     assign command_start = command_pending & ~command_request & ~command_ack_seen & ahb_settled;
     assign command_busy  = command_pending | command_request;
 
+    // The plane is the data of the command crossing and has no reset, so that
+    // a request that rose before an AHB reset is served for its own plane
+    always_ff @(posedge hclk) begin
+        if (command_accept) begin
+            command_plane_reg <= hwdata[2:0];
+        end
+    end
+
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            command_plane_reg <= '0;
             command_pending   <= 1'b0;
             command_request   <= 1'b0;
             command_cancelled <= 1'b0;
         end else begin
-            if (command_accept) begin
-                command_plane_reg <= hwdata[2:0];
-            end
-
             command_pending <= command_accept | (command_pending & ~command_start);
 
             if (command_start) begin
@@ -541,7 +555,6 @@ module ahb_regs (
     // Configuration receiver
     logic config_low_seen;
     logic config_take;
-    logic config_load;
 
     assign config_take = core_settled & config_request_seen & ~config_ack;
     assign config_load = config_take & config_low_seen;
@@ -595,6 +608,11 @@ module ahb_regs (
     assign command_act       = command_take & command_low_seen;
     assign command_finish    = command_valid & command_done;
     assign command_withdrawn = command_low_seen | ~command_request_seen;
+
+    // A request seen high after a low is a command that will be taken, even
+    // while the previous one is still finishing. The scheduler makes no issue
+    // decision until it reaches command_valid.
+    assign command_incoming  = command_request_seen & command_low_seen;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -667,6 +685,9 @@ module ahb_regs (
     end
 
     // Posted template word
+    // No reset: the template SRAM is written from these flops, and an
+    // asynchronous core reset must not move its data or address between
+    // clock edges (plan Section 8.3). They load only when a post is taken.
     logic buffer_clock;
 
     clock_gate u_buffer_gate (
@@ -676,14 +697,9 @@ module ahb_regs (
         .gated_clk   (buffer_clock)
     );
 
-    always_ff @(posedge buffer_clock or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            tmpl_write_addr <= '0;
-            tmpl_write_data <= '0;
-        end else begin
-            tmpl_write_addr <= post_addr;
-            tmpl_write_data <= {tmpl_hi_reg, post_lo};
-        end
+    always_ff @(posedge buffer_clock) begin
+        tmpl_write_addr <= post_addr;
+        tmpl_write_data <= {post_hi, post_lo};
     end
 
     // ------------------------------------------------------------------------

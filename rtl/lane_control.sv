@@ -199,11 +199,22 @@ module lane_control (
     // The macro holds A_DOUT between accesses, so a word is read only when
     // the next beat enters a new column group. A write is taken to spoil
     // the held word, which costs the lanes one beat.
+    //
+    // A write is decided a cycle ahead and held in write_cycle, a flop that
+    // rst_n clears only on a clock edge. The posted word and its address
+    // come from flops without a reset. So in a write cycle A_MEN, A_WEN,
+    // A_ADDR and A_DIN hold still until the edge that writes, even when an
+    // asynchronous core reset clears the rest of the core, and in any other
+    // cycle A_WEN stays low until the next edge: a core reset can neither
+    // write a mixed word nor write to a mixed address, and the template SRAM
+    // keeps its contents. A write that the reset cuts is either completed
+    // with the posted word at its own address or not made.
     logic       next_is_head;
     logic       next_group;
     logic [4:0] read_group;
     logic       read;
     logic       template_in_use;
+    logic       write_start;
     logic       write_cycle;
     logic       write_taken;
 
@@ -213,7 +224,7 @@ module lane_control (
 
     // The scheduler no longer sees the segment held here
     assign template_in_use = active & (template_index == tmpl_write_addr[7:5]);
-    assign write_cycle     = tmpl_write_allowed & ~write_taken & ~template_in_use;
+    assign write_start     = tmpl_write_allowed & ~write_taken & ~write_cycle & ~template_in_use;
     assign read            = ~write_cycle & (next_is_head ? seg_valid : (next_group | ~dout_valid));
 
     always_comb begin
@@ -231,6 +242,15 @@ module lane_control (
     assign tmpl_wen = write_cycle;
     assign tmpl_din = tmpl_write_data;
     assign tmpl_bm  = {64{1'b1}};
+
+    // The reset is taken synchronously here, so that the write enable
+    // changes only on clock edges. The linter reads this use of the
+    // asynchronous reset net as a mix.
+    // verilator lint_off SYNCASYNCNET
+    always_ff @(posedge clk) begin
+        write_cycle <= write_start & rst_n & ~bist_clear;
+    end
+    // verilator lint_on SYNCASYNCNET
 
     // A write waits for the allowance to drop before another is taken
     always_ff @(posedge clk or negedge rst_n) begin

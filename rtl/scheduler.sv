@@ -12,6 +12,7 @@ module scheduler (
 
     input  logic [3:0]   chan_en,
     input  logic [79:0]  seg_count,
+    input  logic         config_load,
 
     input  logic [3:0]   head_valid,
     input  logic [255:0] head_data,
@@ -36,6 +37,7 @@ module scheduler (
     input  logic         readout_busy,
 
     input  logic         command_valid,
+    input  logic         command_incoming,
     input  logic [2:0]   command_plane,
     output logic         command_done,
 
@@ -255,15 +257,17 @@ module scheduler (
     assign command_waiting  = command_valid & ~command_served;
     assign closing          = plane_full[win_plane_index];
 
-    // The full flags lag the counts by a cycle. Issues are two cycles apart
-    // through the fetch register, and the cycle after a clear is skipped.
+    // The full flags lag the counts and limits by a cycle. Issues are two
+    // cycles apart through the fetch register, and the cycle after a clear
+    // or a configuration load is skipped, so that no issue decision takes a
+    // full flag older than the counts and limits in force.
     logic counts_settling;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             counts_settling <= 1'b0;
         end else begin
-            counts_settling <= clear_served | bist_clear;
+            counts_settling <= clear_served | bist_clear | config_load;
         end
     end
 
@@ -271,6 +275,7 @@ module scheduler (
                  & (state == StateIssue)
                  & ~counts_settling
                  & ~command_waiting
+                 & ~command_incoming
                  & heads_ready
                  & ~fetch_valid
                  & ~fifo_full

@@ -116,11 +116,20 @@ module tap_controller (
     // BIST status synchronizers
     // ------------------------------------------------------------------------
 
-    // Each bit is synchronized on its own. The status changes only when a
-    // run is taken or ends, and stays still for hundreds of TCK cycles in
-    // between, so a capture away from those two events reads a coherent
-    // word. Bits 15:14 are zero by definition and are not carried.
+    // Each bit is synchronized on its own, and the bits of one change reach
+    // their first stages up to the 8.5 ns crossing bound apart, so one TCK
+    // edge can take some bits of a change and not the others. Such a mixed
+    // sample reaches status_seen for one TCK cycle only, since the next edge
+    // takes every bit of the change. The word that Capture-DR loads,
+    // status_word, therefore takes status_seen only when it equals the
+    // sample of the cycle before: a capture reads the word before a change
+    // or the word after it, never a mix. The status changes only when a run
+    // is taken or ends, a start is refused or the core is reset, and these
+    // are far more than two TCK cycles apart. Bits 15:14 are zero by
+    // definition and are not carried.
     logic [13:0] status_seen;
+    logic [13:0] status_last;
+    logic [13:0] status_word;
 
     for (genvar i = 0; i < 14; i++) begin : g_status_sync
         sync_2ff u_sync (
@@ -129,6 +138,18 @@ module tap_controller (
             .d     (bist_status[i]),
             .q     (status_seen[i])
         );
+    end
+
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            status_last <= '0;
+            status_word <= '0;
+        end else begin
+            status_last <= status_seen;
+            if (status_seen == status_last) begin
+                status_word <= status_seen;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -146,7 +167,7 @@ module tap_controller (
             if (select_idcode) begin
                 dr_shift <= IDCODE_VALUE;
             end else if (select_status) begin
-                dr_shift <= {18'd0, status_seen};
+                dr_shift <= {18'd0, status_word};
             end else begin
                 dr_shift <= '0;
             end

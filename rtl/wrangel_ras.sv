@@ -126,7 +126,9 @@ module wrangel_ras #(
 
     logic [3:0]  chan_en;
     logic [79:0] seg_count;
+    logic        config_load;
     logic        command_valid;
+    logic        command_incoming;
     logic [2:0]  command_plane;
     logic        command_done;
     logic        tmpl_write_pending;
@@ -156,7 +158,9 @@ module wrangel_ras #(
         .core_ready         (core_ready),
         .chan_en            (chan_en),
         .seg_count          (seg_count),
+        .config_load        (config_load),
         .command_valid      (command_valid),
+        .command_incoming   (command_incoming),
         .command_plane      (command_plane),
         .command_done       (command_done),
         .tmpl_write_pending (tmpl_write_pending),
@@ -313,6 +317,7 @@ module wrangel_ras #(
         .bist_clear          (bist_clear),
         .chan_en             (chan_en),
         .seg_count           (seg_count),
+        .config_load         (config_load),
         .head_valid          (head_valid),
         .head_data           (head_data),
         .head_pop            (head_pop),
@@ -331,6 +336,7 @@ module wrangel_ras #(
         .readout_done        (readout_done),
         .readout_busy        (readout_busy),
         .command_valid       (command_valid),
+        .command_incoming    (command_incoming),
         .command_plane       (command_plane),
         .command_done        (command_done),
         .tmpl_write_pending  (tmpl_write_pending),

@@ -63,7 +63,7 @@ from   = ["u_ahb_regs.config_request_reg", "u_ahb_regs.config_ack_reg",
           "u_mbist_controller.status_busy_reg", "u_mbist_controller.status_done_reg",
           "u_mbist_controller.status_fail_reg", "u_mbist_controller.status_refused_reg",
           "u_tap_controller.g_status_sync[*].u_sync.d_reg"]
-reason = "four-phase request and acknowledge through sync_2ff, and BIST status bits that hold for hundreds of TCK cycles around a capture"
+reason = "four-phase request and acknowledge through sync_2ff; BIST status bits each through sync_2ff, whose word the TAP takes for Capture-DR only when two successive synchronized samples agree, so that a capture reads the word before a change or after it"
 
 [[crossing]]
 scheme = "reset"
@@ -75,8 +75,8 @@ reason = "asserted asynchronously and released through reset_sync"
 scheme = "qualified"
 from   = ["u_ahb_regs.snapshot_chan_en[*]_reg", "u_ahb_regs.snapshot_seg_count[*]_reg",
           "u_ahb_regs.command_plane_reg[*]_reg", "u_ahb_regs.post_addr[*]_reg",
-          "u_ahb_regs.post_lo[*]_reg", "u_ahb_regs.tmpl_hi_reg[*]_reg"]
-reason = "held stable by the AHB side from request to acknowledge and loaded by the core only on the synchronized request"
+          "u_ahb_regs.post_lo[*]_reg", "u_ahb_regs.post_hi[*]_reg"]
+reason = "held stable by the AHB side from request to acknowledge, through an AHB reset too (no reset on these registers, and no new copy, command or post before ahb_settled or core_ready_seen after the release), and loaded by the core only on the synchronized request"
 
 [[crossing]]
 scheme = "other"
