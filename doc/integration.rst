@@ -191,12 +191,13 @@ Table 5. Reset of one domain alone.
 Reset          Own domain                              Other domains
 ============== ======================================= =======================================
 core_rst_n     queues, heads, pipeline, merge          AHB: ``CORE_READY`` falls, a pending
-               buffers, issued counts, template        command or template write is reported
-               buffer and BIST state cleared, every    cancelled in ``STATUS``, and the whole
-               channel open, configuration copy at     configuration is copied again once
-               reset values, raster cleared in 512     ``CORE_READY`` rises. TAP: a BIST start
-               cycles. The template SRAM keeps its     not yet taken is dropped, and the
-               contents.                               status reads neither busy nor done.
+               buffers, issued counts, template        or running command, or a pending
+               buffer and BIST state cleared, every    template write, is reported cancelled
+               channel open, configuration copy at     in ``STATUS``, and the whole
+               reset values, raster cleared in 512     configuration is copied again once
+               cycles. The template SRAM keeps its     ``CORE_READY`` rises. TAP: a BIST start
+               contents.                               not yet taken is dropped, and the
+                                                       status reads neither busy nor done.
 ahb_hresetn    registers at reset values, requests     core: keeps rendering and receives the
                low, configuration marked for a copy    reset configuration (all channels
                                                        disabled, counts zero) once the copy

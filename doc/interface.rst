@@ -45,8 +45,8 @@ Port                   Dir   Width  Clock      Edge  Function
 ``tap_tms``            in    1      tap_tck    south test mode select
 ``tap_tdi``            in    1      tap_tck    south test data in
 ``tap_tdo``            out   1      tap_tck    south test data out, changes on falling TCK
-``tap_tdo_en``         out   1      tap_tck    south TDO pad enable, high in Shift-DR and
-                                                     Shift-IR only
+``tap_tdo_en``         out   1      tap_tck    south TDO pad enable, changes on falling
+                                                     TCK, high in Shift-DR and Shift-IR only
 ``test_mode``          in    1                 south 1 in scan test
 ``scan_en``            in    1      tap_tck    south 1 in scan shift
 ``scan_in``            in    8      tap_tck    south scan chain inputs
@@ -68,9 +68,11 @@ without losing or repeating a word.
 
 ``desc_ready`` and ``sample_ready`` are low during a core reset, during
 the 512-cycle clear after it, and during a memory BIST run.
-``fetch_valid`` and ``raster_valid`` are low in those times too. The
-controller must keep the descriptor credit rule and the sample return
-order of the plan's Sections 5.1 and 5.3. A sample beat that arrives
+``fetch_valid`` and ``raster_valid`` are low in those times too.
+Outside a core reset, the clear and a BIST run, ``desc_ready`` is low
+for at most 8 cycles in a row. The controller must keep the descriptor
+credit rule and the sample return order of the plan's Sections 5.1 and
+5.3. A sample beat that arrives
 with no fetched segment outstanding is dropped.
 
 Table 2 gives the outcome wherever two requests meet on one resource.
@@ -89,13 +91,15 @@ template write and lane reads                   the write waits until no segment
                                                 while the write is pending
 readout and rendering                           never overlap: a closed plane or a command is read only
                                                 with issue held and the pipeline empty, and issue
-                                                resumes after the last word is sent
+                                                resumes after the last word is taken
 memory BIST start and traffic                   a start while the core is not idle is refused and
                                                 shown in the BIST status; during a run the west ports
                                                 are not ready
-AHB access while the core is in reset or        reads and configuration writes complete with OKAY; the
-clearing                                        configuration is copied once ``core_ready`` rises;
-                                                ``COMMAND`` and ``TMPL_DATA_HI`` writes get ERROR
+AHB access while the core is in reset or        reads and configuration writes complete with OKAY; a
+clearing                                        copy can also complete during the clear, and the whole
+                                                configuration is copied again once ``core_ready``
+                                                rises; ``COMMAND`` and ``TMPL_DATA_HI`` writes get
+                                                ERROR
 equal timestamps                                the lower channel is issued first
 closed plane and host command at one issue      the closed plane is read first, then the command
 point
@@ -156,7 +160,9 @@ Table 5. STATUS bits.
 ==== ===================== ===== =====================================================
 Bit  Name                  Reset Meaning
 ==== ===================== ===== =====================================================
-0    ``CORE_READY``        0     the core is out of reset and its clear is done
+0    ``CORE_READY``        0     the core is out of reset and its clear is done;
+                                 reads 0 for two HCLK cycles after ``ahb_hresetn``
+                                 rises
 1    ``CONFIG_BUSY``       1     a configuration copy is pending or in progress
 2    ``COMMAND_BUSY``      0     a readout command is pending or in progress
 3    ``TEMPLATE_BUSY``     0     a posted template write is not yet written
@@ -169,16 +175,22 @@ Bit  Name                  Reset Meaning
 
 A write to ``CHAN_EN`` or a ``SEG_COUNT`` register marks the whole
 configuration for a copy into the core, as do the AHB reset and every
-rise of ``CORE_READY``. A copy takes a few cycles of each clock, and a
-newer write during a copy causes one more copy. ``CONFIG_BUSY`` falls
+rise of ``CORE_READY``. A copy is in force at most 12 HCLK plus 20
+core cycles after the write, and a newer write during a copy causes one
+more copy. ``CONFIG_BUSY`` falls
 when the core holds the values that the registers read. A new
 ``CHAN_EN`` applies from the next issue decision, and a new count from
 the next segment issued into its plane.
 
 ``COMMAND_BUSY`` stays high until the readout of the command has sent
-its last word. ``TEMPLATE_BUSY`` stays high until the word is written
-into the template SRAM, which can take as long as the segments in
-flight that use its template.
+its last word. After an AHB reset ``COMMAND_BUSY`` reads 0 even while
+the core finishes a readout begun before it, and a command accepted
+then is served when that readout ends. No segment is issued later than
+3 HCLK plus 8 core cycles after an accepted ``COMMAND`` write before its
+readout. ``TEMPLATE_BUSY`` stays high until the word is written into the
+template SRAM, which can take as long as the segments in flight that
+use its template. ``TEMPLATE_BUSY`` falls within 24 HCLK cycles of a
+write whose template no segment in flight uses.
 
 4 Readout on the raster port
 ============================
@@ -187,7 +199,9 @@ A readout sends the words of one plane in the order of the plan's Table
 5 and clears each word it sends. A plane is read when it closes by its
 segment count or by a ``COMMAND`` write. Readouts follow issue order,
 and the raster port carries no plane number, so the receiver counts
-words (4,096 for the full raster, 1,024 for a quarter plane).
+words (4,096 for the full raster, 1,024 for a quarter plane). The first
+word of a readout is offered at most 120 core cycles after the last
+sample beat of the segments issued before it.
 
 5 TAP and memory BIST
 =====================

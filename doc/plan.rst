@@ -237,8 +237,9 @@ therefore follows issue order, and the last group of an acquisition is
 read without waiting for a later segment.
 
 A count of zero leaves readout to the host. A ``COMMAND`` write for
-plane p is served at the next point where the scheduler would issue, in
-the same way as a closed plane, whether or not the plane has contents. A
+plane p is served at the next issue decision, or at once when no segment
+can be issued, in the same way as a closed plane, whether or not the
+plane has contents. A
 closed plane is served before a command. A command reads the rows of its
 plane as they stand. While planes of the other kind (Section 5.5) hold
 contents, it therefore returns and clears their hits in those rows and
@@ -388,14 +389,30 @@ domain. Configuration copies, readout commands and template writes cross
 from the AHB domain, and memory BIST starts from the TAP, each over its
 own four-phase request and acknowledge handshake through ``sync_2ff``
 wrappers. The data of a crossing is held stable in the sender from the
-rising request to the acknowledge.
+rising request to the acknowledge, and a reset of the sender does not
+change it. The sender's data registers therefore have no reset, and
+after an AHB reset no new copy, command or template write loads them
+before two HCLK cycles have passed, by which time the core has taken
+any request that rose before the reset.
 
 A receiver acts only on a rising edge of request that follows a low
 level seen since its own reset. After its reset, a receiver acknowledges
 a request that is already high without acting on it, so a sender that
 was not reset completes its handshake and never hangs. A reset of the
-sender returns its request low, so it cancels what it had pending and
-never starts a command in another domain.
+sender returns its request low. A request that the receiver has already
+synchronized is then carried out with its own data, and any other is
+cancelled.
+
+The scheduler makes no issue decision while a command whose request
+the core has synchronized has not yet reached it, and none in the cycle
+after a configuration copy is loaded, whose full flags still follow the
+counts before it.
+
+The BIST status crosses to ``tap_tck`` one bit at a time through
+``sync_2ff`` wrappers, and the bits of one change reach the first stages
+up to 8.5 ns apart. The TAP takes the synchronized word for Capture-DR
+only when two successive TCK samples of it agree, so a capture reads the
+word before a change or the word after it.
 
 The core domain reports ``core_ready`` (out of reset, with the clear of
 Section 6.4 done) to the AHB domain through a synchronizer. Every
@@ -408,7 +425,12 @@ bounded by a maximum delay of 8.5 ns.
 ----------
 
 Each domain has its own reset. ``core_rst_n`` is asserted
-asynchronously and released through a ``reset_sync``. ``ahb_hresetn`` is
+asynchronously and released through a ``reset_sync``. So that its
+assertion cannot disturb a template write at a clock edge, the template
+SRAM's write is decided a cycle ahead into a flop that the reset clears
+only on a clock edge, and the posted word and its address come from
+flops without a reset. A write that the reset cuts is then made at its
+edge with the posted word or not made at all. ``ahb_hresetn`` is
 used directly and is timed as a synchronous input of ``ahb_hclk``,
 because AHB releases HRESETn on a rising edge of HCLK and a synchronizer
 would lose the transfer in the first cycle after reset. ``test_rst_n``
@@ -424,12 +446,13 @@ Table 7. Reset of one domain alone.
 Reset          In its own domain                       In the other domains
 ============== ======================================= =======================================
 core_rst_n     queues, heads, pipeline, merge          AHB: ``core_ready`` falls, a pending
-               buffers, issued counts, template        command or template write is reported
-               buffer and BIST state cleared; channels cancelled, and the whole configuration
-               open; configuration copy at reset       is copied again once ``core_ready``
-               values; raster cleared in 512 cycles;   rises. TAP: a BIST start not yet taken
-               template SRAM keeps its contents        is dropped, and the status reads
-                                                       neither busy nor done.
+               buffers, issued counts, template        or running command, or a pending
+               buffer and BIST state cleared; channels template write, is reported cancelled,
+               open; configuration copy at reset       and the whole configuration is copied
+               values; raster cleared in 512 cycles;   again once ``core_ready`` rises. TAP:
+               template SRAM keeps its contents        a BIST start not yet taken is dropped,
+                                                       and the status reads neither busy nor
+                                                       done.
 ahb_hresetn    registers at reset values; requests     core: keeps rendering; receives the
                low; configuration marked for a copy    reset configuration (all channels
                                                        disabled, counts zero) once the copy
