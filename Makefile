@@ -160,6 +160,28 @@ unit:
 	bash scripts/bank_unit.sh --bad
 
 # ============================================================================
+# Crossing and reset checks
+# ============================================================================
+
+.PHONY: check-tap-status check-tap-status-selftest \
+        check-template-reset check-template-reset-selftest
+
+# The BIST status word through the TAP across skewed bit arrivals, and the
+# template SRAM's inputs under an asynchronous core reset. Each -selftest
+# target runs the check on its planted fault, which must fail.
+check-tap-status:
+	bash scripts/check_tap_status.sh
+
+check-tap-status-selftest:
+	bash scripts/check_tap_status.sh --bad
+
+check-template-reset:
+	bash scripts/check_template_reset.sh
+
+check-template-reset-selftest:
+	bash scripts/check_template_reset.sh --bad
+
+# ============================================================================
 # Stages after placement
 # ============================================================================
 

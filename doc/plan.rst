@@ -752,12 +752,12 @@ Table 13. Surviving mutants.
 File and line          Instance                  Change                            Answer
 ====================== ========================= ================================= ===============
 ``clock_gate.sv`` 13   bank 7 merge entry 1 gate ``CLK`` inverted                  explained below
-``wrangel_ras.sv`` 202 ``core_idle``             ``~tmpl_write_pending`` held at 1 ``test=bist``
+``wrangel_ras.sv`` 206 ``core_idle``             ``~tmpl_write_pending`` held at 1 ``test=bist``
 ``sram_256x64.sv`` 24  template SRAM             bit 6 of ``A_BIST_ADDR`` inverted explained below
 ``hit_crossbar.sv`` 95 bank 2 beat copy gate     ``~freeze`` held at 1             explained below
-``ahb_regs.sv`` 549    ``config_low_seen``       reset removed                     ``test=ahb``
-``scheduler.sv`` 433   ``command_served``        reset removed                     explained below
-``ahb_regs.sv`` 597    ``command_withdrawn``     ``command_low_seen`` held at 1    explained below
+``ahb_regs.sv`` 562    ``config_low_seen``       reset removed                     ``test=ahb``
+``scheduler.sv`` 438   ``command_served``        reset removed                     explained below
+``ahb_regs.sv`` 610    ``command_withdrawn``     ``command_low_seen`` held at 1    explained below
 ====================== ========================= ================================= ===============
 
 **Merge entry clock.** With the clock inverted at ``.CLK (clk),`` of
@@ -836,8 +836,8 @@ acknowledge. In both designs the acknowledge falls at most three core
 cycles after the request, and it has left the AHB synchronizer before
 the AHB side, which waits three HCLK cycles after its reset, can raise a
 request again. The interface specification bounds ``COMMAND_BUSY`` only
-from below, by the last word of the readout, and gives no latency for a
-crossing. The limit of 8.5 ns in Section 8.2 applies to the data paths
+from below, by the last word of the readout, and gives no bound on when
+it falls. The limit of 8.5 ns in Section 8.2 applies to the data paths
 of the crossings and not to the handshake. No behaviour that the
 specifications fix differs, so the testbench has nothing to check, and
 the mutant remains a survivor within the bar of the control-logic draw.

@@ -268,7 +268,8 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs the bench, coverage and mutants through `signoff`, the unit
-test of the merge buffer and bank port, the flow through global
+test of the merge buffer and bank port, the TAP status and template
+reset checks with their planted faults, the flow through global
 placement with its checks, the floorplan checks and their self-test,
 the port-name check of the netlist view, the BIST fault check and its
 self-test, the checklist and IR report self-tests, and the early
@@ -286,6 +287,10 @@ sign-off on the placed database.
 | `make signoff` | the whole sign-off with `--record` and the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `make unit` | merge buffer and bank port unit test, and its planted fault |
+| `make check-tap-status` | BIST status word through the TAP under skewed bit arrivals: every capture the old or the new word |
+| `make check-tap-status-selftest` | the same check on tests/cases/tap_status_per_bit.patch, which must fail |
+| `make check-template-reset` | template SRAM inputs and contents under core resets swept across a template write |
+| `make check-template-reset-selftest` | the same check on tests/cases/template_write_combinational.patch, which must fail |
 | `scripts/entries_study.sh` | bench rates for each merge entry count |
 | `scripts/clock_arrivals.tcl`, `.py` | register clock arrivals with their tree path, and their spread (analysis, outside `make` and CI) |
 | `signoff run signoff/wrangel_ras.toml` | the whole sign-off |
