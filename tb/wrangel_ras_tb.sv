@@ -216,7 +216,11 @@ module wrangel_ras_tb;
     longint       core_release     = -1;
     bit           fetch_shown      = 1'b0;
     int           cmd_q [$];
+    longint       command_cycle    = 0;
     int           maybe_command    = -1;
+    int           doubt_word       = -1;
+    int           doubt_landed     = 0;
+    int           doubt_dropped    = 0;
     bit           ro_active        = 1'b0;
     int           ro_plane         = 0;
     bit           ro_command       = 1'b0;
@@ -337,6 +341,11 @@ module wrangel_ras_tb;
         return $sformatf("plane %0d word %0d (column %0d, rows %0d to %0d)", plane, n, column, row, row + 3);
     endfunction
 
+    // No segment is issued later than 3 HCLK plus 8 core cycles (14 core
+    // cycles) after an accepted COMMAND write before its readout, and its
+    // fetch shows a cycle after the issue
+    localparam int COMMAND_REACH = 15;
+
     function automatic void fetch_appears(logic [31:0] data);
         descriptor_t  expected;
         logic [4:0]   mix;
@@ -355,6 +364,9 @@ module wrangel_ras_tb;
             fail($sformatf("fetch %h shown during the readout of plane %0d", data, ro_plane));
         if (model.close_pending >= 0)
             fail($sformatf("fetch %h shown before closed plane %0d was read", data, model.close_pending));
+        if (cmd_q.size() > 0 && cycle - command_cycle > COMMAND_REACH)
+            fail($sformatf("fetch %h shown while the command for plane %0d, written %0d cycles before, waits",
+                           data, cmd_q[0], cycle - command_cycle));
         if (verdict != ISSUE)
             fail($sformatf("fetch %h shown while the scheduler must wait (%s, mix planes %b)",
                            data, verdict.name(), mix));
@@ -395,14 +407,32 @@ module wrangel_ras_tb;
         ro_active = 1'b1;
     endfunction
 
+    // Flags of bins with hits in the columns of a template word whose post an
+    // AHB reset cut: the word may have landed or not
+    function automatic logic [63:0] doubt_flags(int plane, int n, logic [63:0] expected);
+        int          column;
+        int          row;
+        logic [63:0] flags;
+        flags = '0;
+        if (doubt_word < 0) return flags;
+        model.place(plane, n, column, row);
+        if ((column >> 2) != (doubt_word & 31)) return flags;
+        for (int k = 0; k < 4; k++) if (expected[16*k +: 15] != '0) flags[16*k + 15] = 1'b1;
+        return flags;
+    endfunction
+
     function automatic void word_taken(logic [63:0] data);
+        logic [63:0] loose;
         if (!ro_active) begin
             fail("raster word taken outside a readout");
             return;
         end
-        if (data !== ro_words[ro_index])
+        loose = doubt_flags(ro_plane, ro_index, ro_words[ro_index]);
+        if (((data ^ ro_words[ro_index]) & ~loose) !== 64'd0)
             fail($sformatf("raster %s read %h, expected %h", word_place(ro_plane, ro_index), data,
                            ro_words[ro_index]));
+        if (((data ^ ro_words[ro_index]) & loose) != '0) doubt_dropped++;
+        else if ((ro_words[ro_index] & loose) != '0)      doubt_landed++;
         ro_index++;
         if (ro_index == ro_words.size()) begin
             ro_active = 1'b0;
@@ -700,6 +730,7 @@ module wrangel_ras_tb;
             end
             REG_COMMAND: begin
                 cmd_q.push_back(int'(data[2:0]));
+                command_cycle = cycle;
                 commands_taken++;
             end
             REG_TMPL_ADDR: shadow_tmpl_addr = data[7:0];
@@ -1373,7 +1404,7 @@ module wrangel_ras_tb;
         logic [15:0] bist;
         longint      seen;
         int          edges;
-        watchdog_ns = 900000.0;
+        watchdog_ns = 1500000.0;
         bring_up();
         load_template_band(0, 20, 235);
         load_template_band(1, 60, 190);
@@ -1555,6 +1586,149 @@ module wrangel_ras_tb;
         push(make_desc(0, 1000, 1, 1'b1, 3, 0, 1'b1));
         wait_idle(3000);
         expect_log('{3}, "functional mode after test mode");
+
+        // AHB resets with a crossing in flight
+        for (int offset = 0; offset <= 4; offset++) ahb_reset_command_in_sync(offset);
+        load_template_band(0, 0, 255);
+        for (int offset = 1; offset <= 4; offset++) ahb_reset_template_in_sync(offset);
+        command_after_ahb_reset_in_readout();
+    endtask
+
+    // ========================================================================
+    // AHB resets with a crossing in flight
+    // ========================================================================
+
+    // assert the AHB reset now and release it on an HCLK edge
+    task automatic ahb_reset_pulse(int core_cycles);
+        ahb_hresetn = 1'b0;
+        on_ahb_reset();
+        wait_cycles(core_cycles);
+        @(posedge ahb_hclk);
+        #(AHB_DRIVE);
+        ahb_hresetn = 1'b1;
+    endtask
+
+    // AHB reset with a command in the core's synchronizer: the command is
+    // served for its own plane or not at all
+    task automatic ahb_reset_command_in_sync(int offset);
+        longint done;
+        longint waited;
+        int     quiet;
+
+        // full raster closed, its readout stalled
+        reg_write(REG_CHAN_EN, 32'h1);
+        reg_write(seg_count_reg(FULL_PLANE), 32'h1);
+        config_settle();
+        raster_hold = 1'b1;
+        done        = readouts_done;
+        push(make_desc(0, 2000 + offset, 0, 1'b0, 0, 0, 1'b1));
+        `WAIT_CORE(raster_valid, 3000, "readout of the closed full raster")
+        wait_cycles(20);
+
+        // reset while the request crosses
+        command(FULL_PLANE);
+        #(offset * core_period);
+        if (cmd_q.size() > 0) maybe_command = cmd_q.pop_back();
+        ahb_reset_pulse(4);
+        raster_hold = 1'b0;
+        config_settle();
+
+        // the closed plane, then the command's full raster or nothing
+        `WAIT_CORE(readouts_done > done, 10000, "readout of the closed full raster")
+        quiet  = 0;
+        waited = 0;
+        while (quiet < 200) begin
+            @(posedge core_clk);
+            quiet = raster_valid ? 0 : quiet + 1;
+            waited++;
+            if (waited > 10000) fail("raster port never fell quiet after an AHB reset with a command crossing");
+        end
+        if (ro_active) begin
+            fail($sformatf("AHB reset %0d cycles after a COMMAND write: readout of plane %0d stopped after %0d of %0d words",
+                           offset, ro_plane, ro_index, ro_words.size()));
+            return;
+        end
+        maybe_command = -1;
+        if (readout_log.size() == 1 && readout_log[0] == FULL_PLANE)
+            $display("AHB reset %0d cycles after a COMMAND write: command dropped", offset);
+        else if (readout_log.size() == 2 && readout_log[0] == FULL_PLANE && readout_log[1] == FULL_PLANE)
+            $display("AHB reset %0d cycles after a COMMAND write: command served", offset);
+        else
+            fail($sformatf("readouts %p around an AHB reset %0d cycles after a COMMAND write", readout_log, offset));
+        readout_log.delete();
+    endtask
+
+    // AHB reset with a template write in the core's synchronizer: the posted
+    // word lands whole at its own address or not at all
+    task automatic ahb_reset_template_in_sync(int offset);
+
+        // word 5 flags every sample, template 0 flags none
+        reg_write(REG_CHAN_EN, 32'h1);
+        reg_write(seg_count_reg(FULL_PLANE), 32'h1);
+        config_settle();
+        write_template_word_posted(5, 64'h00FF_00FF_00FF_00FF);
+        #(offset * core_period);
+        doubt_word    = 5;
+        doubt_landed  = 0;
+        doubt_dropped = 0;
+        ahb_reset_pulse(4);
+        reg_check(REG_TMPL_HI, 32'h0, "after AHB reset");
+
+        // one segment at row 50 in every column
+        reg_write(REG_CHAN_EN, 32'h1);
+        reg_write(seg_count_reg(FULL_PLANE), 32'h1);
+        config_settle();
+        push_spec(make_desc(0, 2100 + offset, 0, 1'b0, 0, 0, 1'b1), SAMPLES_RANGE, 100, 100);
+        wait_idle(10000);
+        expect_log('{FULL_PLANE}, $sformatf("AHB reset %0d cycles after a template post", offset));
+        if (doubt_landed + doubt_dropped == 0)
+            fail("no hit in the columns of a template word posted before an AHB reset");
+        else if (doubt_landed != 0 && doubt_dropped != 0)
+            fail($sformatf("template word posted before an AHB reset flags %0d of its columns and not %0d",
+                           doubt_landed, doubt_dropped));
+        else if (doubt_landed != 0)
+            $display("AHB reset %0d cycles after a template post: word written", offset);
+        else
+            $display("AHB reset %0d cycles after a template post: word dropped", offset);
+        doubt_word = -1;
+        write_template_word(5, band(0, 255));
+    endtask
+
+    // A command accepted after an AHB reset that came during a commanded
+    // readout is served as soon as that readout ends, ahead of any issue
+    task automatic command_after_ahb_reset_in_readout();
+        logic [31:0] status;
+        longint      done;
+        longint      seen;
+
+        // commanded full-raster readout, stalled
+        for (int p = 0; p < PLANES; p++) reg_write(seg_count_reg(p), 32'h0);
+        set_enables(4'h1);
+        raster_hold = 1'b1;
+        done        = readouts_done;
+        command(FULL_PLANE);
+        `WAIT_CORE(raster_valid, 3000, "first word of the commanded readout")
+        wait_cycles(200);
+        @(posedge ahb_hclk);
+        #(AHB_DRIVE);
+        ahb_reset_pulse(4);
+
+        // new command and a segment while the readout still stalls
+        set_enables(4'h1);
+        read_status(status);
+        if (status & COMMAND_BUSY) fail($sformatf("STATUS %h after an AHB reset during a commanded readout", status));
+        command(2);
+        seen = fetches_seen;
+        push_spec(make_desc(0, 1, 0, 1'b0, 0, 0, 1'b1), SAMPLES_RANGE, 150, 150);
+        wait_cycles(300);
+        raster_hold = 1'b0;
+
+        // quarter plane 2 read before the fetch, hits kept in the full raster
+        `WAIT_CORE(readouts_done >= done + 2, 12000, "the two commanded readouts")
+        if (fetches_seen != seen) fail("segment fetched ahead of a command accepted after an AHB reset");
+        wait_idle(5000);
+        command_and_wait(FULL_PLANE);
+        expect_log('{FULL_PLANE, 2, FULL_PLANE}, "command accepted after an AHB reset during a commanded readout");
     endtask
 
     // Switch the clock muxes while TCK and HCLK are both low, so that the AHB
@@ -2068,6 +2242,49 @@ module wrangel_ras_tb;
         wait_idle(5000);
         command_and_wait(1);
         expect_log('{1}, "copy requested during core reset");
+
+        // a copy that brings CHAN_EN and a count together
+        for (int gap = 0; gap < 3; gap++) copy_with_enable_and_count(gap);
+    endtask
+
+    // CHAN_EN = 4, SEG_COUNT_FULL = 2 and CHAN_EN = 1, written gap idle cycles
+    // apart while a segment waits on channel 0 behind an empty channel 1. The
+    // segment issued under the new CHAN_EN counts against the new count, so
+    // the full raster closes after the second segment.
+    task automatic copy_with_enable_and_count(int gap);
+        longint seen;
+        longint accepted;
+
+        // count of one in force, nothing issues
+        reg_write(seg_count_reg(FULL_PLANE), 32'h1);
+        reg_write(REG_CHAN_EN, 32'h3);
+        config_settle();
+        seen     = fetches_seen;
+        accepted = descs_accepted;
+        push(make_desc(0, 3000 + 10 * gap, 0, 1'b0, 0, 2, 1'b0));
+        `WAIT_CORE(descs_accepted > accepted, 200, "the first descriptor")
+        wait_cycles(50);
+        if (fetches_seen != seen) fail("segment issued while enabled channel 1 was empty");
+
+        // enable and count in one copy
+        ahb_q.delete();
+        ahb_q.push_back(xfer(REG_CHAN_EN, 1'b1, 32'h4));
+        repeat (gap) ahb_q.push_back(xfer(REG_ID, 1'b0, 32'h0, 3'd2, HTRANS_IDLE));
+        ahb_q.push_back(xfer(seg_count_reg(FULL_PLANE), 1'b1, 32'h2));
+        repeat (gap) ahb_q.push_back(xfer(REG_ID, 1'b0, 32'h0, 3'd2, HTRANS_IDLE));
+        ahb_q.push_back(xfer(REG_CHAN_EN, 1'b1, 32'h1));
+        ahb_run();
+        foreach (ahb_q[i]) if (ahb_q[i].error) fail("CHAN_EN or SEG_COUNT_FULL write refused");
+        config_settle();
+
+        // first segment issued, plane still open
+        wait_cycles(600);
+        if (fetches_seen != seen + 1 || readout_log.size() != 0)
+            fail($sformatf("%0d segments and readouts %p after CHAN_EN and SEG_COUNT_FULL were copied together",
+                           fetches_seen - seen, readout_log));
+        push(make_desc(0, 3005 + 10 * gap, 0, 1'b0, 0, 2, 1'b1));
+        wait_idle(10000);
+        expect_log('{FULL_PLANE}, $sformatf("CHAN_EN and SEG_COUNT_FULL copied together, %0d idle cycles apart", gap));
     endtask
 
     // ========================================================================
