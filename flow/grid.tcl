@@ -45,10 +45,39 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $grid(trunk_width) \
     -pitch $period -offset [on_grid [expr {$die_width / 10 - $core_x0}]] -starts_with POWER \
     -spacing [expr {$grid(trunk_pair) - $grid(trunk_width)}] -extend_to_boundary
 
-# Narrow straps at the other twentieths of the width
+# West edges of the SRAM columns
+set column_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set edge [expr {double([[$inst getBBox] xMin]) / $dbu}]
+        if {[lsearch -exact $column_edges $edge] < 0} {
+            lappend column_edges $edge
+        }
+    }
+}
+
+# Narrow straps at the other twentieths of the width. A pair that would
+# stand within grid(mouth_clearance) of an SRAM column's west edge is
+# moved west of it, because its followpin via stacks take a Metal3 and a
+# Metal5 track from each gcell that they cross, and the channels between
+# the SRAMs carry their heaviest horizontal load at that mouth (63e4d89:
+# global route overflow of 2 tracks in 24 gcells beside the VSS strap at
+# x 895.8 um).
 foreach position {1 3 4} {
+    set offset [expr {$position * $die_width / 20 - $core_x0}]
+    set half   [expr {$grid(strap_width) / 2}]
+    for {set x [expr {$core_x0 + $offset}]} {$x < $die_width} {set x [expr {$x + $period}]} {
+        foreach edge $column_edges {
+            set west [expr {$edge - $grid(mouth_clearance)}]
+            set east [expr {$edge + $grid(mouth_clearance)}]
+            if {$x - $half < $east && $x + $grid(strap_pair) + $half > $west} {
+                set offset [expr {$offset + $west - ($x + $grid(strap_pair) + $half)}]
+                puts "Strap pair at twentieth $position moved west to [format %.3f [expr {$core_x0 + $offset}]] um (period start), clear of the SRAM column at $edge um"
+            }
+        }
+    }
     add_pdn_stripe -grid core -layer TopMetal1 -width $grid(strap_width) \
-        -pitch $period -offset [on_grid [expr {$position * $die_width / 20 - $core_x0}]] -starts_with POWER \
+        -pitch $period -offset [on_grid $offset] -starts_with POWER \
         -spacing [expr {$grid(strap_pair) - $grid(strap_width)}]
 }
 

@@ -214,6 +214,8 @@ set grid(trunk_pair)       40.0
 set grid(strap_width)      2.2
 set grid(strap_pair)       20.0
 set grid(followpin_width)  0.44
+# A strap pair stays this far from an SRAM column's west edge
+set grid(mouth_clearance)  10.0
 
 # Each 512x64 bank draws about 7.3 mA at full rate through its Metal4
 # stripes, and four of its VDD! stripes and all VSS! stripes run its full
