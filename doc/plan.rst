@@ -668,7 +668,12 @@ edge and five on the south edge, at x = (2i+1)W/10 for VDD and 40 um east
 of those for VSS, and these ten taps are the only feed points of each
 rail. The grid uses Metal1 followpins, horizontal Metal5 straps and
 vertical TopMetal1 straps, with wide TopMetal1 trunks under the taps and
-a Metal5 macro grid across each SRAM's Metal4 supply stripes.
+a Metal5 macro grid across each SRAM's Metal4 supply stripes. Pairs of
+narrow TopMetal1 straps stand at the other twentieths of the width. A
+pair that would stand within 10 um of an SRAM column's west edge is moved
+to end 10 um west of it, because its via stacks down to the followpins
+take Metal3 and Metal5 tracks at the mouth of the channels between the
+SRAMs, where the horizontal load is highest.
 
 12 Verification
 ===============
