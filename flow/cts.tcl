@@ -366,6 +366,63 @@ set tap_pins [get_pins -quiet -of_objects [get_cells -quiet u_tap_controller.*] 
 # ============================================================================
 
 detailed_placement
+
+# The tree builder moves a clock gate to the centre of its registers, and
+# where that centre lies over an SRAM the legalizer can put the gate and
+# the root of its branch on opposite sides of it (63e4d89: the crossbar's
+# slot gate 416 um below its branch root across bank 2, with 1.74 ns of
+# gate delay and 1.99 ns of slew on the global routes, the kit's gate
+# being of size 1 only). A gate whose loads lie farther than gate_reach
+# is put beside its nearest load and legalized again.
+proc gate_loads {inst} {
+    set loads {}
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+    }
+    return $loads
+}
+
+proc distance_um {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $::dbu}]
+}
+
+set gate_reach 100.0
+set gates_moved {}
+foreach inst [$block getInsts] {
+    if {![regexp {gcp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set nearest ""
+    set reach 0.0
+    foreach load [gate_loads $inst] {
+        set distance [distance_um $inst $load]
+        set reach [expr {max($reach, $distance)}]
+        if {$nearest eq "" || $distance < [distance_um $inst $nearest]} {
+            set nearest $load
+        }
+    }
+    if {$reach > $gate_reach} {
+        $inst setLocation {*}[$nearest getLocation]
+        lappend gates_moved $inst
+    }
+}
+if {[llength $gates_moved]} {
+    detailed_placement
+}
+foreach inst $gates_moved {
+    set reach 0.0
+    foreach load [gate_loads $inst] {
+        set reach [expr {max($reach, [distance_um $inst $load])}]
+    }
+    puts [format "Clock gate %s moved beside its branch: loads up to %.1f um away" [$inst getName] $reach]
+}
 check_placement -verbose
 estimate_parasitics -placement
 
