@@ -62,6 +62,10 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 49    scratch (35) final database   +0.058   0.000    +0.100   0          -     -           -
 50    c27f580 (36) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
 51    5aa7dcd (37) filled GDS       +0.067   0.000    +0.026   0          0     -           754,522
+52    63e4d89 (38) global route     -0.541   -22.42   +0.050   42         -     -           -
+53    8479803 (39) global route     -2.591   -        -        0          -     -           -
+54    ce36bb4 (40) global route     -1.475   -333.0   -0.552   0          -     -           -
+55    7afc52b (41) global route     -0.657   -107.9   +0.035   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -185,3 +189,18 @@ Its runs/signoff.csv equals run 48's, byte for byte. Its databases
 could not be compared with run 50's, whose build was lost with that
 machine; their MD5 sums are in r48_two_session_balance.rst. Recorded
 there.
+(38) ``make signoff THREADS=12`` in a fresh clone of the commit with an
+empty build, the first run of the RTL mends. Stopped by GRT-0116 at the
+first global route; timing is repair_func's estimate. Runs 52 to 55 are
+recorded in r52_crossing_mends.rst.
+(39) ``make views THREADS=14`` in run 52's clone, pulled to the commit
+(grid change). Timing is the global-route stage's setup repair, from
+its log; stopped by hand in its hold repair.
+(40) The RTL before the mends, rebuilt in a clone with an empty build
+for comparison, through the repair at 3 threads, then the decap and
+global route at 14. Timing is the stage's first estimate, before its
+repair; stopped there.
+(41) ``make views THREADS=14`` in the same clone, pulled to the commit
+(clock gates beside their branches), from the clock tree on. Timing is
+the global-route stage's final estimate; detailed routing was stopped
+within a minute of its start, the stage being 0.657 ns short.

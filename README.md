@@ -8,7 +8,7 @@ is one flat block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAMs,
 full scan in eight chains, clock gating, and March C- memory BIST under
 an IEEE 1149.1 TAP.
 
-![Routed layout, run 48](runs/r48_layout.png)
+![Routed layout, run 48 (RTL of ce36bb4)](runs/r48_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), integration
@@ -16,6 +16,42 @@ notes in [doc/integration.rst](doc/integration.rst), and the review
 table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
+
+The RTL at head carries the mends of five crossing and reset faults
+(63e4d89): crossing data kept through an AHB reset, no issue while a
+synchronized command is on its way to the scheduler, no issue on a full
+flag older than a configuration load, the BIST status word taken by the
+TAP only when two synchronized samples agree, and template writes
+decided a cycle ahead in a flop that a core reset clears only on a
+clock edge. The bench (with new tests of the first three faults),
+coverage and mutants pass on it through `signoff`, and so do the two
+own checks of the last two (scripts/check_tap_status.sh,
+scripts/check_template_reset.sh). Each test and check was seen to fail
+on the RTL before the mend (ce36bb4). The surviving mutants are the same
+five as before (plan Section 12.5).
+
+Head's RTL has no signed-off layout yet. Runs 52 to 55
+(runs/r52_crossing_mends.rst) laid it out again:
+
+- Run 52 stopped at the first global route with an overflow of 42 at
+  the west mouth of the channel between banks 1 and 2, beside a power
+  strap's via stacks. The grid now keeps strap pairs clear of the SRAM
+  columns' west edges (8479803).
+- Run 53 routed globally with no overflow but read -4.345 ns of setup
+  before the stage's repair and -2.591 ns after it. The tree builder had
+  left the crossbar's slot gate 416 um from its branch, across bank 2.
+  The clock-tree stage now puts such a gate beside its branch (7afc52b).
+- Run 55 (7afc52b) put the slot gate beside its branch and ended the
+  global-route stage with no overflow and -0.657 ns of setup (TNS
+  -107.9 ns), against -0.187 ns for ce36bb4's RTL in the same flow. That
+  is too far from met to route, so its detailed route was stopped. The
+  worst endpoints are the merge buffers' allocation path and the SRAM
+  read-modify-write inputs, the classes that were worst before the
+  mends too.
+
+Everything below about run 48 is the layout of ce36bb4's RTL, the last
+signed-off one. runs/signoff.csv, doc/checklist.rst, views/ and the
+layout picture are still run 48's and do not match head's RTL.
 
 Run 48 gives SIGNOFF PASS, and every own check passes with it, so
 `make signoff` exits 0 for the first time:
@@ -78,6 +114,10 @@ MD5 sums are in runs/r48_two_session_balance.rst.
 
 runs/signoff.csv holds run 48's figures. Records:
 
+- runs/r52_crossing_mends.rst: runs 52 to 55, the layout of the RTL
+  mends (global-route overflow, the clock gate across bank 2, the state
+  at the global-route stage).
+
 - runs/r48_two_session_balance.rst: runs 48 to 51 (the change, the
   step's figures, own checks, worst paths, class table, stage times).
 - runs/r48_ir_report.rst: the IR report and maps.
@@ -90,11 +130,13 @@ runs/signoff.csv holds run 48's figures. Records:
   the ECO route and last-stage sizing.
 - runs/r37_clean_build.rst: run 37's congestion map and worst paths.
 
-RTL freeze is declared at commit abdc34c, the last RTL change. The west
-edge takes the controller's pin order of flow/pin_order.txt.
+RTL freeze was declared at commit abdc34c, and the outline frozen then
+is still the floorplan's. The RTL last changed at 63e4d89, the mends
+above. The west edge takes the controller's pin order of
+flow/pin_order.txt.
 
 Table 1 gives each target against its measured result from run 48
-(sign-off at commit a33ec03), the run recorded in runs/signoff.csv; run
+(sign-off at commit a33ec03, RTL of ce36bb4), the run recorded in runs/signoff.csv; run
 50 (c27f580, from an empty build) and run 51 (5aa7dcd, from an empty
 build on a replaced machine) measured the same figures. The
 bench, gate-level, IR and power figures are that run's sign-off.
@@ -200,10 +242,31 @@ paths (ee1d77b, run 48: 0.386 ns at slow), with `make signoff` passing
 sign-off and every own check (run 48); one `make signoff` from an
 empty build with that flow, exit 0, every check passed (run 50, the
 closure issue's done criterion; repeated on a replaced machine, run
-51).
+51) for ce36bb4's RTL; the RTL mends of 63e4d89 with a bench test or own
+check for each, failing before the mend; the specification text of the
+mends (plan Sections 8.2 and 8.3) and of the cases that a reader had to
+guess (cancelled running commands, COMMAND_BUSY and CORE_READY after an
+AHB reset, the end of a readout, commands with nothing to issue, copies
+during the clear, the TDO enable, and the bounds of interface Sections
+2 to 4); the grid kept clear of the SRAM channel mouths (8479803).
 
 Open:
 
+- **Layout and sign-off of head's RTL.** No run of 63e4d89 or later has
+  reached detailed routing with timing near met (runs 52 to 55). Release
+  1.3 and every figure in Table 1 are of ce36bb4's RTL.
+- Under a core reset in a cycle without a template write, the template
+  macro's A_MEN, A_REN and A_ADDR can still move between clock edges
+  while A_WEN stays low from its flop. That is a read at most, which
+  leaves the array as it is, but it is not the stronger rule that no
+  input moves (scripts/check_template_reset.sh counts 591 such cycles
+  in 240 runs and does not fail on them). In a write cycle no input
+  moves. The gate-level netlist is not checked for glitches on A_MEN in
+  a write cycle.
+- The bench's check that no fetch follows an accepted COMMAND write by
+  more than 15 core cycles while the command waits uses the bound of
+  interface Section 3. The other bounds of interface Sections 2 to 4
+  are not checked by the bench.
 - A flow change still needs two builds, since the views have to be
   committed before a recorded sign-off (`[[rebuilt]]` compares them).
 - Weaknesses of the skew step (flow/register_skew.tcl), found by
@@ -251,6 +314,10 @@ Open:
   fast. Run 40's was +0.033 ns on the output `ahb_hrdata[19]`.
 - The kit's extra DRC rules and its stricter antenna deck were not run
   (over 10,000 cells).
+- Flow trials kept as patches, outside the flow, `make` and CI:
+  runs/r41_tree_trial.diff applies at f2a47a3, runs/r42_register_skew.diff
+  at e8ba7d2 and runs/r47_post_balance.diff at 697ea46 (each checked
+  with `git apply --check`).
 - Saturation at 32,767 is covered by the unit test only.
 
 ## Tools
