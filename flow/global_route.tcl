@@ -70,6 +70,112 @@ estimate_parasitics -global_routing
 report_scenes $report_dir/global_route_balance_timing.txt
 
 # ============================================================================
+# Launch advance on the global routes
+# ============================================================================
+
+# The balance delays every early leaf towards the clock's percentile, the
+# registers that launch the allocation path among them (run 55's global
+# routes: the crossbar's need_q[22] clocked at 4.99 ns behind three balance
+# buffers and bank 5's hit word copies at 3.78 ns behind eight, while the
+# merge entries that capture their paths sit at 3.4 ns). A register that
+# launches a path missing setup loses a balance buffer above it where every
+# cell clocked below has the room (advance_launch_registers), before the
+# resizer sizes and buffers those paths.
+# Rounds of the advance, one balance buffer for each launching register a
+# round, with the placement repair's margins (set here, so that the
+# stages before this one stay as they are)
+source flow/eco_post_procs.tcl
+set repair(eco_post_advance_rounds) 6
+set repair(eco_setup_margin) $repair(setup_margin)
+set repair(eco_hold_margin) $repair(hold_margin)
+# Here the hold room of a register's outputs leaves out the paths into
+# scan data inputs (SCD; a port is an end like any other): the hold
+# repair that follows buffers those at the scan input, off every func
+# path. On run 55's global routes the crossbar's slot registers and bank
+# 5's hit word copies were held by the hold slack of their scan
+# successors (0.14 and 0.07 ns). The path search runs only where an
+# output's hold slack would set the room, and is kept while that slack
+# stays as it was.
+set func_hold_cache [dict create]
+proc func_hold_slack {pin} {
+    global func_hold_cache
+    set name [get_full_name $pin]
+    set slack [get_property $pin slack_min]
+    if {[dict exists $func_hold_cache $name]} {
+        lassign [dict get $func_hold_cache $name] seen value
+        if {$seen == $slack} {
+            return $value
+        }
+    }
+    set value $slack
+    foreach path [find_timing_paths -path_delay min -through $pin -sort_by_slack \
+                      -group_path_count 20 -endpoint_path_count 1] {
+        set value [get_property $path slack]
+        set end [get_property $path endpoint]
+        if {[get_name $end] eq [get_full_name $end]
+            || [get_property $end lib_pin_name] ne "SCD"} {
+            break
+        }
+    }
+    dict set func_hold_cache $name [list $slack $value]
+    return $value
+}
+
+# The room as advance_room (eco_post_procs.tcl) gives it, with the hold
+# of func paths only; it stops once below the least balance buffer delay
+proc advance_room {cells} {
+    global repair
+    set floor 0.09
+    set room INF
+    set outputs {}
+    foreach inst $cells {
+        if {[[$inst getMaster] isBlock]} {
+            return 0.0
+        }
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            set name [get_property $pin lib_pin_name]
+            if {$name in {CLK GCLK SCD}} {
+                continue
+            }
+            if {[get_property $pin direction] ne "input"} {
+                lappend outputs $pin
+                continue
+            }
+            set value [get_property $pin slack_max]
+            if {$value ni {"" INF -INF}} {
+                set value [expr {$value - $repair(eco_setup_margin)}]
+                set room [expr {$room eq "INF" ? $value : min($room, $value)}]
+                if {$room < $floor} {
+                    return $room
+                }
+            }
+        }
+    }
+    foreach pin $outputs {
+        set value [get_property $pin slack_min]
+        if {$value in {"" INF -INF}} {
+            continue
+        }
+        if {$room ne "INF" && $value - $repair(eco_hold_margin) >= $room} {
+            continue
+        }
+        set value [expr {[func_hold_slack $pin] - $repair(eco_hold_margin)}]
+        set room [expr {$room eq "INF" ? $value : min($room, $value)}]
+        if {$room < $floor} {
+            return $room
+        }
+    }
+    return $room
+}
+set advanced [advance_launch_registers]
+puts "Launch advance at global route: [llength $advanced] buffers removed"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$congestion_flag
+estimate_parasitics -global_routing
+report_scenes $report_dir/global_route_advance_timing.txt
+
+# ============================================================================
 # Repair on the global routes
 # ============================================================================
 

@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Only the ECO stages read this file, so that a change here leaves the
-# stages up to detailed routing as they are. The two margins below stand
-# in settings_back_end.tcl too, from before this file, with the same
-# values; this file is read last.
+# stages up to detailed routing as they are. The launch advance at global
+# route (global_route.tcl) sets these two margins to the placement
+# repair's.
 
 set repair(eco_setup_margin)       0.05
 set repair(eco_hold_margin)        0.05
