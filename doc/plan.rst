@@ -649,7 +649,11 @@ and must stay within 300 ps of their mean there. The tree builder
 balances the branches behind clock gates against the free-running tree
 only on average, so the flow adds buffers ahead of each leaf driver that
 is early against a percentile of its clock's leaves, and delays the
-TAP's tree to the mean of the core port registers.
+TAP's tree to the mean of the core port registers. At global route, and
+again on the routed design, a register that launches a path missing
+setup loses such a buffer above it where every cell clocked below has
+the room: setup slack at its data inputs and hold slack at its outputs,
+the paths into scan data inputs left out at global route.
 
 11.7 Power and IR drop
 ----------------------

@@ -66,6 +66,10 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 53    8479803 (39) global route     -2.591   -        -        0          -     -           -
 54    ce36bb4 (40) global route     -1.475   -333.0   -0.552   0          -     -           -
 55    7afc52b (41) global route     -0.657   -107.9   +0.035   0          -     -           -
+56    scratch (42) global route     -0.373   -58.05   +0.001   0          -     -           -
+57    scratch (43) global route     -        -        -        -          -     -           -
+58    scratch (44) global route     -        -        -        -          -     -           -
+59    scratch (45) global route     -0.292   -29.41   -0.065   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -204,3 +208,11 @@ repair; stopped there.
 (clock gates beside their branches), from the clock tree on. Timing is
 the global-route stage's final estimate; detailed routing was stopped
 within a minute of its start, the stage being 0.657 ns short.
+(42) ``make global_route THREADS=4`` in a clone of 12d4113 with run
+55's build through the decap stage, and the launch advance of the last
+stage in the global-route stage. Timing is the stage's final estimate.
+Runs 56 to 59 are recorded in r56_launch_advance.rst. (43) As (42),
+with a 1.0 ns slew bound before the stage's repair; stopped in its
+first repair_design. (44) As (42), the hold room without paths into
+scan inputs, searching every output; stopped in its third round of the
+advance. (45) As (44) with the search cut short, the flow of 7501bbf.
