@@ -328,12 +328,22 @@ proc skew_under_covered {inst covered} {
 proc skew_remove_buffer {buffer} {
     set name [$buffer getName]
     # remove_buffers with a name that matches nothing strips every buffer,
-    # the clock tree too
-    if {[get_cells -quiet $name] eq ""} {
+    # the clock tree too. It is given the instance that the timer found,
+    # not the name: run 60's second session found a tree cell by its name
+    # (clkbuf_3_0_0_g_bank\[4\].u_merge_buffer.drain_clock), and
+    # remove_buffers then matched nothing with the same name and removed
+    # 15,066 buffers. A removal of more than the one cell stops the stage.
+    set cells [get_cells -quiet $name]
+    if {[llength $cells] != 1} {
         return 0
     }
     set nets [list [[[pin_of $buffer A] getNet] getName] [[output_net $buffer] getName]]
-    remove_buffers $name
+    set count [llength [[ord::get_db_block] getInsts]]
+    remove_buffers $cells
+    set removed [expr {$count - [llength [[ord::get_db_block] getInsts]]}]
+    if {$removed > 1} {
+        error "skew_remove_buffer: $removed cells removed for $name"
+    }
     # On the routed database the merged net loses its wire (run 47)
     foreach net_name $nets {
         set net [[ord::get_db_block] findNet $net_name]
