@@ -1,5 +1,5 @@
 =================================================
-Runs 56 to 59: launch advance at the global route
+Runs 56 to 60: launch advance at the global route
 =================================================
 
 Run 55 (7afc52b, runs/r52_crossing_mends.rst) ended the global-route
@@ -99,3 +99,58 @@ In run 59's ten worst paths, every one is an SRAM read-modify-write
 path (``A_DOUT`` to ``A_DIN`` of the same macro, banks 0, 1, 3 and 5).
 The allocation path is no longer among them. This is the class that
 was worst in run 37 at -0.187 ns, from which run 48 was signed off.
+
+Run 60: 7501bbf routed
+======================
+
+Run 60 is ``make views THREADS=14`` in run 59's clone, checked out at
+7501bbf, on run 55's build through the decap stage. Before it, a
+``make global_route THREADS=14`` in the same clone ran the stage by
+mistake with 12d4113's ``flow/global_route.tcl`` put back. It gave run
+55's figures to the last digit (-0.657 ns, TNS -107.862 ns) and
+overwrote run 59's database, so run 60 ran the stage again:
+
+- Global route at 14 threads: run 59's figures to the last digit
+  (-0.292 ns, TNS -29.414 ns, fast hold -0.065 ns), with the same 34
+  buffers removed in the same rounds, 1,344 s.
+- Detailed route: 0 violations after 26 iterations, then antenna
+  repairs of 71, 9 and 2 nets, each routed to 0 violations; 7,208 s.
+- ECO on the extraction (figures at slow; hold slow, typical, fast):
+
+  =============== =========== =========== ====================
+  Stage           Setup (ns)  TNS (ns)    Hold (ns)
+  =============== =========== =========== ====================
+  eco_func before -0.717      -36.932     -0.185, -0.109, -0.078
+  eco_func after  +0.054      0.000       +0.085, +0.076, +0.050
+  eco_shift after +3.614      0.000       +0.070, +0.072, +0.050
+  =============== =========== =========== ====================
+
+- ECO route: 0 violations after 36 iterations, 2,787 s.
+- Last stage, first session (``post_func``, 7 threads, 1,856 s), on its
+  own extraction: -0.157 ns (TNS -0.707 ns) before its repair and
+  -0.105 ns (TNS -0.153 ns) after it, hold +0.122, +0.147 and +0.100
+  ns. Its worst path is bank 3's read-modify-write, ``A_DOUT[48]`` to
+  ``A_DIN[50]``, through 13 ``sg13g2_buf_1`` of the resizer's in series
+  (1.4 ns).
+- Last stage, second session (``post_skew``): -0.177 ns (TNS -0.985
+  ns) before its repair. Its register balance read core_clk's skew at
+  1.274, 1.155 and 0.962 ns in its first three rounds (window 3.49 to
+  3.82 ns). In the third round it straightened a clock path at
+  ``clkbuf_3_0_0_g_bank\[4\].u_merge_buffer.drain_clock``. The
+  procedure's guard found that cell by its name, ``remove_buffers``
+  then reported the same name as not found (STA-0349) and, given
+  nothing, removed 15,066 buffers; the session stopped at the next
+  ``insert_buffer`` (RSZ-3006) and wrote no database.
+
+881bdb5 hands ``remove_buffers`` the instance that the guard found and
+stops the stage when more than one cell goes. Its first run is the
+last stage on run 60's ECO route; it had not ended when this record was
+written, so run 60 has no final database, views or sign-off.
+
+Not run
+=======
+
+- Sign-off, the own checks on a final netlist, the congestion map, the
+  IR report and the layout picture, for every run of this record.
+- The guard added by 881bdb5 has not been seen to stop a stage.
+

@@ -70,6 +70,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 57    scratch (43) global route     -        -        -        -          -     -           -
 58    scratch (44) global route     -        -        -        -          -     -           -
 59    scratch (45) global route     -0.292   -29.41   -0.065   0          -     -           -
+60    7501bbf (46) last stage       -0.105   -0.153   +0.100   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -211,8 +212,14 @@ within a minute of its start, the stage being 0.657 ns short.
 (42) ``make global_route THREADS=4`` in a clone of 12d4113 with run
 55's build through the decap stage, and the launch advance of the last
 stage in the global-route stage. Timing is the stage's final estimate.
-Runs 56 to 59 are recorded in r56_launch_advance.rst. (43) As (42),
+Runs 56 to 60 are recorded in r56_launch_advance.rst. (43) As (42),
 with a 1.0 ns slew bound before the stage's repair; stopped in its
 first repair_design. (44) As (42), the hold room without paths into
 scan inputs, searching every output; stopped in its third round of the
 advance. (45) As (44) with the search cut short, the flow of 7501bbf.
+(46) ``make views THREADS=14`` in run 59's clone at the commit, from
+the global-route stage on; the last stage at 7 threads. Timing is the
+last stage's first session after its repair, on its own extraction
+(hold at fast). Its second session stopped when remove_buffers removed
+15,066 buffers (mended in 881bdb5); no final database, sign-off did
+not run.

@@ -48,6 +48,22 @@ Head's RTL has no signed-off layout yet. Runs 52 to 55
   worst endpoints are the merge buffers' allocation path and the SRAM
   read-modify-write inputs, the classes that were worst before the
   mends too.
+- The launching registers of the allocation path sat behind balance
+  buffers, clocked up to 1.6 ns after the merge entries that capture
+  their paths. The global-route stage now takes such buffers out before
+  its repair, where the cells clocked below have the room (7501bbf,
+  runs 56 to 59, runs/r56_launch_advance.rst). On run 55's database the
+  stage then ends at -0.292 ns (TNS -29.4 ns), with the SRAM
+  read-modify-write paths worst.
+- Run 60 (7501bbf) routed that database: 0 router violations, the ECO
+  at +0.054 ns on its estimate, and the last stage's first session at
+  -0.105 ns (TNS -0.153 ns) on its own extraction, bank 3's
+  read-modify-write worst. Its second session stopped: a procedure of
+  the register balance gave `remove_buffers` a name that it then did
+  not find, and it removed 15,066 buffers. 881bdb5 mends that call. The
+  last stage, views and sign-off of run 60 have not been run since, so
+  no run of head's RTL is signed off. These figures are the flow's own
+  estimates, not sign-off's.
 
 Everything below about run 48 is the layout of ce36bb4's RTL, the last
 signed-off one. runs/signoff.csv, doc/checklist.rst, views/ and the
@@ -117,6 +133,8 @@ runs/signoff.csv holds run 48's figures. Records:
 - runs/r52_crossing_mends.rst: runs 52 to 55, the layout of the RTL
   mends (global-route overflow, the clock gate across bank 2, the state
   at the global-route stage).
+- runs/r56_launch_advance.rst: runs 56 to 60, the launch advance at
+  the global route, and run 60's route, ECO and last stage.
 
 - runs/r48_two_session_balance.rst: runs 48 to 51 (the change, the
   step's figures, own checks, worst paths, class table, stage times).
@@ -248,13 +266,33 @@ mends (plan Sections 8.2 and 8.3) and of the cases that a reader had to
 guess (cancelled running commands, COMMAND_BUSY and CORE_READY after an
 AHB reset, the end of a readout, commands with nothing to issue, copies
 during the clear, the TDO enable, and the bounds of interface Sections
-2 to 4); the grid kept clear of the SRAM channel mouths (8479803).
+2 to 4); the grid kept clear of the SRAM channel mouths (8479803); clock
+gates put beside their branches (7afc52b) and launching registers
+advanced at global route (7501bbf), with which head's RTL was routed
+and taken through the ECO (run 60).
 
 Open:
 
-- **Layout and sign-off of head's RTL.** No run of 63e4d89 or later has
-  reached detailed routing with timing near met (runs 52 to 55). Release
-  1.3 and every figure in Table 1 are of ce36bb4's RTL.
+- **Layout and sign-off of head's RTL.** Run 60 (7501bbf) is routed and
+  through the ECO, but its last stage stopped in its second session
+  (runs/r56_launch_advance.rst), and the stage with 881bdb5's mend has
+  not been run to its end. Release 1.3 and every figure in Table 1 are
+  of ce36bb4's RTL. Next: the last stage on run 60's ECO route, then
+  final, views, a views commit and `make signoff THREADS=14`.
+- In run 60's second last-stage session, core_clk's register skew read
+  0.962 ns after three rounds of the balance (target 0.43 ns); whether
+  the session meets it is not known.
+- flow/global_route.tcl sources flow/eco_post_procs.tcl, but
+  flow/back_end.mk does not list that file among the global-route
+  stage's inputs, so a change to it would not run the stage again.
+  Adding it reruns the stage and every stage after it, so it waits for
+  the next change that does so.
+- The launch advance at global route keeps each output's hold search
+  while the output's own hold slack is unchanged; a func path that
+  changes under an unchanged scan-path minimum is not searched again
+  until the hold repair that follows.
+- 881bdb5's guard in skew_remove_buffer (more than one cell removed
+  stops the stage) has not been seen to fail on a bad input.
 - Under a core reset in a cycle without a template write, the template
   macro's A_MEN, A_REN and A_ADDR can still move between clock edges
   while A_WEN stays low from its flop. That is a read at most, which
