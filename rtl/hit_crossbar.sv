@@ -132,7 +132,7 @@ module hit_crossbar #(
     // Outputs
     // ------------------------------------------------------------------------
 
-    assign bank_hit_valid = slot_valid & {32{~freeze}};
+    assign bank_hit_valid = slot_valid; // each merge buffer applies freeze
 
     assign idle = ~(|slot_valid);
 

@@ -12,6 +12,7 @@ module merge_buffer #(
     input  logic        bist_clear,
 
     input  logic [3:0]  hit_valid,
+    input  logic        freeze,
     input  logic [35:0] hit_word,
     input  logic [7:0]  hit_bin,
     input  logic [3:0]  hit_flag,
@@ -122,10 +123,13 @@ module merge_buffer #(
     // ------------------------------------------------------------------------
 
     // A lead that matches no open entry takes the next free slot after
-    // the tail, in lane order.
+    // the tail, in lane order. The hits of a frozen beat are compared and
+    // placed like any other, and the freeze is applied only to what loads
+    // state: the entry clock enables, the fresh flags and the count.
     logic [3:0]                    allocate;
     logic [3:0][1:0]               offset;
     logic [2:0]                    allocate_count;
+    logic [2:0]                    taken_count;
     logic [4:0][MERGE_ENTRIES-1:0] tail_step;
     logic [MERGE_ENTRIES-1:0]      head_step;
     logic [3:0][MERGE_ENTRIES-1:0] slot;
@@ -137,6 +141,7 @@ module merge_buffer #(
     assign offset[2]      = 2'(allocate[0]) + 2'(allocate[1]);
     assign offset[3]      = 2'(allocate[0]) + 2'(allocate[1]) + 2'(allocate[2]);
     assign allocate_count = 3'(allocate[0]) + 3'(allocate[1]) + 3'(allocate[2]) + 3'(allocate[3]);
+    assign taken_count    = freeze ? 3'd0 : allocate_count;
 
     always_comb begin
         for (int k = 0; k < 5; k++) begin
@@ -163,6 +168,8 @@ module merge_buffer #(
     logic [3:0][MERGE_ENTRIES-1:0]       destination;
     logic [MERGE_ENTRIES-1:0]            touched;
     logic [MERGE_ENTRIES-1:0]            fresh;
+    logic [MERGE_ENTRIES-1:0]            loaded;
+    logic [MERGE_ENTRIES-1:0]            taken;
     logic [MERGE_ENTRIES-1:0][8:0]       next_word;
     logic [MERGE_ENTRIES-1:0][3:0][2:0]  merge_count;
     logic [MERGE_ENTRIES-1:0][3:0]       merge_flag;
@@ -198,13 +205,17 @@ module merge_buffer #(
         end
     end
 
+    // An entry loads, and a fresh one becomes valid, only outside a freeze
+    assign loaded = touched & {MERGE_ENTRIES{~freeze}};
+    assign taken  = fresh & {MERGE_ENTRIES{~freeze}};
+
     // Entry registers
     for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_entry
         logic entry_clock;
 
         clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (touched[e]),
+            .enable      (loaded[e]),
             .test_enable (scan_en),
             .gated_clk   (entry_clock)
         );
@@ -244,10 +255,10 @@ module merge_buffer #(
             drain_select <= 1'b0;
             drain_valid  <= 1'b0;
         end else begin
-            entry_valid  <= (entry_valid & ~released) | fresh;
+            entry_valid  <= (entry_valid & ~released) | taken;
             head         <= drain_select ? head_step : head;
-            tail         <= tail_step[allocate_count];
-            free_count   <= free_count - 4'(allocate_count) + 4'(drain_select);
+            tail         <= tail_step[taken_count];
+            free_count   <= free_count - 4'(taken_count) + 4'(drain_select);
             drain_select <= ~drain_select & (|(entry_valid & head));
             drain_valid  <= drain_select;
         end
@@ -301,10 +312,10 @@ module merge_buffer #(
         free_count == 4'(MERGE_ENTRIES - $countones(entry_valid)));
 
     assert property (@(posedge clk)
-        $countones(hit_valid) <= free_count);
+        freeze || $countones(hit_valid) <= free_count);
 
     assert property (@(posedge clk)
-        (fresh & entry_valid) == '0);
+        (taken & entry_valid) == '0);
 
     assert property (@(posedge clk)
         !drain_select || (|(entry_valid & head)));
@@ -314,11 +325,11 @@ module merge_buffer #(
 
     for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_check
         assert property (@(posedge clk)
-            $countones({destination[3][e], destination[2][e], destination[1][e], destination[0][e]}) <= 1);
+            freeze || $countones({destination[3][e], destination[2][e], destination[1][e], destination[0][e]}) <= 1);
 
         for (genvar k = 0; k < 4; k++) begin : g_bin
             assert property (@(posedge clk)
-                !touched[e] || (5'(kept_increment[e][k]) + 5'(merge_count[e][k])) <= 5'd15);
+                !loaded[e] || (5'(kept_increment[e][k]) + 5'(merge_count[e][k])) <= 5'd15);
         end
 
         for (genvar f = e + 1; f < MERGE_ENTRIES; f++) begin : g_pair

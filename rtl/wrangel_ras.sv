@@ -511,6 +511,7 @@ module wrangel_ras #(
             .scan_en         (scan_en),
             .bist_clear      (bist_clear),
             .hit_valid       (bank_hit_valid[4*b +: 4]),
+            .freeze          (freeze),
             .hit_word        (bank_hit_word[36*b +: 36]),
             .hit_bin         (bank_hit_bin[8*b +: 8]),
             .hit_flag        (bank_hit_flag[4*b +: 4]),

@@ -63,6 +63,7 @@ module tb_bank #(
         .scan_en         (1'b0),
         .bist_clear      (1'b0),
         .hit_valid       (hit_valid),
+        .freeze          (1'b0),
         .hit_word        (hit_word),
         .hit_bin         (hit_bin),
         .hit_flag        (hit_flag),
