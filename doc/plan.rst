@@ -300,6 +300,17 @@ Eight entries would render it at 4.0. Samples of a real trace fall into
 one or two words of a column, and the mix of Section 12.3 renders at
 4.0 with six entries.
 
+Each merge buffer applies the freeze itself. It compares and places the
+hits of a frozen beat like those of any other, but in a freeze it loads
+no entry, marks no entry valid and moves neither its tail nor its free
+count. The hit valid bits therefore reach the compares straight from
+the crossbar register, and the free counts of the eight banks lie only
+ahead of the entry clock enables, the valid flags and the count. The
+registers load what they would load if the crossbar passed a frozen beat
+on as empty: scripts/check_merge_freeze.sh runs the buffer in lockstep
+with that form of it (the buffer of commit 0b9ab54) and compares every
+register before each clock edge.
+
 6.2 Merging
 -----------
 
