@@ -34,6 +34,7 @@ module ahb_regs (
     input  logic        command_done,
 
     output logic        tmpl_write_pending,
+    output logic        tmpl_write_incoming,
     output logic [7:0]  tmpl_write_addr,
     output logic [63:0] tmpl_write_data,
     input  logic        tmpl_write_done
@@ -706,6 +707,11 @@ module ahb_regs (
     assign template_stale  = core_settled & template_request_seen & ~template_low_seen & ~template_ack & ~template_owner;
     assign template_act    = ~tmpl_write_pending & (template_owed | template_catch);
     assign template_finish = tmpl_write_pending & tmpl_write_done;
+
+    // A template write taken but not yet in the write buffer holds back
+    // every issue decision of the scheduler until it gets there, since the
+    // scheduler sees only the template of the write in the buffer
+    assign tmpl_write_incoming = (template_request_seen & template_low_seen) | template_owed;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin

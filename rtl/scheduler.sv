@@ -42,6 +42,7 @@ module scheduler (
     output logic         command_done,
 
     input  logic         tmpl_write_pending,
+    input  logic         tmpl_write_incoming,
     input  logic [2:0]   tmpl_write_template,
     output logic         tmpl_write_allowed,
 
@@ -253,7 +254,7 @@ module scheduler (
 
     assign other_kind_empty = win_quarter ? plane_empty[4] : (&plane_empty[3:0]);
     assign quarter_hold     = (win_quarter != last_quarter) & ~(pipeline_empty & other_kind_empty);
-    assign template_hold    = tmpl_write_pending & (win_template == tmpl_write_template);
+    assign template_hold    = (tmpl_write_pending & (win_template == tmpl_write_template)) | tmpl_write_incoming;
     assign command_waiting  = command_valid & ~command_served;
     assign closing          = plane_full[win_plane_index];
 

@@ -132,6 +132,7 @@ module wrangel_ras #(
     logic [2:0]  command_plane;
     logic        command_done;
     logic        tmpl_write_pending;
+    logic        tmpl_write_incoming;
     logic [7:0]  tmpl_write_addr;
     logic [63:0] tmpl_write_data;
     logic        tmpl_write_done;
@@ -164,6 +165,7 @@ module wrangel_ras #(
         .command_plane      (command_plane),
         .command_done       (command_done),
         .tmpl_write_pending (tmpl_write_pending),
+        .tmpl_write_incoming (tmpl_write_incoming),
         .tmpl_write_addr    (tmpl_write_addr),
         .tmpl_write_data    (tmpl_write_data),
         .tmpl_write_done    (tmpl_write_done)
@@ -340,6 +342,7 @@ module wrangel_ras #(
         .command_plane       (command_plane),
         .command_done        (command_done),
         .tmpl_write_pending  (tmpl_write_pending),
+        .tmpl_write_incoming (tmpl_write_incoming),
         .tmpl_write_template (tmpl_write_addr[7:5]),
         .tmpl_write_allowed  (tmpl_write_allowed),
         .idle                (scheduler_idle)
