@@ -196,7 +196,9 @@ write whose template no segment in flight uses. After an AHB reset
 ``TEMPLATE_BUSY`` reads 0 even while a word posted before it still
 waits to be written, and that word is written. A second word posted
 before the reset that waits behind it is written too, and
-``TEMPLATE_BUSY`` then reads 1 until the first has been written.
+``TEMPLATE_BUSY`` then reads 1 until the first has been written. No
+segment is issued while a posted word waits behind another, so none
+that uses its template is issued before it is written.
 
 4 Readout on the raster port
 ============================

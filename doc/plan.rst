@@ -266,7 +266,9 @@ its commands before it mixes the kinds.
 
 A template write from the host is posted into a one-word buffer on the
 core side. While it is pending, the scheduler issues no segment that
-uses that template. The write waits until no issued segment that uses
+uses that template. While a write is on its way to the buffer, in its
+synchronizer or waiting behind the write in the buffer (Section 8.2),
+the scheduler issues no segment at all. The write waits until no issued segment that uses
 the template is in the FIFO or in the lanes, then takes one template SRAM cycle,
 for which the lanes freeze for one beat, and the buffer frees. The wait
 is therefore bounded by the segments already in flight, at most five.
@@ -785,12 +787,12 @@ Table 13. Surviving mutants.
 File and line          Instance                  Change                            Answer
 ====================== ========================= ================================= ===============
 ``clock_gate.sv`` 13   bank 7 merge entry 1 gate ``CLK`` inverted                  explained below
-``wrangel_ras.sv`` 206 ``core_idle``             ``~tmpl_write_pending`` held at 1 ``test=bist``
+``wrangel_ras.sv`` 208 ``core_idle``             ``~tmpl_write_pending`` held at 1 ``test=bist``
 ``sram_256x64.sv`` 24  template SRAM             bit 6 of ``A_BIST_ADDR`` inverted explained below
 ``hit_crossbar.sv`` 95 bank 2 beat copy gate     ``~freeze`` held at 1             explained below
-``ahb_regs.sv`` 562    ``config_low_seen``       reset removed                     ``test=ahb``
-``scheduler.sv`` 438   ``command_served``        reset removed                     explained below
-``ahb_regs.sv`` 706    ``template_stale``        ``template_request_seen`` at 1    explained below
+``ahb_regs.sv`` 588    ``config_low_seen``       reset removed                     ``test=ahb``
+``scheduler.sv`` 439   ``command_served``        reset removed                     explained below
+``ahb_regs.sv`` 707    ``template_stale``        ``template_request_seen`` at 1    explained below
 ====================== ========================= ================================= ===============
 
 **Merge entry clock.** With the clock inverted at ``.CLK (clk),`` of
