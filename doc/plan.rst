@@ -266,9 +266,9 @@ its commands before it mixes the kinds.
 
 A template write from the host is posted into a one-word buffer on the
 core side. While it is pending, the scheduler issues no segment that
-uses that template. While a write is on its way to the buffer, in its
-synchronizer or waiting behind the write in the buffer (Section 8.2),
-the scheduler issues no segment at all. The write waits until no issued segment that uses
+uses that template. From the cycle in which the core has synchronized a write until the
+write enters the buffer, which includes any wait behind the write in the
+buffer (Section 8.2), the scheduler issues no segment at all. The write waits until no issued segment that uses
 the template is in the FIFO or in the lanes, then takes one template SRAM cycle,
 for which the lanes freeze for one beat, and the buffer frees. The wait
 is therefore bounded by the segments already in flight, at most five.

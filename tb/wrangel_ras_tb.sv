@@ -1594,6 +1594,7 @@ module wrangel_ras_tb;
         command_after_ahb_reset_in_readout();
         command_held_over_ahb_reset();
         template_write_held_over_ahb_reset();
+        template_owed_holds_issue();
     endtask
 
     // ========================================================================
@@ -1863,6 +1864,124 @@ module wrangel_ras_tb;
         // templates 5 and 7 back to flagging nothing
         write_template_word(5 * 32 + 15, band(0, 255));
         write_template_word(7 * 32 + 3, band(0, 255));
+    endtask
+
+    // A template write posted after an AHB reset waits in the core behind a
+    // write that a segment with no samples yet holds back. While it waits no
+    // segment issues, so every segment on its template that is queued or
+    // arrives meanwhile renders with the new word.
+    task automatic template_owed_holds_issue();
+        logic [31:0] status;
+        int          first_template;
+        int          second_template;
+        int          first_word;
+        int          second_word;
+        int          value;
+        int          segments;
+        bit          queued_first;
+        string       arrival;
+        int          first_gap;
+        int          reset_length;
+        int          post_gap;
+        int          hold_gap;
+        int          gap_pct;
+        longint      seen;
+        longint      issued_waiting;
+        bit          flagged;
+
+        first_template  = $urandom_range(7, 0);
+        second_template = (first_template + $urandom_range(7, 1)) % 8;
+        first_word      = $urandom_range(31, 0);
+        second_word     = $urandom_range(31, 0);
+        value           = $urandom_range(247, 8);
+        segments        = $urandom_range(3, 1);
+        queued_first    = chance(50);
+        first_gap       = $urandom_range(290, 60);
+        reset_length    = $urandom_range(8, 2);
+        post_gap        = $urandom_range(200, 16);
+        hold_gap        = $urandom_range(400, 60);
+
+        // both templates flag no sample
+        load_template_band(first_template, 0, 255);
+        load_template_band(second_template, 0, 255);
+        for (int p = 0; p < PLANES; p++) reg_write(seg_count_reg(p), 32'h0);
+        set_enables(4'h1);
+
+        // first template segment fetched, samples withheld
+        gap_pct        = sample_gap_pct;
+        sample_gap_pct = 100;
+        push_spec(make_desc(0, 10, 0, 1'b0, 0, first_template, 1'b1), SAMPLES_RANGE, value, value);
+        `WAIT_CORE(ctrl_q.size() == 1, 3000, "the fetch of the segment on the first template")
+
+        // first write, pending behind that segment, then an AHB reset
+        write_template_word_posted(first_template * 32 + first_word, band(255, 0));
+        wait_cycles(first_gap);
+        read_status(status);
+        if (!(status & TEMPLATE_BUSY)) fail("template write landed under a segment that uses its template");
+        @(posedge ahb_hclk);
+        #(AHB_DRIVE);
+        ahb_reset_pulse(reset_length);
+        config_settle();
+
+        // second write, owed behind the first; its segments either wait in
+        // the ring of a disabled channel or arrive after the post
+        if (queued_first) begin
+            arrival = "queued";
+            for (int i = 0; i < segments; i++)
+                push_spec(make_desc(0, 20 + 10 * i, 0, 1'b0, 0, second_template, 1'b1), SAMPLES_RANGE, value, value);
+        end else begin
+            arrival = "arriving";
+            set_enables(4'h1);
+        end
+        write_template_word_posted(second_template * 32 + second_word, band(255, 0));
+        seen = fetches_seen;
+
+        // The post crosses into the core some cycles after its AHB transfer
+        // ends, while the bench model takes the word at once, so the segments
+        // become eligible only after a gap of at least 16 core cycles
+        wait_cycles(post_gap);
+        if (queued_first) begin
+            set_enables(4'h1);
+        end else begin
+            for (int i = 0; i < segments; i++) begin
+                push_spec(make_desc(0, 20 + 10 * i, 0, 1'b0, 0, second_template, 1'b1), SAMPLES_RANGE, value, value);
+                wait_cycles($urandom_range(80, 0));
+            end
+        end
+        wait_cycles(hold_gap);
+
+        // both writes still wait; samples back
+        read_status(status);
+        if (!(status & TEMPLATE_BUSY)) fail("TEMPLATE_BUSY low while the first write waits behind a segment with no samples");
+        issued_waiting = fetches_seen - seen;
+        sample_gap_pct = gap_pct;
+        wait_idle(10000);
+        wait_status(TEMPLATE_BUSY, 32'h0, 100, "both template writes");
+
+        // one more segment on the first template, now with its new word
+        push_spec(make_desc(0, 100, 0, 1'b0, 0, first_template, 1'b1), SAMPLES_RANGE, value, value);
+        wait_idle(10000);
+
+        // The readout is checked against the model, which takes each word at
+        // its post, so make sure first that the model flags the columns of
+        // both words at the samples' row and no others
+        for (int column = 0; column < 128; column++) begin
+            flagged = (column >> 2) == first_word || (column >> 2) == second_word;
+            if (model.raster[column][value >> 1][15] != flagged)
+                fail($sformatf("model holds flag %b in column %0d after template words %0d and %0d were written",
+                               model.raster[column][value >> 1][15], column,
+                               first_template * 32 + first_word, second_template * 32 + second_word));
+        end
+        $display("template %0d word %0d owed behind template %0d word %0d (%s, %0d segments): %0d issued while it waited",
+                 second_template, second_word, first_template, first_word,
+                 arrival, segments, issued_waiting);
+        command_and_wait(FULL_PLANE);
+        expect_log('{FULL_PLANE}, $sformatf("%0d segments on template %0d behind its write owed over an AHB reset",
+                                            segments, second_template));
+
+        // both templates back to flagging nothing
+        write_template_word(first_template * 32 + first_word, band(0, 255));
+        write_template_word(second_template * 32 + second_word, band(0, 255));
     endtask
 
     // Switch the clock muxes while TCK and HCLK are both low, so that the AHB
