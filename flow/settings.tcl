@@ -231,6 +231,12 @@ set grid(macro_offset)     5.0
 
 set place(density)           [setting_from_env WRANGEL_PLACE_DENSITY 0.60]
 set place(padding)           1
+
+# Cells are kept out of the first stretch of each channel between facing
+# SRAMs of the west column, whose Metal3 and Metal5 tracks carry the
+# channel's through routes (run 66: 382 tracks of overflow in the west
+# 170 um of the channel between banks 1 and 2)
+set place(mouth_keepout)     150.0
 set place(report_paths)      20
 
 # The SRAM clock pins are tapped ahead of the flops by the clock tree. With
