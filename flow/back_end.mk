@@ -112,7 +112,7 @@ eco_post: eco
 
 # The closing ECO on the last stage's route: func (setup and hold), then
 # shift (hold), each on the extraction of its own database
-FIX := flow/eco_fix.tcl flow/settings_fix.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
+FIX := flow/eco_fix.tcl flow/decap_rows.tcl flow/settings_fix.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
        $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC)
 
 eco_fix: eco_post

@@ -3,15 +3,19 @@
 # Decap cells topped up in every row
 # ----------------------------------------------------------------------------
 
-# Sourced on an open block by decap.tcl and eco_route.tcl. Decap already
-# in a row counts towards its share, and new cells are named
-# ${decap_prefix}_N.
+# Sourced on an open block by decap.tcl, eco_route.tcl and eco_fix.tcl.
+# Decap already in a row counts towards its share, and new cells are named
+# ${decap_prefix}_N. With decap_force 0 a row without room for its share
+# is only reported, since forcing one legalizes the whole placement.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 if {![info exists decap_prefix]} {
     set decap_prefix decap
+}
+if {![info exists decap_force]} {
+    set decap_force 1
 }
 
 # ============================================================================
@@ -38,7 +42,7 @@ foreach inst [$block getInsts] {
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
     if {[$master getName] in $decap(cells)} {
         dict lappend decap_spans [$box yMin] [list [$box xMin] [$box xMax]]
-    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
         dict lappend logic_spans [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
@@ -151,8 +155,11 @@ foreach row $rows {
     }
     set placed [fill_row $y $x0 $x1 $orient $need $placed 1]
     set placed [fill_row $y $x0 $x1 $orient $need $placed 0]
-    if {$placed < $need} {
+    if {$placed < $need && $decap_force} {
         lappend forced {*}[force_row $y $x0 $x1 $orient $need $placed]
+    } elseif {$placed < $need} {
+        puts [format "Decap short in the row at y %.2f um from x %.2f um: %.1f%% of its share" \
+            [expr {double($y) / $dbu}] [expr {double($x0) / $dbu}] [expr {100.0 * $placed / $need}]]
     }
 }
 if {[llength $forced]} {

@@ -198,9 +198,82 @@ proc macro_lead {inst} {
     return [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values] - $clock}]
 }
 
+# The tap buffer that cts.tcl gave a macro, above its clock pin and any
+# buffers that the clock-pin slew repair put below it
+proc macro_tap_buffer {inst} {
+    set net [[pin_of $inst A_CLK] getNet]
+    for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match macro_clock_*_buffer [$cell getName]]} {
+            return $cell
+        }
+        if {![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+            return ""
+        }
+        set net [[pin_of $cell A] getNet]
+    }
+    return ""
+}
+
+# A lead under the lower bound moves the macro's tap buffer up the tree,
+# to the first net that is early by the shortfall and has a free load
+# (run 61f: the clock-pin slew repair put a buffer before the clock pins
+# of banks 1 and 2, 0.4 to 0.5 ns later, leads 0.443 and 0.456 ns at
+# sign-off)
+proc advance_macro_tap {inst shortfall room} {
+    global fanout_limit
+    set buffer [macro_tap_buffer $inst]
+    if {$buffer eq ""} {
+        puts "SRAM lead: [$inst getName] has no tap buffer to move"
+        return 0
+    }
+    set input [pin_of $buffer A]
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    set here [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set target ""
+    while {$here ne ""} {
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+            break
+        }
+        set net [[pin_of $cell A] getNet]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set value [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+        if {$value ne "" && $value < $here - $room} {
+            break
+        }
+        if {$loads < $fanout_limit} {
+            set target $net
+            if {$value ne "" && $value <= $here - $shortfall} {
+                break
+            }
+        }
+    }
+    if {$target eq ""} {
+        puts "SRAM lead: [$inst getName] has no earlier tree net with a free load"
+        return 0
+    }
+    move_pin $input $target
+    puts "SRAM lead: [$inst getName] tap [$buffer getName] moved up to [$target getName]"
+    return 1
+}
+
 proc hold_macro_leads {} {
     global repair cts
     set added 0
+    set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -221,12 +294,24 @@ proc hold_macro_leads {} {
                 incr added
             }
         }
+        for {set round 0} {$round < 3} {incr round} {
+            set lead [macro_lead $inst]
+            if {$lead eq "" || $lead >= $repair(eco_macro_lead_min_ns)} {
+                break
+            }
+            puts [format "SRAM lead: %s %.3f ns, under %.2f" [$inst getName] $lead $repair(eco_macro_lead_min_ns)]
+            if {![advance_macro_tap $inst [expr {$repair(eco_macro_lead_min_ns) - $lead}] \
+                      [expr {$repair(eco_macro_lead_ns) - $lead}]]} {
+                break
+            }
+            incr moved
+        }
         set lead [macro_lead $inst]
         if {$lead ne ""} {
             puts [format "SRAM lead: %s %.3f ns" [$inst getName] $lead]
         }
     }
-    puts "SRAM lead: $added balance buffers"
+    puts "SRAM lead: $added balance buffers, $moved tap moves"
 }
 
 # Drivers within the margin of their slew or capacitance limit at the

@@ -147,6 +147,13 @@ report_checks -path_delay min -group_path_count 5 -format end > $report_dir/fix_
 set changed [changed_cells $snapshot]
 legalize_changed $changed
 check_placement -verbose
+
+# Rows that took hold cells or antenna diodes after the ECO route's top-up
+# are topped up in their free sites (run 61f: three rows held such cells
+# and no decap)
+set decap_prefix decap_fix_$mode
+set decap_force 0
+source flow/decap_rows.tcl
 report_scenes $report_dir/fix_${mode}_after.txt
 set wireless [lmap net [wireless_nets] {$net getName}]
 unroute_nets_of [changed_cells $snapshot]

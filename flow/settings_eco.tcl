@@ -56,6 +56,9 @@ set repair(eco_port_skew_ports) {
 # brought under this bound by buffers on its clock pin, leaving room for
 # the route
 set repair(eco_macro_lead_ns)      1.35
+# and one under this bound gets its tap moved up the tree; the routed
+# lead of run 61's banks 1 and 2 came out 0.2 ns under the ECO's estimate
+set repair(eco_macro_lead_min_ns)  1.0
 
 # eco_tap adds delay to the TAP only while it is more than this ahead of
 # the chain registers' mean in shift (sign-off allows 1.5 ns, 3% of
