@@ -47,6 +47,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Hard placement blockages (the channel mouths) count as occupied
+set blocked [dict create]
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    foreach row $rows {
+        lassign $row y
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            dict lappend spans $y [list [$box xMin] [$box xMax]]
+            dict lappend blocked $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
 # Rows cut by macros share their y, so cells are counted by x as well
 proc span_width {spans y x0 x1} {
     set width 0
@@ -124,13 +140,24 @@ proc fill_row {y x0 x1 orient need placed spread} {
 # A row without room for its share gets the rest at even steps over its
 # cells, held FIRM so that legalization moves the logic aside instead.
 proc force_row {y x0 x1 orient need placed} {
-    global masters site_width block added decap_prefix
+    global masters site_width block added decap_prefix blocked
     set master [lindex $masters end]
     set count [expr {int(ceil(double($need - $placed) / [$master getWidth]))}]
     set step [expr {($x1 - $x0) / ($count + 1)}]
     set forced {}
     for {set i 1} {$i <= $count} {incr i} {
         set x [expr {$x0 + (($i * $step) / $site_width) * $site_width}]
+        if {[dict exists $blocked $y]} {
+            foreach span [dict get $blocked $y] {
+                lassign $span a b
+                if {$x + [$master getWidth] > $a && $x < $b} {
+                    set x [expr {$x0 + (($b - $x0 + $site_width - 1) / $site_width) * $site_width}]
+                }
+            }
+        }
+        if {$x + [$master getWidth] > $x1} {
+            continue
+        }
         set inst [odb::dbInst_create $block $master ${decap_prefix}_$added]
         $inst setOrient $orient
         $inst setLocation $x $y
