@@ -43,7 +43,7 @@ SETTINGS := flow/settings.tcl flow/queries.tcl flow/corners.tcl
 SDC      := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pins grid global_place place placed-image ci-flow \
-        check-floorplan check-floorplan-selftest check-port-names check-bist-faults model unit
+        check-floorplan check-floorplan-selftest check-port-names check-remove-buffer-guard check-bist-faults model unit
 
 all: place
 
@@ -139,6 +139,23 @@ check-port-names: global_place
 	WRANGEL_CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/cases/port_net_names.tcl 2>&1 \
 	    | tee $(BUILD)/logs/port_net_names.log
 	@grep -q "^pass: the planted net" $(BUILD)/logs/port_net_names.log
+
+# remove_buffer_cell on the placed design, and the same test failing on a
+# copy of the procedure without its check on the count removed
+check-remove-buffer-guard: global_place
+	@mkdir -p $(BUILD)/logs
+	WRANGEL_CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/cases/remove_buffer_guard.tcl 2>&1 \
+	    | tee $(BUILD)/logs/remove_buffer_guard.log | grep -E '^(guard|remove_buffer_guard):'
+	@grep -q '^remove_buffer_guard: .*, 0 failed$$' $(BUILD)/logs/remove_buffer_guard.log
+	@if WRANGEL_CHECK_DB=$(CHECK_DB) WRANGEL_GUARD_BAD=1 $(OPENROAD) tests/cases/remove_buffer_guard.tcl \
+	        > $(BUILD)/logs/remove_buffer_unguarded.log 2>&1; then \
+	    echo "remove_buffer_guard passed without the count check"; \
+	    exit 1; \
+	fi
+	@grep -E '^(guard|remove_buffer_guard):' $(BUILD)/logs/remove_buffer_unguarded.log
+	@grep -q '^guard: strip FAIL' $(BUILD)/logs/remove_buffer_unguarded.log \
+	    || { echo "remove_buffer_guard missed the removal of every buffer"; exit 1; }
+	@echo "remove_buffer_guard failed without the count check, as it must"
 
 # Memory BIST through the TAP, fault-free and with a stuck read bit on a
 # bank, the descriptor and the template SRAM, on the RTL and the synthesized
