@@ -37,28 +37,37 @@ set west_edge [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
 set mouths 0
 foreach lower $macro_boxes {
     foreach upper $macro_boxes {
-        lassign $lower x0 - - top
+        lassign $lower x0 - x_end top
         lassign $upper x1 bottom
-        if {$x0 != $west_edge || $x1 != $west_edge || $bottom <= $top
-            || $bottom - $top < 0.9 * $floorplan(channel)} {
+        if {$x0 != $x1 || $bottom <= $top || $bottom - $top < 0.9 * $floorplan(channel)} {
             continue
         }
         set nearer 0
         foreach other $macro_boxes {
             lassign $other x2 y2 - y3
-            if {$x2 == $west_edge && $y2 >= $top && $y3 <= $bottom} {
+            if {$x2 == $x0 && $y2 >= $top && $y3 <= $bottom} {
                 set nearer 1
             }
         }
-        if {!$nearer} {
-            create_blockage -region [list $x0 $top [expr {$x0 + $place(mouth_keepout)}] $bottom]
-            puts [format "Channel mouth kept free: x %.2f to %.2f, y %.2f to %.2f um" \
-                $x0 [expr {$x0 + $place(mouth_keepout)}] $top $bottom]
-            incr mouths
+        if {$nearer} {
+            continue
         }
+        set band_start $x0
+        if {$x0 == $west_edge} {
+            set band_start [expr {$x0 + $place(mouth_keepout)}]
+            create_blockage -region [list $x0 $top $band_start $bottom]
+            puts [format "Channel mouth kept free: x %.2f to %.2f, y %.2f to %.2f um" \
+                $x0 $band_start $top $bottom]
+        }
+        set low  [expr {$top + $place(channel_band)}]
+        set high [expr {$bottom - $place(channel_band)}]
+        create_blockage -region [list $band_start $low $x_end $high]
+        puts [format "Channel middle kept free: x %.2f to %.2f, y %.2f to %.2f um" \
+            $band_start $x_end $low $high]
+        incr mouths
     }
 }
-puts "Channel mouths kept free: $mouths"
+puts "Channels kept free in their mouths and middles: $mouths"
 
 # Routability-driven, with the routing layers and adjustments of global
 # routing: the channel between banks 1 and 2 overflowed at its west mouth

@@ -235,8 +235,12 @@ set place(padding)           1
 # Cells are kept out of the first stretch of each channel between facing
 # SRAMs of the west column, whose Metal3 and Metal5 tracks carry the
 # channel's through routes (run 66: 382 tracks of overflow in the west
-# 170 um of the channel between banks 1 and 2)
+# 170 um of the channel between banks 1 and 2), and out of the middle of
+# every channel, leaving a band along each SRAM edge for its bank port.
+# The merge buffers then stay in the west zone (run 67: 2,000 cells in the
+# channel between banks 1 and 2, 366 nets from the west into it)
 set place(mouth_keepout)     150.0
+set place(channel_band)      40.0
 set place(report_paths)      20
 
 # The SRAM clock pins are tapped ahead of the flops by the clock tree. With
