@@ -23,10 +23,12 @@ if {![info exists decap_force]} {
 # ============================================================================
 
 set site_width 0
+set row_height 0
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
     lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
 }
 
@@ -56,7 +58,7 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     foreach row $rows {
         lassign $row y
-        if {$y >= [$box yMin] && $y < [$box yMax]} {
+        if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
             dict lappend spans $y [list [$box xMin] [$box xMax]]
             dict lappend blocked $y [list [$box xMin] [$box xMax]]
         }
