@@ -82,6 +82,15 @@ foreach {layer adjustment} $route(adjustment) {
 global_placement -timing_driven -routability_driven -density $place(density) \
     -pad_left $place(padding) -pad_right $place(padding)
 
+# The channel blockages hold only for global placement. The tree's
+# buffers at the die's centre then stand in the middle of the channel
+# between banks 1 and 2, as before (run 69 kept them: its trunk buffers
+# went to the band at bank 2's pin edge, and their global routes ran up
+# to 2,124 um against 382 um in run 65).
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Buffers kept from the timing-driven passes need their supplies
 global_connect
 
