@@ -18,7 +18,9 @@ table in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The RTL at head carries the mends of five crossing and reset faults
-(63e4d89) and of the lost requests after a second AHB reset (fa82d8b):
+(63e4d89), of the lost requests after a second AHB reset (fa82d8b) and
+of the template hold (5ab5a09), and the freeze applied inside the merge
+buffers (1e06b49):
 
 - crossing data kept through an AHB reset;
 - no issue while a synchronized command is on its way to the scheduler;
@@ -30,14 +32,26 @@ The RTL at head carries the mends of five crossing and reset faults
 - a command or template write that the core has synchronized is taken
   at once and, while the one before it is still in service, waits in an
   owed level that keeps COMMAND_BUSY or TEMPLATE_BUSY high through any
-  AHB reset (plan Section 8.2).
+  AHB reset (plan Section 8.2);
+- no segment is issued from the cycle in which the core has synchronized
+  a template write until the write enters the write buffer (plan
+  Section 5.6), so a write held in the owed level also holds back the
+  segments of its template;
+- each merge buffer takes the beat's valid bits as they are and applies
+  the freeze only to its entry clock enables, fresh flags and
+  allocation count (plan Section 6.1), so that the free counts no longer
+  lie ahead of its compares. scripts/check_merge_freeze.sh runs it in
+  lockstep with the buffer of 0b9ab54 fed frozen valid bits, and every
+  register is equal at 4, 6 and 8 entries.
 
-The bench (with a test of each of the first three faults and of both
-cases of the last), coverage and mutants pass on it through `signoff`
-(55029d3: 17 of 17 bench items, survivors 9, 18, 93, 97 and 103, plan
-Section 12.5). So do the own checks of the fourth and fifth faults
-(scripts/check_tap_status.sh, scripts/check_template_reset.sh). Each
-test and check was seen to fail on the RTL before its mend.
+The bench (with a test of each of the first three faults, of both
+cases of the lost requests and of the template hold), coverage and
+mutants pass on it through `signoff` (c36cff5: 17 of 17 bench items,
+survivors 9, 18, 93, 97 and 103, plan Section 12.5). So do the own
+checks of the fourth and fifth faults (scripts/check_tap_status.sh,
+scripts/check_template_reset.sh) and the lockstep check of the merge
+buffer. Each test and check was seen to fail on the RTL before its
+mend, or on a planted fault for the lockstep check.
 
 Head's RTL has no signed-off layout. Release 1.3 (run 48, ce36bb4's RTL)
 is still the last signed-off one. The layouts since
@@ -302,7 +316,12 @@ global-route stage listing flow/eco_post_procs.tcl among its inputs
 (39ce8ee); the launch advance removing buffers through the guarded
 removal; single-load buffer chains taken out after each setup repair
 and the closing ECO (1a2fe32, 2ea7a25), which took run 61's database
-through every sign-off check but rebuilt and record (run 61f).
+through every sign-off check but rebuilt and record (run 61f); the
+template hold on issue while a write is on its way to the write buffer
+(5ab5a09), with a bench test that fails before it (c36cff5); the freeze
+applied inside the merge buffers (1e06b49), with a lockstep check
+against the earlier buffer and its planted fault (a612a27); a self-test
+of remove_buffer_cell that fails without its count check (155f78f).
 
 Open:
 
@@ -321,22 +340,21 @@ Open:
   Release 1.3 and every figure in Table 1 are of ce36bb4's RTL.
 - The own targets that run 61f missed: the decap share in three row
   segments (0.0%), core_clk register skew and the SRAM clock leads of
-  banks 1 and 2. Which stage cut the leads and emptied the segments was
-  not looked into; run 48 met all three.
+  banks 1 and 2. A trace of run 61's stage databases found the causes:
+  the ECO's clock-pin slew repair put a buffer before the clock pins of
+  banks 1 and 2 (0.4 to 0.5 ns later), and the three rows first took
+  cells (a diode, two hold cells) after the last decap top-up. 9e93bb9
+  moves an SRAM's tap up the tree under a lead of 1.0 ns in the ECO and
+  tops up decap in the closing ECO; both were tried on run 61's
+  databases only (five taps moved on its ECO database, 63 decap cells
+  on its closing-ECO database, the three rows among them), not in a
+  layout run. The core_clk skew causes (estimate against extraction on
+  moved branches, the skew step's fallback removal) are not mended.
 - core_clk register skew and the launch advance pull against each
   other: run 61's second last-stage session ended at 0.899 ns on its
   estimate (target 0.43 ns). Registers that the advance moved early
   have no setup room for more delay, and bank 5's bank-port registers
   are late with no balance buffer above them.
-- Plan Section 5.6 and interface Table 2 say that no segment that uses
-  a template is issued while a write to it is pending. The scheduler
-  compares a segment's template only with the word in the write
-  buffer, so a word that the core has taken and holds in the owed level
-  behind another does not hold back the segments of its template. A
-  probe of the bench found a segment so issued and rendered with the
-  old word. The RTL before fa82d8b did the same with a request waiting
-  in the synchronizer. The fix (the owed word's template into the
-  scheduler's hold) is not made.
 - After `remove_buffers`, the timer's worst slack of a scene is stale:
   the closing ECO's report on run 61 read -11.488 ns where
   `report_checks` read +0.03 ns. The chain removal's keep rule reads
@@ -344,9 +362,6 @@ Open:
   its tests only the gain at the buffer's load is known to hold. The
   closing ECO's report of that point (`fix_func_chains.txt`) carries
   the same error.
-- 881bdb5's guard (more than one cell removed stops the stage), now in
-  remove_buffer_cell, has run through runs 61 to 63 but has not been
-  seen to fail on a bad input.
 - The launch advance at global route keeps each output's hold search
   while the output's own hold slack is unchanged; a func path that
   changes under an unchanged scan-path minimum is not searched again
@@ -397,8 +412,6 @@ Open:
   ns estimated setup at global route. Run 37 started at -0.187 ns, and
   runs 38 to 40 and 48 keep its route. The closure issue asks for
   +0.1 ns.
-- The RTL retime of the allocation path was not started; setup does not
-  need it.
 - The ECO route's detailed route still takes 18 iterations and four
   antenna rounds (1,815 s at 14 threads in run 40), not the few
   iterations that the closure issue asks for. The comment in
