@@ -77,6 +77,11 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 63    1a2fe32 (50) global route     -0.956   -312.1   -0.019   -          -     -           -
 64    719677d (51) global route     -0.723   -189.9   -0.004   0          -     -           -
 65    9716afa (52) global route     -0.723   -189.9   -0.004   0          -     -           -
+66    5ab5a09 (53) global route     -5.012   -1967    -2.274   382        -     -           -
+67    9e93bb9 (54) global route     -6.355   -1346    -2.531   28         -     -           -
+68    scratch (55) global route     -        -        -        120        -     -           -
+69    043aa66 (56) global route     -1.010   -113.2   -        0          -     -           -
+70    dc33e52 (57) global route     -0.466   -62.7    -        0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -251,3 +256,22 @@ overflow was not kept (the next run's log replaced it).
 from the placement repair on.
 (52) ``make global_route THREADS=12`` in the same clone at the commit,
 the global-route stage alone; equal to run 64's figures.
+(53) ``make global_route THREADS=8`` in a fresh clone of the commit, the
+RTL with the freeze inside the merge buffers. The first global route
+stopped with 382 tracks of overflow; the timing is that of the same
+stage run again on the same placement with the overflow allowed, after
+its first global route, and that run was stopped. Recorded in
+r66_channel_keepout.rst.
+(54) ``make global_route THREADS=8`` in a fresh clone of the commit
+(the channel mouths kept free), decap at 25f5e94. The first global route
+stopped with 28 tracks of overflow; timing as in (53).
+(55) Run 67 with the Metal3 adjustment at 0 instead of 0.05 (not
+committed), ``THREADS=6``, from global placement on; stopped at its
+first global route. Placement came out otherwise.
+(56) ``make global_route THREADS=8`` in a fresh clone of 6b4156b (the
+channel middles kept free as well), decap at the commit. Timing is the
+stage's setup repair, from its log; stopped after it.
+(57) ``make global_route THREADS=7`` in a fresh clone of the commit (the
+blockages for global placement only), from global placement on.
+Timing is the stage's setup repair, from its log. Its hold repair had
+not ended 35 minutes after it began, when this row was written.

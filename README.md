@@ -99,6 +99,22 @@ runs/r61_closing_eco.rst):
   ns, no overflow), still too far from met to route. `free_count[25]`
   still launches the worst path, clocked at 4.450 ns. Run 65 (9716afa)
   made the second advance's hold search afresh and ended the same.
+- Runs 66 to 70 (runs/r66_channel_keepout.rst) laid out the RTL with
+  the freeze inside the merge buffers. Its placement repair ended at
+  -0.165 to -0.238 ns (runs 62 to 65: -0.73 to -1.24 ns), but the
+  placer packed merge logic into the mouth of the channel between banks
+  1 and 2, and the first global route overflowed by 382 tracks (run 66).
+  Placement blockages that keep the channels' mouths and middles free
+  during global placement (6b4156b, dc33e52) gave a global route with
+  no overflow (runs 69 and 70). Run 70's setup repair at the global
+  route ended at -0.466 ns (TNS -62.7 ns), with bank 0's
+  read-modify-write worst and the allocation path no longer among the
+  worst. Its hold repair had not ended when this was written. The congestion map of run 70's placement
+  (runs/r70_congestion_map.png) shows the 40 um gap between the SRAM
+  columns full: it is the only vertical way through the middle of the
+  die, and bank 5's merge logic, placed above the east column, reaches
+  its port and the corridor through it or round the west column. None
+  of these runs was routed.
 
 Everything below about run 48 is the layout of ce36bb4's RTL, the last
 signed-off one. runs/signoff.csv, doc/checklist.rst, views/ and the
@@ -325,18 +341,21 @@ of remove_buffer_cell that fails without its count check (155f78f).
 
 Open:
 
-- **Layout and sign-off of head's RTL.** No layout of fa82d8b's RTL
-  has been routed. Run 64 (719677d) ended the global-route stage at
-  -0.723 ns and was not routed; its build is kept outside the
-  repository. The allocation path (free_count to the merge entries) is
-  worst, its launching registers clocked up to 0.75 ns after the
-  entries behind balance buffers that the advance did not take out. On
-  run 64's database the three nearest `free_count[25]` have 0.294 ns
-  of room as the advance computes it on the placement estimate, yet the
-  second advance did not take them. Run 65 (9716afa) made its hold
-  search afresh and ended the same (-0.723 ns), so the cause lies
-  elsewhere, perhaps in which launchers the stage's own parasitics
-  give; it was not found.
+- **Layout and sign-off of head's RTL.** No layout of head's RTL has
+  been routed. With the freeze inside the merge buffers the allocation
+  path is no longer the worst, but the placement now needs the channel
+  blockages (6b4156b, dc33e52) to route globally, and run 70's
+  global-route stage reached -0.466 ns after its setup repair (bank 0's
+  read-modify-write), short of the margin at which this flow starts a
+  detailed route. Runs 66 to 70 point at the vertical routes through
+  the middle of the die: the 40 um gap between the SRAM columns is the
+  only way, it reads full on run 70's congestion map, and bank 5's
+  merge logic stands above the east column, away from its port's
+  corridor. A placement that keeps each east bank's merge logic at its
+  own corridor (the combinational cells carry no hierarchy after
+  synthesis, so a fence would hold only the registers), or a wider gap
+  between the columns, has not been tried. Run 70's build is kept
+  outside the repository.
   Release 1.3 and every figure in Table 1 are of ce36bb4's RTL.
 - The own targets that run 61f missed: the decap share in three row
   segments (0.0%), core_clk register skew and the SRAM clock leads of
@@ -428,6 +447,24 @@ Open:
   at e8ba7d2 and runs/r47_post_balance.diff at 697ea46 (each checked
   with `git apply --check`).
 - Saturation at 32,767 is covered by the unit test only.
+- scripts/check_merge_freeze.sh compares the two merge buffers on random
+  beats (six runs of 200,000 cycles); it is a simulation, not a proof of
+  equivalence. Its beats freeze more often than the bench's.
+- The template hold's bench test (`template_owed_holds_issue`) makes the
+  segments eligible 16 to 200 core cycles after the post, so the window
+  between the end of the post and the core's synchronized request is
+  not exercised; the RTL holds issue only from that request. The count
+  of segments issued while the write waits is printed, not checked.
+  test=resets now ends at about 1.38 ms against its 1.5 ms watchdog.
+- The self-test of remove_buffer_cell runs on the global-placement
+  database, which has no clock tree and no wires. With this OpenROAD
+  the escaped tree-cell name of run 60 is found as one cell, so that
+  case only shows the name removed as one cell; the names that match no
+  cell or several are made up, and the strip case uses a stub around
+  remove_buffers.
+- decap_rows.tcl counts antenna diodes as cells of a row (9e93bb9), as
+  the layout check does; whether a diode should ask for decap was not
+  decided from the kit's rules.
 
 ## Tools
 
