@@ -481,10 +481,11 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs the bench, coverage and mutants through `signoff`, the unit
-test of the merge buffer and bank port, the TAP status and template
-reset checks with their planted faults, the flow through global
-placement with its checks, the floorplan checks and their self-test,
-the port-name check of the netlist view, the BIST fault check and its
+test of the merge buffer and bank port, the lockstep check of the
+merge buffer's freeze, the TAP status and template reset checks with
+their planted faults, the flow through global placement with its
+checks, the floorplan checks and their self-test, the port-name check
+of the netlist view, the self-test of remove_buffer_cell, the BIST fault check and its
 self-test, the checklist and IR report self-tests, and the early
 sign-off on the placed database.
 
@@ -500,6 +501,8 @@ sign-off on the placed database.
 | `make signoff` | the whole sign-off with `--record` and the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `make unit` | merge buffer and bank port unit test, and its planted fault |
+| `scripts/check_merge_freeze.sh` | merge buffer in lockstep with the gated-valid form of 0b9ab54 (tests/cases/merge_buffer_gated_valid.sv, written by scripts/merge_reference.sh); `--bad` must fail |
+| `make check-remove-buffer-guard` | remove_buffer_cell on the placed design, and the same test failing without its count check |
 | `make check-tap-status` | BIST status word through the TAP under skewed bit arrivals: every capture the old or the new word |
 | `make check-tap-status-selftest` | the same check on tests/cases/tap_status_per_bit.patch, which must fail |
 | `make check-template-reset` | template SRAM inputs and contents under core resets swept across a template write |
