@@ -118,8 +118,10 @@ The setup repair's worst path was bank 0's read-modify-write
 (``A_DIN[8]``), and the allocation path was no longer among the worst.
 The chain step then took out 106 buffers and the second launch advance
 two. The hold repair started at -1.224 ns (bank 7's ``A_WEN``; run 65's
-started at -1.417 ns) and had not ended 35 minutes later, when the
-record was written.
+started at -1.417 ns) and was stopped unfinished 85 minutes later, so
+the stage wrote no database. For the first 40 of those minutes the
+global-route sessions of runs 66 (with the overflow allowed) and 69,
+which had been meant to stop, still ran beside it.
 
 The congestion map of run 70's placement (``make congestion-map`` with
 WRANGEL_CONGESTION_DB on the decap database, 4 threads) is

@@ -273,5 +273,6 @@ channel middles kept free as well), decap at the commit. Timing is the
 stage's setup repair, from its log; stopped after it.
 (57) ``make global_route THREADS=7`` in a fresh clone of the commit (the
 blockages for global placement only), from global placement on.
-Timing is the stage's setup repair, from its log. Its hold repair had
-not ended 35 minutes after it began, when this row was written.
+Timing is the stage's setup repair, from its log. Its hold repair was
+stopped unfinished after 85 minutes. Until 19:55 two runs left over
+from runs 66 and 69 shared the machine with it.

@@ -109,7 +109,7 @@ runs/r61_closing_eco.rst):
   no overflow (runs 69 and 70). Run 70's setup repair at the global
   route ended at -0.466 ns (TNS -62.7 ns), with bank 0's
   read-modify-write worst and the allocation path no longer among the
-  worst. Its hold repair had not ended when this was written. The congestion map of run 70's placement
+  worst. Its hold repair was stopped unfinished after 85 minutes. The congestion map of run 70's placement
   (runs/r70_congestion_map.png) shows the 40 um gap between the SRAM
   columns full: it is the only vertical way through the middle of the
   die, and bank 5's merge logic, placed above the east column, reaches
