@@ -537,7 +537,10 @@ Specification*). It is taken only while the core is idle: every ring and
 head empty, nothing in flight, the pipeline empty, no readout pending or
 running, no template write pending and the reset clear done. Otherwise
 it is refused and the refusal is shown in the BIST status. A start that
-arrives during a run is decided by the same rule when the run ends. A
+arrives during a run is decided by the same rule when the run ends. The
+controller keeps a start from the cycle it has synchronized its request
+until that decision, so a TAP reset that returns the request low in the
+meantime does not cancel it; the acknowledge is then not given. A
 template write posted during a run is written after it, and it still
 counts as pending at that decision. The west ports are not ready during
 a run. At its end the ring pointers, heads,

@@ -51,6 +51,8 @@ module mbist_controller (
     logic       request;
     logic [1:0] sync_filled;
     logic       request_armed;
+    logic       request_new;
+    logic       start_kept;
     logic       start_seen;
     logic       decide;
 
@@ -76,8 +78,22 @@ module mbist_controller (
         end
     end
 
-    assign start_seen = (state == StateIdle) & request & request_armed & ~bist_start_ack;
-    assign decide     = (state == StateArm) & (wait_count == ArmLast);
+    // A start is kept from the cycle its request is synchronized until it is
+    // decided, whatever the request does after: a TAP reset during a run, or
+    // during an arm or finish window, returns the request low, and the start
+    // is still decided when the controller is next idle. The acknowledge is
+    // given at the decision only while the request is still high.
+    assign request_new = request & request_armed & ~bist_start_ack;
+    assign start_seen  = (state == StateIdle) & (request_new | start_kept);
+    assign decide      = (state == StateArm) & (wait_count == ArmLast);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_kept <= 1'b0;
+        end else begin
+            start_kept <= (start_kept | request_new) & ~decide;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Run control
