@@ -183,11 +183,12 @@ when the core holds the values that the registers read. A new
 the next segment issued into its plane.
 
 ``COMMAND_BUSY`` stays high until the readout of the command has sent
-its last word. After an AHB reset ``COMMAND_BUSY`` reads 0 even while
-the core finishes a readout begun before it, and a command accepted
-then is served when that readout ends. A command accepted before the
-reset that was still waiting for such a readout is served too, and
-``COMMAND_BUSY`` then reads 1 until that readout has ended. No segment is issued later than
+its last word. After an AHB reset ``COMMAND_BUSY`` reads 0 while the
+core finishes a command accepted before it, and a command accepted then
+is served after that one. Such a command waits in the core, and if a
+further AHB reset comes while it waits, ``COMMAND_BUSY`` reads 1 after
+that reset until the readout of the earlier command has ended. No
+segment is issued later than
 3 HCLK plus 8 core cycles after an accepted ``COMMAND`` write before its
 readout. ``TEMPLATE_BUSY`` stays high until the word is written into the
 template SRAM, which can take as long as the segments in flight that
