@@ -2173,6 +2173,9 @@ module wrangel_ras_tb;
         push(make_desc(0, 600, 1, 1'b1, 2, 2, 1'b1));
         wait_idle(3000);
         command_and_wait(2);
+
+        // a start synchronized during a run, then a TAP reset
+        bist_start_kept_through_tap_reset();
     endtask
 
     // A TMPL_DATA_HI write lands at a set delay after the BIST start enters
@@ -2221,6 +2224,117 @@ module wrangel_ras_tb;
         model.bist_end();
         if (late) model.write_template(address, word);
         wait_status(TEMPLATE_BUSY, 32'h0, 200, "template write after the BIST run");
+    endtask
+
+    // A second start enters Update-DR during a run, TCK stops 12 cycles
+    // later, and a TAP reset well after that returns the request low. The
+    // core has synchronized the start, so it is decided at the end of the
+    // run and, with the core idle, a second run follows.
+    task automatic bist_start_kept_through_tap_reset();
+        logic [31:0] unused;
+        logic [15:0] bist;
+        int          start_gap;
+        int          reset_gap;
+        int          reset_length;
+        longint      update_cycle;
+        longint      stop_cycle;
+        longint      low_begin [$];
+        longint      low_end [$];
+        longint      first_length;
+        longint      second_length;
+        bit          watching;
+        bit          ports_low;
+        bit          second_run;
+
+        start_gap    = $urandom_range(2950, 100);
+        reset_gap    = $urandom_range(600, 60);
+        reset_length = $urandom_range(50, 5);
+
+        // idle core, channel 0 only, no segment counts
+        for (int p = 0; p < PLANES; p++) reg_write(seg_count_reg(p), 32'h0);
+        set_enables(4'h1);
+        wait_idle(3000);
+
+        watching  = 1'b1;
+        ports_low = 1'b0;
+        fork
+            // stretches with both west ports not ready
+            while (watching) begin
+                @(posedge core_clk);
+                #(CORE_DRIVE);
+                if (!ports_low && !desc_ready && !sample_ready) begin
+                    ports_low = 1'b1;
+                    low_begin.push_back(cycle);
+                end else if (ports_low && (desc_ready || sample_ready)) begin
+                    ports_low = 1'b0;
+                    low_end.push_back(cycle);
+                end
+            end
+
+            begin
+                // first run
+                bist_start();
+                `WAIT_CORE(low_begin.size() > 0, 200, "the first BIST run")
+
+                // second start, then TCK stops
+                `WAIT_CORE(cycle >= low_begin[0] + start_gap, 3000, "the second BIST start")
+                fork
+                    tap_dr(1, 32'h1, unused);
+                    begin
+                        wait (tap_state == UPD_DR);
+                        update_cycle = cycle;
+                    end
+                join
+                tap_idle(11);
+                @(negedge tap_tck);
+                force tap_tck = 1'b0;
+                stop_cycle = cycle;
+
+                // The agent does not see a reset while TCK is stopped, so
+                // its state follows the TAP into Test-Logic-Reset here
+                wait_cycles(reset_gap);
+                #(core_period * 0.37);
+                test_rst_n = 1'b0;
+                tap_state  = TLR;
+                wait_cycles(reset_length);
+                #(core_period * 0.37);
+                test_rst_n = 1'b1;
+
+                // end of the first run, then the second
+                `WAIT_CORE(low_end.size() > 0, 6000, "the end of the first BIST run")
+                repeat (200) if (low_begin.size() < 2) @(posedge core_clk);
+                second_run = (low_begin.size() > 1);
+                if (second_run) `WAIT_CORE(low_end.size() > 1, 6000, "the end of the second BIST run")
+                watching = 1'b0;
+            end
+        join
+
+        // TCK back, BIST status
+        release tap_tck;
+        tap_idle(2);
+        bist_status(bist);
+        model.bist_end();
+
+        // first run whole, second run after it, then done
+        $display("BIST start %0d cycles into a run, TCK stopped %0d cycles later, TAP reset of %0d cycles after %0d more",
+                 update_cycle - low_begin[0], stop_cycle - update_cycle, reset_length, reset_gap);
+        first_length = low_end[0] - low_begin[0];
+        if (first_length < 5120 || first_length > 5200) begin
+            fail($sformatf("west ports not ready for %0d cycles in a BIST run with a TAP reset during it", first_length));
+            return;
+        end
+        if (!second_run) begin
+            fail($sformatf("no BIST run after a start synchronized %0d cycles into a run and a TAP reset %0d cycles after TCK stopped; BIST status %h",
+                           update_cycle - low_begin[0], reset_gap, bist));
+            return;
+        end
+        second_length = low_end[1] - low_begin[1];
+        if (second_length < 5120 || second_length > 5200)
+            fail($sformatf("west ports not ready for %0d cycles in the second BIST run", second_length));
+        if (bist !== BIST_DONE)
+            fail($sformatf("BIST status %h after the second run", bist));
+        $display("BIST runs of %0d and %0d cycles, %0d cycles apart", first_length, second_length,
+                 low_begin[1] - low_end[0]);
     endtask
 
     // ========================================================================
