@@ -586,7 +586,10 @@ that hold their bank ports, and the channels of the two columns line up,
 so drain requests and readout data run straight east. Table 9 gives the
 first placement, with y from the core's south edge. Rows in the 20 um
 gaps between macros that stand back to back are cut, so that those gaps
-hold no site.
+hold no site. Column B stands against the east edge and column A 120 um
+west of it. That gap holds no row either, because it is the only
+vertical routing through the middle of the die between the channels and
+the area north of column B.
 
 Table 9. Macro placement.
 

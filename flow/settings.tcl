@@ -128,7 +128,7 @@ set floorplan(die_size)      {2502.24 1674.54}
 # and backs that meet leave a gap with no rows.
 set floorplan(channel)       150.0
 set floorplan(back_gap)      20.0
-set floorplan(column_gap)    40.0
+set floorplan(column_gap)    120.0
 set floorplan(column_a) {
     {{^u_desc_ram\.}    MX}
     {{^g_bank\[0\]\.}   R0}
@@ -148,7 +148,7 @@ set floorplan(column_b) {
 # narrower than the minimum, such as those between the two columns, are
 # removed because no strap reaches them.
 set floorplan(macro_halo)    {4.8 3.78}
-set floorplan(row_min_width) 50.0
+set floorplan(row_min_width) 115.0
 
 # Routing tracks match the cell grid, not the kit's defaults
 set floorplan(track_x)       0.48
