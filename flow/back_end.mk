@@ -5,7 +5,7 @@
 
 BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
 ECO      := flow/settings_eco.tcl
-POST     := flow/settings_post.tcl flow/eco_post_procs.tcl flow/register_skew.tcl flow/chain_buffers.tcl
+POST     := flow/settings_post.tcl flow/eco_post_procs.tcl flow/register_skew.tcl flow/chain_buffers.tcl flow/route_antennas.tcl
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT  := klayout -b -r
 VIEWS    := $(BUILD)/views
@@ -75,7 +75,7 @@ global_route: decap
 
 route: global_route
 	$(call stage,route,$(BUILD)/13_route.odb,\
-	    $(BUILD)/12_global_route.odb flow/detail_route.tcl $(SETTINGS) $(BACK_END),\
+	    $(BUILD)/12_global_route.odb flow/detail_route.tcl flow/route_antennas.tcl $(SETTINGS) $(BACK_END),\
 	    $(OPENROAD) flow/detail_route.tcl)
 
 # Repair on the extracted timing, func first and shift on its result, then
@@ -93,7 +93,7 @@ eco: route
 	    flow/eco_tap.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    $(OPENROAD) flow/eco_tap.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_tap.odb $(BUILD)/13_route.odb flow/eco_route.tcl flow/eco_snapshot.tcl flow/decap_rows.tcl \
+	    $(BUILD)/14_eco_tap.odb $(BUILD)/13_route.odb flow/eco_route.tcl flow/eco_snapshot.tcl flow/decap_rows.tcl flow/route_antennas.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 

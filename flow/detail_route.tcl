@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
+source flow/route_antennas.tcl
 set_thread_count $threads
 
 read_db $checkpoint(groute)
@@ -17,6 +18,6 @@ file mkdir $report_dir
 
 # Metal1 is open to the router for pin access, while global routing starts
 # on Metal2
-detail_route_with_antennas
+route_with_antenna_repair
 
 write_db $checkpoint(route)

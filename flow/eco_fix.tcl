@@ -11,6 +11,7 @@
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
+source flow/route_antennas.tcl
 source flow/settings_eco.tcl
 source flow/settings_post.tcl
 source flow/settings_fix.tcl
@@ -180,5 +181,5 @@ connect_supplies
 # ============================================================================
 
 global_route -end_incremental -congestion_report_file $report_dir/fix_${mode}_congestion.rpt
-detail_route_with_antennas
+route_with_antenna_repair
 write_db [expr {$mode eq "func" ? $checkpoint(fix_func) : $checkpoint(fix)}]

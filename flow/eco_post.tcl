@@ -17,6 +17,7 @@
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
+source flow/route_antennas.tcl
 source flow/settings_eco.tcl
 source flow/settings_post.tcl
 source flow/clock_balance.tcl
@@ -154,5 +155,5 @@ connect_supplies
 # ============================================================================
 
 global_route -end_incremental -congestion_report_file $report_dir/post_${mode}_congestion.rpt
-detail_route_with_antennas
+route_with_antenna_repair
 write_db [expr {$mode eq "func" ? $checkpoint(post_func) : $checkpoint(post)}]

@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
+source flow/route_antennas.tcl
 set_thread_count $threads
 
 read_db $checkpoint(eco_tap)
@@ -196,6 +197,6 @@ connect_supplies
 # Detailed route
 # ============================================================================
 
-detail_route_with_antennas
+route_with_antenna_repair
 write_db $checkpoint(eco)
 write_def [file rootname $checkpoint(eco)].def
