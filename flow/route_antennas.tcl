@@ -64,6 +64,7 @@ proc split_antenna_nets {report_file} {
     }
     global_route -start_incremental
     set count 0
+    set index 0
     dict for {name ratio} $failures {
         set cut [string last / $name]
         set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
@@ -71,7 +72,10 @@ proc split_antenna_nets {report_file} {
             error "Antenna report $report_file: no instance for $name"
         }
         set sink [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-        set net  [$sink getNet]
+        if {$sink eq "NULL" || [$sink getNet] eq "NULL"} {
+            error "Antenna report $report_file: no connected pin $name"
+        }
+        set net [$sink getNet]
         if {[$net getSigType] ne "SIGNAL"} {
             continue
         }
@@ -92,8 +96,12 @@ proc split_antenna_nets {report_file} {
             set fraction [expr {double($piece) / $pieces}]
             set x [expr {round($sink_x + ($driver_x - $sink_x) * $fraction)}]
             set y [expr {round($sink_y + ($driver_y - $sink_y) * $fraction)}]
-            set buffer [odb::dbInst_create $block $master antenna_split_$count]
-            set piece_net [odb::dbNet_create $block antenna_split_net_$count]
+            # Names of earlier rounds are taken
+            while {[$block findInst antenna_split_$index] ne "NULL" || [$block findNet antenna_split_net_$index] ne "NULL"} {
+                incr index
+            }
+            set buffer [odb::dbInst_create $block $master antenna_split_$index]
+            set piece_net [odb::dbNet_create $block antenna_split_net_$index]
             $piece_net setSigType SIGNAL
             $load disconnect
             $load connect $piece_net
@@ -130,13 +138,20 @@ proc route_with_antenna_repair {} {
         if {$violations == 0} {
             break
         }
+        # The routed database is kept for a look at the nets left
         if {$round == $route(antenna_rounds)} {
-            error "$violations nets still break an antenna rule after $round rounds"
+            set kept [file join [file dirname $report_dir] antenna_failed.odb]
+            write_db $kept
+            error "$violations nets still break an antenna rule after $round rounds, database in $kept"
         }
         # Clock and other non-signal nets keep the diode repair
         set split 0
         if {$round >= $route(antenna_split_round)} {
-            set split [split_antenna_nets $report]
+            if {[catch {split_antenna_nets $report} split]} {
+                set kept [file join [file dirname $report_dir] antenna_failed.odb]
+                write_db $kept
+                error "Antenna round $round: $split, database in $kept"
+            }
             puts "Antenna round $round: $split split buffers"
         }
         if {$split == 0} {
