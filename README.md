@@ -18,9 +18,9 @@ table in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The RTL at head carries the mends of five crossing and reset faults
-(63e4d89), of the lost requests after a second AHB reset (fa82d8b) and
-of the template hold (5ab5a09), and the freeze applied inside the merge
-buffers (1e06b49):
+(63e4d89), of the lost requests after a second AHB reset (fa82d8b), of
+the template hold (5ab5a09) and of the lost BIST start (45f0b59), and
+the freeze applied inside the merge buffers (1e06b49):
 
 - crossing data kept through an AHB reset;
 - no issue while a synchronized command is on its way to the scheduler;
@@ -42,12 +42,17 @@ buffers (1e06b49):
   allocation count (plan Section 6.1), so that the free counts no longer
   lie ahead of its compares. scripts/check_merge_freeze.sh runs it in
   lockstep with the buffer of 0b9ab54 fed frozen valid bits, and every
-  register is equal at 4, 6 and 8 entries.
+  register is equal at 4, 6 and 8 entries;
+- the memory BIST controller keeps a start from the cycle in which it
+  has synchronized the request until the start is decided, so a TAP
+  reset during a run no longer cancels a start entered during that run
+  (plan Section 10.2).
 
 The bench (with a test of each of the first three faults, of both
-cases of the lost requests and of the template hold), coverage and
-mutants pass on it through `signoff` (c36cff5: 17 of 17 bench items,
-survivors 9, 18, 93, 97 and 103, plan Section 12.5). So do the own
+cases of the lost requests, of the template hold and of the kept BIST
+start), coverage and mutants pass on it through `signoff` (3b4261a: 17
+of 17 bench items, survivors 9, 18, 93, 97 and 103, plan Section
+12.5). So do the own
 checks of the fourth and fifth faults (scripts/check_tap_status.sh,
 scripts/check_template_reset.sh) and the lockstep check of the merge
 buffer. Each test and check was seen to fail on the RTL before its
@@ -115,6 +120,16 @@ runs/r61_closing_eco.rst):
   die, and bank 5's merge logic, placed above the east column, reaches
   its port and the corridor through it or round the west column. None
   of these runs was routed.
+- Runs 71 and 72 (runs/r71_column_gap.rst) laid out 45f0b59's RTL.
+  b3e34f5 stands the columns 120 um apart, with no rows in the gap
+  beside the SRAMs. At the first global route run 72 read -1.634 ns and
+  hold -0.289 ns, against -2.769 and -0.640 ns for run 71 on the 40 um
+  gap, and its global-route stage ran to its end in 1,036 s at -0.942 ns
+  (TNS -23.4 ns, bank 1's read-modify-write) with hold met. Its route
+  stopped twice in the antenna rounds, on long Metal2 nets to bank 5's
+  port down the gap that the diodes did not protect; 75c97b8 and
+  f7af9c9 split such nets by buffers. The route was run a third time
+  with them.
 
 Everything below about run 48 is the layout of ce36bb4's RTL, the last
 signed-off one. runs/signoff.csv, doc/checklist.rst, views/ and the
@@ -188,6 +203,10 @@ runs/signoff.csv holds run 48's figures. Records:
   the global route, and run 60's route, ECO and last stage.
 - runs/r61_closing_eco.rst: runs 61 to 63, the buffer chains, the
   closing ECO on run 61's database, and the layout of fa82d8b's RTL.
+- runs/r66_channel_keepout.rst: runs 66 to 70, the freeze in the merge
+  buffers and the channel blockages (runs/r70_congestion_map.png).
+- runs/r71_column_gap.rst: runs 71 and 72, the 120 um column gap and
+  the antenna split in the route (runs/r72_congestion_map.png).
 
 - runs/r48_two_session_balance.rst: runs 48 to 51 (the change, the
   step's figures, own checks, worst paths, class table, stage times).
@@ -337,25 +356,26 @@ template hold on issue while a write is on its way to the write buffer
 (5ab5a09), with a bench test that fails before it (c36cff5); the freeze
 applied inside the merge buffers (1e06b49), with a lockstep check
 against the earlier buffer and its planted fault (a612a27); a self-test
-of remove_buffer_cell that fails without its count check (155f78f).
+of remove_buffer_cell that fails without its count check (155f78f); the
+text of COMMAND_BUSY after an AHB reset in interface Section 3
+(c75a7e0); the kept BIST start (45f0b59), with a bench test
+(`bist_start_kept_through_tap_reset`, 3b4261a) that fails on the
+controller of 2da21d2 for seeds 1 to 4 and passes on 45f0b59's.
 
 Open:
 
-- **Layout and sign-off of head's RTL.** No layout of head's RTL has
-  been routed. With the freeze inside the merge buffers the allocation
-  path is no longer the worst, but the placement now needs the channel
-  blockages (6b4156b, dc33e52) to route globally, and run 70's
-  global-route stage reached -0.466 ns after its setup repair (bank 0's
-  read-modify-write), short of the margin at which this flow starts a
-  detailed route. Runs 66 to 70 point at the vertical routes through
-  the middle of the die: the 40 um gap between the SRAM columns is the
-  only way, it reads full on run 70's congestion map, and bank 5's
-  merge logic stands above the east column, away from its port's
-  corridor. A placement that keeps each east bank's merge logic at its
-  own corridor (the combinational cells carry no hierarchy after
-  synthesis, so a fence would hold only the registers), or a wider gap
-  between the columns, has not been tried. Run 70's build is kept
-  outside the repository.
+- **Layout and sign-off of head's RTL** (issues 25, 30 and 36). No
+  layout of head's RTL has been routed. Run 72 (120 um column gap) ends
+  the global-route stage at -0.942 ns with no overflow and hold met;
+  its route is the next step, then the ECO, the last stage, the closing
+  ECO, the views and `make signoff`. Its worst path, bank 1's
+  read-modify-write, spends 3.22 ns in 17 cells spread over 234 um of
+  the SRAM's pin edge. Bank 5's merge logic still stands away from its
+  port, and its nets down the gap were the antenna failures of the
+  route. A placement that keeps each east bank's merge logic at its own
+  corridor (the combinational cells carry no hierarchy after synthesis,
+  so a fence would hold only the registers) has not been tried. Run
+  72's build is kept outside the repository.
   Release 1.3 and every figure in Table 1 are of ce36bb4's RTL.
 - The own targets that run 61f missed: the decap share in three row
   segments (0.0%), core_clk register skew and the SRAM clock leads of
@@ -465,6 +485,23 @@ Open:
 - decap_rows.tcl counts antenna diodes as cells of a row (9e93bb9), as
   the layout check does; whether a diode should ask for decap was not
   decided from the kit's rules.
+- The kept-start bench test stops TCK by forcing the bench's clock low
+  and sets the TAP agent's state to Test-Logic-Reset by hand, since the
+  agent cannot follow a reset without TCK. It bounds each run at 5,120
+  to 5,200 cycles with ready cycles between them, which the plan does
+  not require.
+- flow/route_antennas.tcl (the antenna split) replaces
+  detail_route_with_antennas in the route, the ECO route and the two
+  closing stages. That proc is still defined in flow/back_end_procs.tcl,
+  unused, and the comment on `row_min_width` in flow/settings.tcl still
+  gives the older reason (no strap) for the cut of the gap's rows: both
+  files are inputs of every stage from scan replacement or synthesis
+  on, so they change with the next change that reruns those stages.
+- The split buffers stand on the straight line from the failing gate to
+  the driver's centre and are then legalized; in the column gap, which
+  has no rows beside the SRAMs, the legalizer moved one by 102.9 um.
+  The pieces are sized from the reported ratio, not measured after the
+  route.
 
 ## Tools
 
