@@ -98,11 +98,31 @@ gate of bank 5's readout (ratio 427.3), and the stage stopped with
 round 2's first buffer. f7af9c9 gives each buffer the first free name,
 and the route stage was started a third time at 14 threads.
 
+The third route ran to its end in 5,937 s (its first 25 minutes beside
+a CI run held to three cores). The antenna rounds went 106, 9, 2
+(split, four buffers), 1 (``bank_data[326]`` split, two buffers) and 0
+nets, and the router's last pass left no violation.
+
+================================ ============
+Route of run 72                  Value
+================================ ============
+Router violations                0
+Nets in antenna violation        0
+Split buffers                    6
+Wire length                      3,512,330 um
+Vias                             322,757
+================================ ============
+
+No timing was read on the routed database. The ECO stage was started
+on it and was still running when this record was written.
+
 Not run or not checked
 ======================
 
 - Run 71 stopped at its first global route, so the two floorplans are
   compared there and at the placement repair only.
+- The routed database of run 72 has not been extracted or timed, and no
+  DRC deck has run on it; the router's count is the only DRC figure.
 - The bank 5 nets of the route show that bank 5's merge logic still
   stands far from its port: its increment_q nets run from the gap at
   the height of the channel between banks 6 and 7 down to the one

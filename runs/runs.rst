@@ -83,7 +83,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 69    043aa66 (56) global route     -1.010   -113.2   -        0          -     -           -
 70    dc33e52 (57) global route     -0.466   -62.7    -        0          -     -           -
 71    c75a7e0 (58) global route     -2.769   -518.8   -0.640   0          -     -           -
-72    b3e34f5 (59) global route     -0.942   -23.43   +0.041   0          -     -           -
+72    f7af9c9 (59) detailed route   -0.942   -23.43   +0.041   0          0     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -282,5 +282,7 @@ from runs 66 and 69 shared the machine with it.
 RTL of 45f0b59, the 40 um gap), beside run 72; stopped after its first
 global route, whose figures these are. Recorded in r71_column_gap.rst.
 (59) ``make global_route THREADS=6`` in a fresh clone of c75a7e0 with
-the 120 um gap of the commit. Timing is the stage's final report. The
-route stage (75c97b8, f7af9c9) is recorded in r71_column_gap.rst.
+the 120 um gap of b3e34f5, then ``make route THREADS=14`` at the commit.
+Timing is the global-route stage's final report; the routed database
+was not timed. DRC is the router's count. Recorded in
+r71_column_gap.rst.

@@ -128,8 +128,10 @@ runs/r61_closing_eco.rst):
   (TNS -23.4 ns, bank 1's read-modify-write) with hold met. Its route
   stopped twice in the antenna rounds, on long Metal2 nets to bank 5's
   port down the gap that the diodes did not protect; 75c97b8 and
-  f7af9c9 split such nets by buffers. The route was run a third time
-  with them.
+  f7af9c9 split such nets by buffers, and with them the third route
+  ended with no router violation and no antenna violation (six split
+  buffers, 5,937 s at 14 threads). The routed database has not been
+  timed.
 
 Everything below about run 48 is the layout of ce36bb4's RTL, the last
 signed-off one. runs/signoff.csv, doc/checklist.rst, views/ and the
@@ -364,11 +366,12 @@ controller of 2da21d2 for seeds 1 to 4 and passes on 45f0b59's.
 
 Open:
 
-- **Layout and sign-off of head's RTL** (issues 25, 30 and 36). No
-  layout of head's RTL has been routed. Run 72 (120 um column gap) ends
-  the global-route stage at -0.942 ns with no overflow and hold met;
-  its route is the next step, then the ECO, the last stage, the closing
-  ECO, the views and `make signoff`. Its worst path, bank 1's
+- **Layout and sign-off of head's RTL** (issues 25, 30 and 36). Run 72
+  (120 um column gap, f7af9c9) is routed with no router or antenna
+  violation, from a global-route stage that ended at -0.942 ns with no
+  overflow and hold met. The ECO, the last stage, the closing ECO, the
+  views and `make signoff` are still to run on it, and no timing has
+  been read on the route. Its worst path, bank 1's
   read-modify-write, spends 3.22 ns in 17 cells spread over 234 um of
   the SRAM's pin edge. Bank 5's merge logic still stands away from its
   port, and its nets down the gap were the antenna failures of the
