@@ -39,7 +39,12 @@ Rows that cross the gap in the channels, and north of column B, stay.
 
 ``make global_route THREADS=6`` in a fresh clone of c75a7e0 with the
 change. The stage ran to its end in 1,036 s, its hold repair in a few
-minutes (126 buffers), where run 70's stopped unfinished after 85.
+minutes (126 buffers), where run 70's stopped unfinished after 85. The
+``make`` above the stage was stopped by mistake (with run 71's) while
+its OpenROAD session ran on. That session ended normally and wrote the
+database, and the stage's record was then written by hand with
+``flow/stale.tcl record`` on the same inputs, its time taken from the
+file dates.
 
 ======================== ======== ========= ======== ======== ==========
 Point of the stage       WNS (ns) TNS (ns)  Hold     Run 71   Run 70
