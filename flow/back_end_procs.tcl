@@ -214,38 +214,3 @@ proc misnamed_port_nets {block} {
     }
     return $misnamed
 }
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-# Detailed route, then rounds of antenna diodes until none is left, each
-# of which costs another pass of the router over the changed nets. The
-# check follows every route, since the last round's route can leave a
-# net over the ratio (run 12: net19902 at 213.75 against 200 after the
-# third round, seen only by sign-off).
-proc detail_route_with_antennas {} {
-    global route report_dir
-    set_routing_layers -signal Metal1-$route(max_layer)
-    detailed_route \
-        -droute_end_iter $route(droute_passes) \
-        -output_drc $report_dir/route_drc.rpt \
-        -verbose 1
-    for {set round 0} {1} {incr round} {
-        set violations [check_antennas -report_file $report_dir/antenna_$round.rpt]
-        puts "Antenna round $round: $violations nets in violation"
-        if {$violations == 0} {
-            break
-        }
-        if {$round == $route(antenna_rounds)} {
-            error "$violations nets still break an antenna rule after $round rounds"
-        }
-        repair_antennas $route(antenna_cell) -iterations $route(antenna_iterations) \
-            -ratio_margin $route(antenna_margin)
-        connect_supplies
-        detailed_route \
-            -droute_end_iter $route(droute_passes) \
-            -output_drc $report_dir/route_drc.rpt \
-            -verbose 1
-    }
-}

@@ -145,8 +145,9 @@ set floorplan(column_b) {
 }
 
 # Placement keep-out around each macro, also the row cut. Row pieces
-# narrower than the minimum, such as those between the two columns, are
-# removed because no strap reaches them.
+# narrower than the minimum are removed: those in the 120 um gap between
+# the two columns (110 um wide) are cut so that the gap holds no cells
+# and stays free for the vertical routes between the channels.
 set floorplan(macro_halo)    {4.8 3.78}
 set floorplan(row_min_width) 115.0
 
