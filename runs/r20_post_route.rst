@@ -246,8 +246,7 @@ Not done
 
 - Setup stays open: the same-cycle read-modify-write of the bank SRAMs
   misses by 0.03 to 0.34 ns after every repair that the routed database
-  allows. The RTL retime of the allocation path that the closure issue
-  asks for, and any change to the read-modify-write, were not started.
+  allows. The RTL retime of the allocation path that was then planned, and any change to the read-modify-write, were not started.
 - ``eco_post`` in one pass (run 30) does not reach what three sessions
   reached (run 29), and the 0.35 ns between its estimate and sign-off
   was not traced.

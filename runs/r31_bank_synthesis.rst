@@ -58,7 +58,7 @@ Global route
 Run 32 at global route, after its repair (flow estimate on the global
 routes): setup -0.229 ns (TNS -4.18 ns), hold +0.065 ns slow and
 +0.019 ns fast, overflow 0. Before its repair it read -1.946 ns. The
-closure issue asks for +0.1 ns before detailed routing; the route was
+margin then set for starting detailed routing was +0.1 ns; the route was
 started at -0.229 ns because no further run fitted the session, and
 this is a deviation from that rule.
 
@@ -207,8 +207,8 @@ Not done
 - core_clk skew: not traced to the repair that widened it.
 - ``eco_post``'s second func session and its shift session crash in the
   incremental global route; the cause in ``renew_nets`` was not found.
-- The route started at -0.229 ns at global route, not at the +0.1 ns the
-  closure issue asks for.
+- The route started at -0.229 ns at global route, not at the +0.1 ns margin
+  then set for starting it.
 - The clumped rebuffer chains of the global route's repair stay in the
   flow; taking them out was tried on the global route only.
 - ``--release`` was not run on run 32, since it fails electrical.

@@ -210,7 +210,7 @@ the same placement again (HPWL 2,945,138 um). Its global route had 0
 overflow and read -1.475 ns before repair, and -0.187 ns (TNS -3.80 ns)
 with hold +0.134 ns slow and +0.050 ns fast after it. The stage took
 696 s. Its detailed route was started at 14 threads, short of the +0.1
-ns that the closure issue asks for, so that the cache holds a routed
+ns margin then set for starting it, so that the cache holds a routed
 database for the next session; it cannot reach sign-off in this one.
 Run 37 went on to sign-off in the next session:
 runs/r37_clean_build.rst.

@@ -76,8 +76,8 @@ The congestion map of run 37's global-route database
 
 The global route had 0 overflow. After its repair the estimate read
 -0.187 ns of setup, with hold +0.134 ns slow and +0.050 ns fast. The
-detailed route therefore started short of the +0.1 ns that the closure
-issue asks for, as runs/r33_tie_and_clock_repair.rst says.
+detailed route therefore started short of the +0.1 ns margin then set
+for starting it, as runs/r33_tie_and_clock_repair.rst says.
 
 ECO stages
 ==========

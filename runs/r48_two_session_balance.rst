@@ -214,7 +214,7 @@ runs/r48_layout.png. doc/checklist.rst is generated from run 48: 35 of
 35 targets met. The global route is run 40's, so the congestion map of
 runs/r37_congestion.png is not drawn again.
 
-Table 3. Class table of issue 8 for the clock trees, core_clk register
+Table 3. Class table for the clock trees, core_clk register
 skew (scripts/check_layout.tcl, slow).
 
 ================== ==================== =========================================== ======================================= ============ ======

@@ -6,7 +6,7 @@ Runs 66 to 70 (r66_channel_keepout.rst) ended at the global-route
 stage. Run 70's congestion map showed the 40 um gap between the SRAM
 columns full, and its first global route read -3.269 ns and hold
 -1.345 ns. Both runs below lay out the RTL of 45f0b59, which adds the
-kept BIST start (issue 36) to that of runs 66 to 70.
+kept BIST start (45f0b59) to that of runs 66 to 70.
 
 Run 70's first global routes, read again
 ========================================
