@@ -53,7 +53,7 @@ foreach lower $macro_boxes {
             continue
         }
         set band_start $x0
-        if {$x0 == $west_edge} {
+        if {$x0 == $west_edge && $place(mouth_keepout) > 0} {
             set band_start [expr {$x0 + $place(mouth_keepout)}]
             create_blockage -region [list $x0 $top $band_start $bottom]
             puts [format "Channel mouth kept free: x %.2f to %.2f, y %.2f to %.2f um" \

@@ -233,14 +233,17 @@ set grid(macro_offset)     5.0
 set place(density)           [setting_from_env WRANGEL_PLACE_DENSITY 0.60]
 set place(padding)           1
 
-# Cells are kept out of the first stretch of each channel between facing
-# SRAMs of the west column, whose Metal3 and Metal5 tracks carry the
-# channel's through routes (run 66: 382 tracks of overflow in the west
-# 170 um of the channel between banks 1 and 2), and out of the middle of
-# every channel, leaving a band along each SRAM edge for its bank port.
-# The merge buffers then stay in the west zone (run 67: 2,000 cells in the
-# channel between banks 1 and 2, 366 nets from the west into it)
-set place(mouth_keepout)     150.0
+# Cells are kept out of the middle of every channel between facing
+# SRAMs during global placement, leaving a band along each SRAM edge for
+# its bank port. The merge buffers then stay in the west zone (run 67:
+# 2,000 cells in the channel between banks 1 and 2, 366 nets from the
+# west into it). A mouth keep-out over the channel's whole height at the
+# west column's edge can be set as well (mouth_keepout, 0 for none). At
+# 150 um it pushed the bank ports' low bits, whose pins lie in that
+# stretch, 150 um east of them: run 72's worst path ran from bank 1's
+# A_DOUT[1] at x 822 um through cells at x 1100 to 1141 um and back to
+# A_DIN[2] at x 826 um.
+set place(mouth_keepout)     0.0
 set place(channel_band)      40.0
 set place(report_paths)      20
 
