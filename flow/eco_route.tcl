@@ -14,6 +14,21 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # ============================================================================
+# Decap
+# ============================================================================
+
+# Rows that received cells after the decap stage, some of which had no
+# decap at all in run 07, are topped up first. A row without room gets
+# its decap by force, and the legalization that follows moves logic
+# aside, so this comes before the nets' guides and wires are judged:
+# topped up after that (until run 74), the moved cells kept their nets'
+# old wires and guides, and the detailed route stopped with DRT-0206 on
+# seven nets whose moved pins no guide reached.
+set decap_prefix decap_eco
+source flow/decap_rows.tcl
+set block [ord::get_db_block]
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -148,11 +163,6 @@ foreach net [$block getNets] {
 }
 puts "ECO route: [dict size $changed_cells] cells new or changed,\
     wires of $destroyed nets removed, $kept nets keep their wires"
-
-# Rows that received cells after the decap stage, some of which had no
-# decap at all in run 07, are topped up while the wires are out
-set decap_prefix decap_eco
-source flow/decap_rows.tcl
 
 # The global route routes the nets without wires, around the wires that
 # are kept; the nets that keep guides then take their old ones back. The
