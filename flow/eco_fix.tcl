@@ -119,6 +119,96 @@ proc trim_port_skew {clock bound} {
     puts "Port skew: $clock, $removed balance buffers removed"
 }
 
+# ============================================================================
+# SRAM clock delay
+# ============================================================================
+
+# An SRAM input that still misses setup after the sizing gets the SRAM's
+# clock later, by balance buffers on its clock pin, one at a time, while
+# the SRAM's outputs keep the setup margin, its inputs the hold margin
+# and its lead the closing ECO's floor, each less the delay that one
+# more buffer is taken to add (run 74: the template SRAM's A_MEN at
+# -0.27 ns, fed from the issue logic, after the ECO had moved the SRAM's
+# tap up the tree and its lead from 0.989 to 1.187 ns).
+
+# The SRAM lead as macro_lead in eco.tcl gives it: the mean clock arrival
+# of the flops at the SRAM's pins less the SRAM's own
+proc fix_macro_lead {inst} {
+    set values [lmap pin [macro_flops $inst] {arrival $pin}]
+    set values [lsearch -all -inline -not -exact $values ""]
+    set clock [arrival [get_pins [$inst getName]/A_CLK]]
+    if {![llength $values] || $clock eq ""} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values] - $clock}]
+}
+
+# Worst setup slack into the SRAM's functional inputs, out of its data
+# outputs, and worst hold slack into its functional inputs
+proc macro_pin_slacks {inst} {
+    set setup_in INF
+    set setup_out INF
+    set hold_in INF
+    foreach pin [get_pins -quiet [$inst getName]/A_*] {
+        set lib_pin [get_property $pin lib_pin_name]
+        if {$lib_pin eq "A_CLK" || [string match A_BIST* $lib_pin]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {[get_property $pin direction] eq "input"} {
+            set hold [get_property $pin slack_min]
+            if {$setup ni {"" INF -INF}} {
+                set setup_in [expr {$setup_in eq "INF" ? $setup : min($setup_in, $setup)}]
+            }
+            if {$hold ni {"" INF -INF}} {
+                set hold_in [expr {$hold_in eq "INF" ? $hold : min($hold_in, $hold)}]
+            }
+        } elseif {$setup ni {"" INF -INF}} {
+            set setup_out [expr {$setup_out eq "INF" ? $setup : min($setup_out, $setup)}]
+        }
+    }
+    return [list $setup_in $setup_out $hold_in]
+}
+
+proc delay_failing_macros {} {
+    global repair cts
+    set added 0
+    set step $repair(fix_macro_step_ns)
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        for {set k 0} {$k <= $repair(fix_macro_buffers)} {incr k} {
+            lassign [macro_pin_slacks $inst] setup_in setup_out hold_in
+            if {$setup_in eq "INF" || $setup_in >= $repair(fix_setup_margin)} {
+                break
+            }
+            set lead [fix_macro_lead $inst]
+            set state [format "inputs %.3f ns, outputs %s, input hold %s, lead %s" $setup_in \
+                $setup_out $hold_in $lead]
+            if {$k == $repair(fix_macro_buffers) || $lead eq ""
+                || $lead - $step < $repair(fix_macro_lead_min_ns)
+                || ($setup_out ne "INF" && $setup_out - $step < $repair(fix_setup_margin))
+                || ($hold_in ne "INF" && $hold_in - $step < $repair(fix_hold_margin))} {
+                puts "SRAM delay: [$inst getName] stops with $state"
+                break
+            }
+            puts "SRAM delay: [$inst getName] $state, one balance buffer on its clock pin"
+            # Placed at the clock pin, as the chain step puts a buffer
+            # back, and legalized with the other changed cells below
+            set box [[pin_of $inst A_CLK] getBBox]
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $cts(balance_buffer) \
+                -load_pins [get_pins [$inst getName]/A_CLK] \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name fix_macro_$added -net_name fix_macro_net_$added
+            incr added
+        }
+    }
+    puts "SRAM delay: $added balance buffers"
+}
+
 set snapshot [cell_snapshot]
 if {$mode eq "func"} {
     foreach clock $repair(eco_port_skew_clocks) {
@@ -138,6 +228,7 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $repair(fix_setup_margin) \
         -max_utilization $repair(max_utilization) -repair_tns 100 \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    delay_failing_macros
 }
 repair_timing -hold -hold_margin $repair(fix_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \

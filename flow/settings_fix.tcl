@@ -15,3 +15,12 @@ set repair(fix_hold_margin)         0.05
 # in at most this many rounds (sign-off's bound is 0.5 ns)
 set repair(fix_port_skew_ns)        0.35
 set repair(fix_port_rounds)         3
+
+# SRAM clock delay for SRAM inputs that miss setup after the sizing: at
+# most this many balance buffers on one SRAM's clock pin, each taken to
+# add this much delay, and the SRAM lead kept at or above this floor
+# (the layout check's bound is 0.70 ns; the incremental route of the
+# changed nets can move it by a few tens of ps)
+set repair(fix_macro_buffers)       4
+set repair(fix_macro_step_ns)       0.15
+set repair(fix_macro_lead_min_ns)   0.85
