@@ -125,11 +125,15 @@ proc trim_port_skew {clock bound} {
 
 # An SRAM input that still misses setup after the sizing gets the SRAM's
 # clock later, by balance buffers on its clock pin, one at a time, while
-# the SRAM's outputs keep the setup margin, its inputs the hold margin
-# and its lead the closing ECO's floor, each less the delay that one
-# more buffer is taken to add (run 74: the template SRAM's A_MEN at
-# -0.27 ns, fed from the issue logic, after the ECO had moved the SRAM's
-# tap up the tree and its lead from 0.989 to 1.187 ns).
+# the SRAM's outputs keep the setup margin and its lead the closing
+# ECO's floor, each less the delay that one more buffer is taken to add
+# (run 74: the template SRAM's A_MEN at -0.27 ns, fed from the issue
+# logic, after the ECO had moved the SRAM's tap up the tree and its lead
+# from 0.989 to 1.187 ns). An input whose hold falls under the hold
+# margin is left to the hold repair that follows, which delays its
+# short paths and so can take back up to the same amount of its setup
+# slack: each such input needs setup and hold slack that together reach
+# both margins.
 
 # The SRAM lead as macro_lead in eco.tcl gives it: the mean clock arrival
 # of the flops at the SRAM's pins less the SRAM's own
@@ -143,31 +147,31 @@ proc fix_macro_lead {inst} {
     return [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values] - $clock}]
 }
 
-# Worst setup slack into the SRAM's functional inputs, out of its data
-# outputs, and worst hold slack into its functional inputs
+# Setup and hold slack of each functional input of the SRAM, and the
+# worst setup slack out of its data outputs
 proc macro_pin_slacks {inst} {
-    set setup_in INF
+    set inputs {}
     set setup_out INF
-    set hold_in INF
     foreach pin [get_pins -quiet [$inst getName]/A_*] {
         set lib_pin [get_property $pin lib_pin_name]
         if {$lib_pin eq "A_CLK" || [string match A_BIST* $lib_pin]} {
             continue
         }
         set setup [get_property $pin slack_max]
+        if {$setup in {"" -INF}} {
+            set setup INF
+        }
         if {[get_property $pin direction] eq "input"} {
             set hold [get_property $pin slack_min]
-            if {$setup ni {"" INF -INF}} {
-                set setup_in [expr {$setup_in eq "INF" ? $setup : min($setup_in, $setup)}]
+            if {$hold in {"" -INF}} {
+                set hold INF
             }
-            if {$hold ni {"" INF -INF}} {
-                set hold_in [expr {$hold_in eq "INF" ? $hold : min($hold_in, $hold)}]
-            }
-        } elseif {$setup ni {"" INF -INF}} {
+            lappend inputs [list $lib_pin $setup $hold]
+        } elseif {$setup ne "INF"} {
             set setup_out [expr {$setup_out eq "INF" ? $setup : min($setup_out, $setup)}]
         }
     }
-    return [list $setup_in $setup_out $hold_in]
+    return [list $inputs $setup_out]
 }
 
 proc delay_failing_macros {} {
@@ -179,7 +183,23 @@ proc delay_failing_macros {} {
             continue
         }
         for {set k 0} {$k <= $repair(fix_macro_buffers)} {incr k} {
-            lassign [macro_pin_slacks $inst] setup_in setup_out hold_in
+            lassign [macro_pin_slacks $inst] inputs setup_out
+            set setup_in INF
+            set hold_in INF
+            set window_short {}
+            foreach input $inputs {
+                lassign $input lib_pin setup hold
+                if {$setup ne "INF"} {
+                    set setup_in [expr {$setup_in eq "INF" ? $setup : min($setup_in, $setup)}]
+                }
+                if {$hold ne "INF"} {
+                    set hold_in [expr {$hold_in eq "INF" ? $hold : min($hold_in, $hold)}]
+                }
+                if {$hold ne "INF" && $setup ne "INF" && $hold - $step < $repair(fix_hold_margin)
+                    && $setup + $hold < $repair(fix_setup_margin) + $repair(fix_hold_margin)} {
+                    lappend window_short $lib_pin
+                }
+            }
             if {$setup_in eq "INF" || $setup_in >= $repair(fix_setup_margin)} {
                 break
             }
@@ -189,8 +209,8 @@ proc delay_failing_macros {} {
             if {$k == $repair(fix_macro_buffers) || $lead eq ""
                 || $lead - $step < $repair(fix_macro_lead_min_ns)
                 || ($setup_out ne "INF" && $setup_out - $step < $repair(fix_setup_margin))
-                || ($hold_in ne "INF" && $hold_in - $step < $repair(fix_hold_margin))} {
-                puts "SRAM delay: [$inst getName] stops with $state"
+                || [llength $window_short]} {
+                puts "SRAM delay: [$inst getName] stops with $state, short windows at {$window_short}"
                 break
             }
             puts "SRAM delay: [$inst getName] $state, one balance buffer on its clock pin"
