@@ -229,6 +229,156 @@ proc delay_failing_macros {} {
     puts "SRAM delay: $added balance buffers"
 }
 
+# ============================================================================
+# Capacitance
+# ============================================================================
+
+# A driver over its capacitance limit at the slow corner, or within the
+# margin of it, gets a buffer beside it for its whole net, from the
+# timer's report of the worst pins (run 74: sign-off read the template
+# SRAM's A_DOUT[54] at 64.44 fF against 64 fF, after the last stage had
+# sized its loads). Clock nets are left to the tree's own steps.
+proc buffer_capacitance_misses {} {
+    global build_dir repair
+    set file $build_dir/fix_capacitance.rpt
+    report_check_types -max_capacitance -max_count 2000 -scenes slow -digits 5 > $file
+    set drivers {}
+    set in [open $file r]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit value]} {
+            continue
+        }
+        if {$value * (1 + $repair(fix_cap_margin) / 100.0) <= $limit} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set db_pin [sta::sta_to_db_pin $pin]
+        set net [$db_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[lsearch -exact $drivers $name] < 0} {
+            lappend drivers $name
+        }
+    }
+    close $in
+    set added 0
+    foreach name $drivers {
+        set db_pin [sta::sta_to_db_pin [get_pins $name]]
+        set net [$db_pin getNet]
+        set buffer [buffer_beside $db_pin $net $repair(fix_cap_buffer) fix_cap_$added]
+        puts "Capacitance: $name, buffer [expr {$buffer eq {} ? {not inserted} : $buffer}]"
+        incr added
+    }
+    puts "Capacitance: [llength $drivers] drivers within $repair(fix_cap_margin)% of their limit"
+}
+
+# ============================================================================
+# Port registers in shift mode
+# ============================================================================
+
+# In shift mode every port is on the test clock, and sign-off holds the
+# port registers within 3% of its 50 ns period (1.5 ns) of their mean at
+# each corner. The AHB registers' branch behind their clock mux is
+# shorter than the core's (run 74: u_ahb_regs count[9] at 2.583 ns
+# against a mean of 4.157 ns at slow, 103 of 592 port registers over).
+# While port registers are early by more than the bound, the mux output
+# net above the earliest gets a balance buffer for all its loads. That
+# delays the whole AHB tree in func mode too, where its ports count from
+# their own registers' mean and its crossings are bounded without clock
+# latency; the hold repair of this session follows.
+proc shift_port_registers {} {
+    global repair
+    set ports [get_ports [concat {*}[dict values $repair(eco_port_skew_ports)] $repair(fix_shift_test_ports)]]
+    set cells {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells]
+        }
+    }
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [unique_by_name $cells] -filter "name == CLK"] {
+        if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        if {[llength [get_property $pin clocks]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# The clock mux output net above a register's clock pin, or ""
+proc clock_mux_net {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_mux2} $master]} {
+            return $net
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[pin_of $cell A] getNet]
+        } elseif {[regexp {gcp_} $master]} {
+            set net [[pin_of $cell CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc delay_early_shift_roots {} {
+    global repair cts
+    set added 0
+    for {set round 0} {$round <= $repair(fix_shift_root_buffers)} {incr round} {
+        set pins [shift_port_registers]
+        set mean [mean_arrival $pins]
+        set earliest ""
+        set early 0
+        foreach pin $pins {
+            set value [arrival $pin]
+            if {$value eq "" || $mean - $value <= $repair(fix_shift_skew_ns)} {
+                continue
+            }
+            incr early
+            if {$earliest eq "" || $value < [arrival $earliest]} {
+                set earliest $pin
+            }
+        }
+        if {$earliest eq ""} {
+            puts [format "Shift port skew: %d port registers, mean %.3f ns, none early by over %.2f ns" \
+                [llength $pins] $mean $repair(fix_shift_skew_ns)]
+            break
+        }
+        set state [format "%d port registers, mean %.3f ns, %d early, earliest %s at %.3f ns" \
+            [llength $pins] $mean $early [get_full_name $earliest] [arrival $earliest]]
+        set net [clock_mux_net $earliest]
+        if {$round == $repair(fix_shift_root_buffers) || $net eq ""} {
+            puts "Shift port skew: stops with $state"
+            break
+        }
+        puts "Shift port skew: $state, one balance buffer on [$net getName]"
+        set driver [driver_of $net]
+        lassign [$driver getAvgXY] ok x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cts(balance_buffer) -net [get_nets [$net getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name fix_shift_root_$added -net_name fix_shift_root_net_$added
+        incr added
+    }
+    puts "Shift port skew: $added balance buffers"
+}
+
 set snapshot [cell_snapshot]
 if {$mode eq "func"} {
     foreach clock $repair(eco_port_skew_clocks) {
@@ -249,6 +399,9 @@ if {$mode eq "func"} {
         -max_utilization $repair(max_utilization) -repair_tns 100 \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning
     delay_failing_macros
+    buffer_capacitance_misses
+} else {
+    delay_early_shift_roots
 }
 repair_timing -hold -hold_margin $repair(fix_hold_margin) \
     -max_buffer_percent $repair(max_buffer_percent) \

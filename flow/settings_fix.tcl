@@ -8,7 +8,9 @@ set checkpoint(fix)                 $build_dir/14_fix.odb
 
 # Margins over sign-off's figures. Only the changed nets carry estimates,
 # so these are smaller than the last stage's.
-set repair(fix_setup_margin)        0.05
+# Setup margin: run 74's sign-off read bank 3's read-modify-write 56 ps
+# below the closing ECO's estimate (-0.008 against +0.048 ns)
+set repair(fix_setup_margin)        0.10
 set repair(fix_hold_margin)         0.05
 
 # Port registers of each clock are brought within this of their mean,
@@ -24,3 +26,17 @@ set repair(fix_port_rounds)         3
 set repair(fix_macro_buffers)       4
 set repair(fix_macro_step_ns)       0.15
 set repair(fix_macro_lead_min_ns)   0.85
+
+# Drivers within this percentage of their capacitance limit at slow get
+# a buffer of this cell beside them
+set repair(fix_cap_margin)          3
+set repair(fix_cap_buffer)          sg13g2_buf_4
+
+# Port registers in shift mode are brought within this of their mean
+# (sign-off's bound is 1.5 ns, 3% of the test clock's period), by at most
+# this many balance buffers
+set repair(fix_shift_skew_ns)       1.35
+set repair(fix_shift_root_buffers)  4
+# The ports timed in shift beside the memory and AHB ports of the ECO's
+# port skew (scan_en and test_mode are held by case analysis)
+set repair(fix_shift_test_ports)    {tap_tms tap_tdi scan_in[*] tap_tdo tap_tdo_en scan_out[*]}
