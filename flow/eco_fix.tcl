@@ -344,10 +344,17 @@ proc delay_early_shift_roots {} {
         set pins [shift_port_registers]
         set mean [mean_arrival $pins]
         set earliest ""
+        set first ""
         set early 0
         foreach pin $pins {
             set value [arrival $pin]
-            if {$value eq "" || $mean - $value <= $repair(fix_shift_skew_ns)} {
+            if {$value eq ""} {
+                continue
+            }
+            if {$first eq "" || $value < [arrival $first]} {
+                set first $pin
+            }
+            if {$mean - $value <= $repair(fix_shift_skew_ns)} {
                 continue
             }
             incr early
@@ -356,8 +363,8 @@ proc delay_early_shift_roots {} {
             }
         }
         if {$earliest eq ""} {
-            puts [format "Shift port skew: %d port registers, mean %.3f ns, none early by over %.2f ns" \
-                [llength $pins] $mean $repair(fix_shift_skew_ns)]
+            puts [format "Shift port skew: %d port registers, mean %.3f ns, earliest %s at %.3f ns, none early by over %.2f ns" \
+                [llength $pins] $mean [get_full_name $first] [arrival $first] $repair(fix_shift_skew_ns)]
             break
         }
         set state [format "%d port registers, mean %.3f ns, %d early, earliest %s at %.3f ns" \

@@ -34,8 +34,11 @@ set repair(fix_cap_buffer)          sg13g2_buf_4
 
 # Port registers in shift mode are brought within this of their mean
 # (sign-off's bound is 1.5 ns, 3% of the test clock's period), by at most
-# this many balance buffers
-set repair(fix_shift_skew_ns)       1.35
+# this many balance buffers. On run 74's last-stage database this
+# session's own reading found no port register early by over 1.35 ns
+# (mean 3.867 ns at slow) where sign-off had read 1.5745 ns on the
+# stage's result (mean 4.157 ns), so the bound keeps 0.5 ns.
+set repair(fix_shift_skew_ns)       1.0
 set repair(fix_shift_root_buffers)  4
 # The ports timed in shift beside the memory and AHB ports of the ECO's
 # port skew (scan_en and test_mode are held by case analysis)
