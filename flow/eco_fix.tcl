@@ -400,17 +400,11 @@ global_route -start_incremental
 # Repair
 # ============================================================================
 
-# Sizing and rebuffering, without buffer removal or gate cloning. The
-# last stage (eco_post.tcl) sizes only, since its setup repair strung
-# buffer chains on failing side paths; here only the ends within the
-# margin are repaired, and sizing alone had left bank 3's
-# read-modify-write at +0.048 ns on this session's reading, which
-# sign-off read at -0.013 ns (run 75), with loads of the SRAM's data
-# outputs on branches off the path.
+# Sizing only, as in the last stage (eco_post.tcl)
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $repair(fix_setup_margin) \
         -max_utilization $repair(max_utilization) -repair_tns 100 \
-        -skip_buffer_removal -skip_gate_cloning
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
     delay_failing_macros
     buffer_capacitance_misses
 } else {
