@@ -111,7 +111,8 @@ eco_post: eco
 	    WRANGEL_MODE=skew $(OPENROAD) flow/eco_post.tcl,$(POST_THREADS))
 
 # The closing ECO on the last stage's route: func (setup and hold), then
-# shift (hold), each on the extraction of its own database
+# shift (hold), then settle (func again on their route), each on the
+# extraction of its own database
 FIX := flow/eco_fix.tcl flow/decap_rows.tcl flow/settings_fix.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_balance.tcl \
        $(SETTINGS) $(BACK_END) $(ECO) $(POST) $(SDC)
 
@@ -119,9 +120,12 @@ eco_fix: eco_post
 	$(call stage,fix_func,$(BUILD)/14_fix_func.odb,\
 	    $(BUILD)/14_post.odb $(FIX),\
 	    WRANGEL_MODE=func $(OPENROAD) flow/eco_fix.tcl,$(POST_THREADS))
-	$(call stage,fix_shift,$(BUILD)/14_fix.odb,\
+	$(call stage,fix_shift,$(BUILD)/14_fix_shift.odb,\
 	    $(BUILD)/14_fix_func.odb $(FIX),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/eco_fix.tcl,$(POST_THREADS))
+	$(call stage,fix_settle,$(BUILD)/14_fix.odb,\
+	    $(BUILD)/14_fix_shift.odb $(FIX),\
+	    WRANGEL_MODE=settle $(OPENROAD) flow/eco_fix.tcl,$(POST_THREADS))
 
 final: eco_fix
 	$(call stage,final,$(BUILD)/15_final.odb,\

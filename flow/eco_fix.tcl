@@ -4,9 +4,13 @@
 # ----------------------------------------------------------------------------
 
 # WRANGEL_MODE picks the session: func (setup and hold) on the last
-# stage's database, then shift (hold) on its result. Each session reads
+# stage's database, then shift (hold) on its result, then settle (setup
+# and hold in func again) on the shift session's route. Each session reads
 # the extraction of its own database, so only the nets that it changes
-# carry estimates, and routes them incrementally.
+# carry estimates, and routes them incrementally. The settle session
+# reads the routed nets that the first two changed: on run 75 the func
+# session read bank 3's read-modify-write at +0.07 ns, and sign-off at
+# -0.013 ns, after its route.
 
 source flow/settings.tcl
 source flow/settings_back_end.tcl
@@ -23,10 +27,12 @@ source flow/chain_buffers.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
-if {$mode ni {func shift}} {
-    error "eco_fix.tcl: WRANGEL_MODE $mode, not func or shift"
+if {$mode ni {func shift settle}} {
+    error "eco_fix.tcl: WRANGEL_MODE $mode, not func, shift or settle"
 }
-set input_db [expr {$mode eq "func" ? $checkpoint(post) : $checkpoint(fix_func)}]
+set input_db  [dict get [list func $checkpoint(post) shift $checkpoint(fix_func) settle $checkpoint(fix_shift)] $mode]
+set output_db [dict get [list func $checkpoint(fix_func) shift $checkpoint(fix_shift) settle $checkpoint(fix)] $mode]
+set sdc_mode  [expr {$mode eq "shift" ? "shift" : "func"}]
 read_db $input_db
 file mkdir $report_dir
 set block [ord::get_db_block]
@@ -54,7 +60,7 @@ estimate_parasitics -placement
 foreach corner [dict keys $repair(eco_cap_scale)] {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
-read_sdc $sdc($mode)
+read_sdc $sdc($sdc_mode)
 set_dont_use $synth(dont_use)
 report_scenes $report_dir/fix_${mode}_before.txt
 set open_nets [lmap net [unannotated_nets $report_dir/fix_${mode}_unannotated.txt] {$net getName}]
@@ -401,7 +407,7 @@ global_route -start_incremental
 # ============================================================================
 
 # Sizing only, as in the last stage (eco_post.tcl)
-if {$mode eq "func"} {
+if {$mode in {func settle}} {
     repair_timing -setup -setup_margin $repair(fix_setup_margin) \
         -max_utilization $repair(max_utilization) -repair_tns 100 \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning
@@ -453,4 +459,4 @@ connect_supplies
 
 global_route -end_incremental -congestion_report_file $report_dir/fix_${mode}_congestion.rpt
 route_with_antenna_repair
-write_db [expr {$mode eq "func" ? $checkpoint(fix_func) : $checkpoint(fix)}]
+write_db $output_db

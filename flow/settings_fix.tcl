@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set checkpoint(fix_func)            $build_dir/14_fix_func.odb
+set checkpoint(fix_shift)           $build_dir/14_fix_shift.odb
 set checkpoint(fix)                 $build_dir/14_fix.odb
 
 # Margins over sign-off's figures. Only the changed nets carry estimates,
