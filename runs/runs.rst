@@ -84,6 +84,10 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 70    dc33e52 (57) global route     -0.466   -62.7    -        0          -     -           -
 71    c75a7e0 (58) global route     -2.769   -518.8   -0.640   0          -     -           -
 72    f7af9c9 (59) detailed route   -0.942   -23.43   +0.041   0          0     -           -
+73    5383930 (60) global route     -0.942   -23.43   +0.041   0          -     -           -
+74    9310521 (61) filled GDS       -0.008   -0.008   +0.057   0          459   -           740,480
+75    8ffd5f1 (62) filled GDS       -0.013   -0.013   +0.058   0          0     40,599      740,520
+76    2f41bcf (63) filled GDS       +0.001   0.000    +0.057   0          0     40,600      740,535
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -286,3 +290,18 @@ the 120 um gap of b3e34f5, then ``make route THREADS=14`` at the commit.
 Timing is the global-route stage's final report; the routed database
 was not timed. DRC is the router's count. Recorded in
 r71_column_gap.rst.
+(60) Run 72 again from an empty build on a replaced machine, ``make
+global_route THREADS=6``; every figure of the stage equal to run 72's.
+Its route was stopped for run 74. Recorded in r73_mouth_keepout.rst.
+(61) No mouth keep-out (f28f905): ``make global_route THREADS=6`` from
+an empty build, ``make route THREADS=14``, ``make views THREADS=14``
+(the ECO route of 3ee8c4b, the closing ECO of 0cf681f), then ``make
+signoff THREADS=14`` at the commit. Timing and DRC are sign-off's; DRC
+failed TV1.a and TV1.b. Recorded in r73_mouth_keepout.rst.
+(62) Run 74's last-stage database through the closing ECO of 819a269
+and the final stage of 9ba9aec, then ``make signoff THREADS=15`` at the
+commit; SIGNOFF FAIL on slack alone. Its own checks did not run.
+Recorded in r73_mouth_keepout.rst.
+(63) Run 74's last-stage database through the closing ECO of 6ec2e9b
+(with the settle session), then ``make signoff THREADS=15`` at the
+commit. Recorded in r73_mouth_keepout.rst.
