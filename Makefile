@@ -203,3 +203,4 @@ check-template-reset-selftest:
 # ============================================================================
 
 -include flow/back_end.mk
+include flow/antenna_strict.mk

@@ -5,7 +5,8 @@
 
 BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
 ECO      := flow/settings_eco.tcl
-POST     := flow/settings_post.tcl flow/eco_post_procs.tcl flow/register_skew.tcl flow/chain_buffers.tcl flow/route_antennas.tcl
+POST     := flow/settings_post.tcl flow/eco_post_procs.tcl flow/register_skew.tcl flow/chain_buffers.tcl flow/route_antennas.tcl \
+            flow/sram_diodes.tcl
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT  := klayout -b -r
 VIEWS    := $(BUILD)/views
@@ -27,7 +28,7 @@ STREAM_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds \
 # The SRAM layouts hold empty bit-cell placeholders
 STREAM_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: scan spares cts repair decap global_route route eco eco_post eco_fix final gds views back_end signoff \
+.PHONY: scan spares cts repair diodes decap global_route route eco eco_post eco_fix final gds views back_end signoff \
         pin-table pin-table-selftest ir-report ir-report-selftest congestion-map checklist checklist-selftest \
         check-scan-shift check-reset-x check-layout check-bist-faults-final check-back-end \
         check-scan-shift-selftest check-reset-x-selftest check-layout-selftest
@@ -62,9 +63,14 @@ repair: cts
 	    $(BUILD)/10_repair_func.odb flow/repair_timing.tcl flow/clock_balance.tcl flow/chain_buffers.tcl $(SETTINGS) $(BACK_END) $(SDC),\
 	    WRANGEL_MODE=shift $(OPENROAD) flow/repair_timing.tcl)
 
-decap: repair
+diodes: repair
+	$(call stage,diodes,$(BUILD)/10_diodes.odb,\
+	    $(BUILD)/10_repair.odb flow/diodes.tcl flow/sram_diodes.tcl $(SETTINGS) $(BACK_END),\
+	    $(OPENROAD) flow/diodes.tcl)
+
+decap: diodes
 	$(call stage,decap,$(BUILD)/11_decap.odb,\
-	    $(BUILD)/10_repair.odb flow/decap.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END),\
+	    $(BUILD)/10_diodes.odb flow/decap.tcl flow/decap_rows.tcl $(SETTINGS) $(BACK_END),\
 	    $(OPENROAD) flow/decap.tcl)
 
 global_route: decap
@@ -93,7 +99,7 @@ eco: route
 	    flow/eco_tap.tcl flow/clock_balance.tcl $(SETTINGS) $(BACK_END) $(ECO) $(SDC),\
 	    $(OPENROAD) flow/eco_tap.tcl)
 	$(call stage,eco_route,$(BUILD)/14_eco.odb,\
-	    $(BUILD)/14_eco_tap.odb $(BUILD)/13_route.odb flow/eco_route.tcl flow/eco_snapshot.tcl flow/decap_rows.tcl flow/route_antennas.tcl \
+	    $(BUILD)/14_eco_tap.odb $(BUILD)/13_route.odb flow/eco_route.tcl flow/eco_snapshot.tcl flow/decap_rows.tcl flow/route_antennas.tcl flow/sram_diodes.tcl \
 	    $(SETTINGS) $(BACK_END) $(ECO),\
 	    $(OPENROAD) flow/eco_route.tcl)
 
@@ -320,7 +326,7 @@ checklist-selftest:
 # Checks
 # ============================================================================
 
-check-back-end: check-scan-shift check-reset-x check-layout check-bist-faults-final
+check-back-end: check-scan-shift check-reset-x check-layout check-bist-faults-final check-antenna-strict
 
 check-scan-shift: view_netlist
 	bash scripts/check_scan_shift.sh $(VIEWS)/$(DESIGN).v $(BUILD)/scan_chains.tsv $(SIM)/scan_shift
@@ -382,7 +388,7 @@ check-layout-selftest: final
 	    exit 1; \
 	fi
 	@grep -E '^FAIL' $(BUILD)/logs/check_layout_faults.log
-	@for item in decap spare_distance pin_order clock_skew; do \
+	@for item in decap spare_distance pin_order clock_skew sram_diodes; do \
 	    grep -q "^planted $$item" $(BUILD)/logs/check_layout_faults.log \
 	        || { echo "the $$item fault was not planted"; exit 1; }; \
 	done
@@ -400,10 +406,15 @@ check-layout-selftest: final
 # the own checks. Every part runs before the verdict, and any failure
 # fails the target.
 SIGNOFF_OUT ?= $(SIGNOFF_RUN)
+# The strict antenna deck runs beside sign-off, at this thread count
+ANTENNA_THREADS ?= 4
 
 signoff: gds views
 	@mkdir -p $(BUILD)/reports
 	@failed=0; \
+	antenna_start=$$(date +%s); \
+	$(MAKE) --no-print-directory check-antenna-strict BUILD=$(BUILD) THREADS=$(ANTENNA_THREADS) \
+	    > $(BUILD)/logs/check-antenna-strict.log 2>&1 & antenna=$$!; \
 	start=$$(date +%s); \
 	signoff run signoff/wrangel_ras.toml -D build=$(BUILD) -j $(THREADS) --record \
 	    --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 || failed=1; \
@@ -416,4 +427,7 @@ signoff: gds views
 	    printf '%s\t%d\t%s\n' $$check $$(( $$(date +%s) - start )) 1 >> $(BUILD)/stage_times.tsv; \
 	    tail -1 $(BUILD)/logs/$$check.log; \
 	done; \
+	wait $$antenna || { failed=1; echo "check-antenna-strict: FAIL, log in $(BUILD)/logs/check-antenna-strict.log"; }; \
+	printf 'check-antenna-strict\t%d\t%s\n' $$(( $$(date +%s) - antenna_start )) $(ANTENNA_THREADS) >> $(BUILD)/stage_times.tsv; \
+	tail -2 $(BUILD)/logs/check-antenna-strict.log; \
 	exit $$failed

@@ -8,7 +8,7 @@ source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
 set_thread_count $threads
 
-read_db $checkpoint(repair)
+read_db $checkpoint(diodes)
 
 source flow/decap_rows.tcl
 

@@ -7,6 +7,7 @@ source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/back_end_procs.tcl
 source flow/route_antennas.tcl
+source flow/sram_diodes.tcl
 set_thread_count $threads
 
 read_db $checkpoint(eco_tap)
@@ -24,6 +25,7 @@ set block [ord::get_db_block]
 # topped up after that (until run 74), the moved cells kept their nets'
 # old wires and guides, and the detailed route stopped with DRT-0206 on
 # seven nets whose moved pins no guide reached.
+add_sram_diodes sram_diode_eco
 set decap_prefix decap_eco
 source flow/decap_rows.tcl
 set block [ord::get_db_block]

@@ -17,6 +17,7 @@ set checkpoint(spares)             $build_dir/8_spares.odb
 set checkpoint(cts)                $build_dir/9_cts.odb
 set checkpoint(repair_func)        $build_dir/10_repair_func.odb
 set checkpoint(repair)             $build_dir/10_repair.odb
+set checkpoint(diodes)             $build_dir/10_diodes.odb
 set checkpoint(physical)           $build_dir/11_decap.odb
 set checkpoint(groute)             $build_dir/12_global_route.odb
 set checkpoint(route)              $build_dir/13_route.odb
@@ -153,6 +154,9 @@ set route(antenna_cell)            sg13g2_antennanp
 set route(antenna_iterations)      5
 set route(antenna_margin)          30
 set route(antenna_rounds)          5
+# A diode counts for an SRAM pin, or a gate that an SRAM drives, within
+# this distance of it
+set route(sram_diode_reach)        20.0
 set route(droute_passes)           64
 # The kit's extraction rules, which sign-off reads. On run 16's final
 # database they give sign-off's figure to the last digit (0.194622 pF on

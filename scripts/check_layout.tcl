@@ -7,6 +7,7 @@ source flow/settings.tcl
 source flow/settings_back_end.tcl
 source flow/queries.tcl
 source flow/back_end_procs.tcl
+source flow/sram_diodes.tcl
 
 set check_db   [setting_from_env WRANGEL_CHECK_DB $checkpoint(final)]
 set corner     [setting_from_env WRANGEL_CORNER slow]
@@ -335,6 +336,19 @@ if {$corner eq "slow"} {
         puts [format "note macro_lead: %s clock %.3f ns ahead of its flops at %s" $name $value $corner]
     }
 }
+
+# ============================================================================
+# SRAM antenna diodes
+# ============================================================================
+
+set diode_targets [sram_diode_targets]
+set diode_missing [lmap target [unprotected_sram_pins $diode_targets] {
+    set iterm [lindex $target 0]
+    string cat [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+}]
+check sram_diodes [expr {[llength $diode_missing] == 0 && [llength $diode_targets] > 0}] \
+    [format "%d of %d SRAM inputs and gates driven by SRAMs without a diode within %.1f um %s" \
+        [llength $diode_missing] [llength $diode_targets] $route(sram_diode_reach) [join [lrange $diode_missing 0 3] ", "]]
 
 # ============================================================================
 # Verdict

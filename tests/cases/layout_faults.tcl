@@ -96,3 +96,34 @@ for {set index 0} {$index < 6} {incr index} {
 $fault_clock disconnect
 $fault_clock connect $fault_net
 puts "planted clock_skew [string map {\\ {}} [$fault_flop getName]]"
+
+# ============================================================================
+# SRAM address pin without its diode
+# ============================================================================
+
+set fault_pin ""
+foreach inst [$fault_block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match A_ADDR* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set fault_diodes [lmap pin [[$iterm getNet] getITerms] {
+            expr {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp" ? [$pin getInst] : [continue]}
+        }]
+        if {[llength $fault_diodes] == 1} {
+            odb::dbInst_destroy [lindex $fault_diodes 0]
+            set fault_pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+            break
+        }
+    }
+    if {$fault_pin ne ""} {
+        break
+    }
+}
+if {$fault_pin eq ""} {
+    error "No SRAM address pin with exactly one diode to take away"
+}
+puts "planted sram_diodes $fault_pin"
