@@ -214,12 +214,12 @@ proc legalize_holding {movable} {
     }
 }
 
-# A pin without a diode gets a new one. SRAM pins come first: their
-# diodes are packed beside the pin edge and held while the logic makes
-# way. The gates that SRAMs drive are taken after that, since the logic
-# has moved, and their diodes are legalized with every other cell held.
-# With legalize 0 every new diode starts at its pin, and the caller
-# legalizes it with its own changed cells.
+# A pin without a diode gets a new one. SRAM pins come first, then the
+# gates that SRAMs drive, read again after the logic has moved. Their
+# diodes are packed beside the pins and held while the logic makes way,
+# and a pin still left without one gets a diode legalized with every
+# other cell held. With legalize 0 every new diode starts at its pin, and
+# the caller legalizes it with its own changed cells.
 proc add_sram_diodes {prefix {legalize 1}} {
     set master [[ord::get_db] findMaster $::route(antenna_cell)]
     set width  [$master getWidth]
@@ -231,32 +231,35 @@ proc add_sram_diodes {prefix {legalize 1}} {
         return $added
     }
 
-    set macro_pins {}
-    foreach target [unprotected_sram_pins [sram_diode_targets]] {
-        if {[[[[lindex $target 0] getInst] getMaster] isBlock]} {
-            lappend macro_pins $target
+    set packed {}
+    foreach kind {macro gate} {
+        set pins {}
+        foreach target [unprotected_sram_pins [sram_diode_targets]] {
+            if {[[[[lindex $target 0] getInst] getMaster] isBlock] == ($kind eq "macro")} {
+                lappend pins $target
+            }
         }
-    }
-    set packed [create_sram_diodes $prefix [sram_diode_slots $macro_pins $width]]
-    if {[llength $packed]} {
-        foreach diode $packed {
+        set diodes [create_sram_diodes $prefix [sram_diode_slots $pins $width]]
+        foreach diode $diodes {
             $diode setPlacementStatus FIRM
         }
-        detailed_placement
-        foreach diode $packed {
-            $diode setPlacementStatus PLACED
+        if {[llength $diodes]} {
+            detailed_placement
         }
+        lappend packed {*}$diodes
+    }
+    foreach diode $packed {
+        $diode setPlacementStatus PLACED
     }
 
-    set gate_pins [unprotected_sram_pins [sram_diode_targets]]
-    set gates [create_sram_diodes $prefix [gate_diode_slots $gate_pins $width]]
-    if {[llength $gates]} {
-        legalize_holding $gates
+    set late [create_sram_diodes $prefix [gate_diode_slots [unprotected_sram_pins [sram_diode_targets]] $width]]
+    if {[llength $late]} {
+        legalize_holding $late
     }
 
     set targets [sram_diode_targets]
     set left_out [llength [unprotected_sram_pins $targets]]
-    puts [format "SRAM diodes: %d pins, %d new diodes (%s_*), %d of them beside SRAM pins, %d pins without a diode within %.1f um" \
-        [llength $targets] [expr {[llength $packed] + [llength $gates]}] $prefix [llength $packed] $left_out $::route(sram_diode_reach)]
-    return [concat $packed $gates]
+    puts [format "SRAM diodes: %d pins, %d new diodes (%s_*), %d of them legalized around the others, %d pins without a diode within %.1f um" \
+        [llength $targets] [expr {[llength $packed] + [llength $late]}] $prefix [llength $late] $left_out $::route(sram_diode_reach)]
+    return [concat $packed $late]
 }
