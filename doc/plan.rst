@@ -711,6 +711,24 @@ to end 10 um west of it, because its via stacks down to the followpins
 take Metal3 and Metal5 tracks at the mouth of the channels between the
 SRAMs, where the horizontal load is highest.
 
+11.8 Antennas at the SRAMs
+--------------------------
+
+The SRAM abstracts give each pin part of the macro's own wire and none
+of its gates, so the router's antenna check cannot judge a net that
+crosses an SRAM's edge. An SRAM pin's own wire takes up to 41% of the
+limit. Every SRAM input and every gate that an SRAM output drives
+therefore has an ``sg13g2_antennanp`` of its own within 20 um, so that
+the router joins it on the lowest metal. The diodes are placed before
+global routing, and each later stage that puts a cell between a driver
+and such a pin adds a diode for the new net.
+
+The final GDS, with the SRAMs' layouts, is checked with a strict copy of
+the kit's antenna deck, in which a diffusion protects a gate only from
+the metal layer that joins it to the gate. The metal limit is a
+cumulative ratio of 200, and a ratio up to 220 may stand with this
+copy. Every via ratio is held to its limit of 20.
+
 12 Verification
 ===============
 

@@ -253,8 +253,8 @@ checklist:
 	python3 scripts/checklist.py --report $(SIGNOFF_RUN)/report.json --build $(BUILD) \
 	    --run $(RUN_NAME) --commit $(RUN_COMMIT)
 
-# The checklist must fail on a malformed report, electrical item or skew line, and on a missed
-# target that no pending row covers
+# The checklist must fail on a malformed report, electrical item, skew line or strict antenna
+# verdict, and on a missed target that no pending row covers
 checklist-selftest:
 	@mkdir -p $(BUILD)/logs
 	python3 scripts/checklist.py --report tests/cases/checklist_report.json \
@@ -268,7 +268,9 @@ checklist-selftest:
 	            'SRAM clock lead .* 0\.848 to 1\.392 ns over 10 of 10 +run test \([0-9a-f]+\) +met' \
 	            'Max slew, all sessions .* 2 pins over in 1 of 6 sessions; +run test \([0-9a-f]+\) +not met \([0-9]+\)' \
 	            'Max capacitance, all sessions .* 0 pins over in 6 sessions; worst +run test \([0-9a-f]+\) +met' \
-	            'Max fanout, all sessions .* 0 pins over in 6 sessions; worst +run test \([0-9a-f]+\) +met'; do \
+	            'Max fanout, all sessions .* 0 pins over in 6 sessions; worst +run test \([0-9a-f]+\) +met' \
+	            'Antenna diodes at the SRAMs .* 0 of 4702 without a diode +run test \([0-9a-f]+\) +met' \
+	            'Antenna, strict deck on the GDS .* 2 markers, 0 above 220; worst +run test \([0-9a-f]+\) +met'; do \
 	    grep -qE "^$$row$$" $(BUILD)/logs/checklist_test.rst || { echo "checklist has no row $$row"; exit 1; }; \
 	done
 	@python3 -c 'import sys; sys.path.insert(0, "scripts"); import checklist; \
@@ -276,7 +278,8 @@ checklist-selftest:
 	    sys.exit(0 if lines == ["at clkbuf_1_1_0_u\\_ x\\_ y_z"] else \
 	             "checklist leaves a word ending in _ unescaped: %s" % lines)'
 	@for text in 'buf_3/X 8 (at most 8),' 'shift/typ_1p20V_25C' \
-	             '``checklist-test:electrical:slew/func/fast_*``: test row' '``clock_skew``: test row'; do \
+	             '``checklist-test:electrical:slew/func/fast_*``: test row' '``clock_skew``: test row' \
+	             '211.0 in u_desc_ram.u_macro'; do \
 	    grep -qF "$$text" $(BUILD)/logs/checklist_test.rst || { echo "checklist does not give $$text"; exit 1; }; \
 	done
 	@if python3 scripts/checklist.py --report tests/cases/checklist_broken_report.json \
@@ -321,6 +324,20 @@ checklist-selftest:
 	fi
 	@grep '^FAIL checklist: check_layout clock_skew: cannot read' $(BUILD)/logs/checklist_bad_skew.log
 	@echo "checklist failed on the malformed skew line, as it must"
+	@rm -rf $(BUILD)/logs/checklist_bad_antenna
+	@cp -r tests/cases/checklist_build $(BUILD)/logs/checklist_bad_antenna
+	@sed -i 's/^antenna_strict: 2 markers, 0 above 220$$/antenna_strict: 2 markers; 0 above 220/' \
+	    $(BUILD)/logs/checklist_bad_antenna/reports/antenna_strict.txt
+	@if python3 scripts/checklist.py --report tests/cases/checklist_report.json \
+	        --build $(BUILD)/logs/checklist_bad_antenna --run test --commit HEAD \
+	        --pending tests/cases/checklist_pending \
+	        --out $(BUILD)/logs/checklist_bad_antenna.rst 2> $(BUILD)/logs/checklist_bad_antenna.log; then \
+	    echo "checklist passed a malformed antenna_strict verdict"; \
+	    exit 1; \
+	fi
+	@grep '^FAIL checklist: .*/antenna_strict.txt: cannot read the antenna_strict verdict' \
+	    $(BUILD)/logs/checklist_bad_antenna.log
+	@echo "checklist failed on the malformed antenna_strict verdict, as it must"
 
 # ============================================================================
 # Checks

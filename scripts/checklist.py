@@ -27,6 +27,9 @@ RESET_OUTPUTS        = 15
 SKEW_LIMIT_NS        = {"core_clk": 0.43, "ahb_hclk": 0.83, "tap_tck": 0.6}
 MACRO_LEAD_NS        = (0.7, 1.5)
 SRAMS                = 10
+DIODE_REACH_UM       = 20.0
+ANTENNA_TOLERATED    = 220.0
+ANTENNA_METAL_LIMIT  = 200.0
 
 # Kinds of the electrical check: item prefix, target and unit of its figures
 ELECTRICAL = [
@@ -169,6 +172,68 @@ def check_layout_items(path):
     if verdict != ("check_layout: all passed" if failed == 0 else f"check_layout: {failed} failed"):
         raise Malformed(f"{path}: {failed} FAIL lines, but the log ends {verdict!r}")
     return items
+
+
+def strict_antenna(path):
+    """None where the strict deck has not run, else its verdict counts and markers"""
+    if not path.is_file():
+        return None
+    lines = [line for line in read_log(path) if line.strip()]
+    failed = [line for line in lines if line.startswith("FAIL antenna_strict:")]
+    if failed:
+        raise Malformed(f"{path}: {failed[0]}")
+    if not lines or not lines[-1].startswith("antenna_strict:"):
+        raise Malformed(f"{path}: no antenna_strict verdict line, so the listing did not finish")
+    verdict = re.fullmatch(rf"antenna_strict: (\d+) markers, (\d+) above ({NUMBER})"
+                           r"(?:, (\d+) over the via limit)?(?:, (\d+) without a ratio)?", lines[-1].rstrip())
+    if not verdict:
+        raise Malformed(f"{path}: cannot read the antenna_strict verdict {lines[-1]!r}")
+    if float(verdict.group(3)) != ANTENNA_TOLERATED:
+        raise Malformed(f"{path}: antenna_strict judged against {verdict.group(3)}, "
+                        f"the specification tolerates {ANTENNA_TOLERATED:g}")
+    counts = {"markers": int(verdict.group(1)), "above": int(verdict.group(2)),
+              "via": int(verdict.group(4) or 0), "unread": int(verdict.group(5) or 0)}
+
+    # Markers
+    markers = []
+    for line in lines[:-1]:
+        match = re.fullmatch(rf"(\S+) at \({NUMBER}, {NUMBER}\) um: (.+)", line.rstrip())
+        ratio = match and re.fullmatch(rf"(\w+) ({NUMBER}), (stands \(at most ({NUMBER})\)|above ({NUMBER})"
+                                       rf"|over the via limit(?: {NUMBER})?)((?:, in .+)?)", match.group(2))
+        bare = match and re.fullmatch(r"(?:no \w+ in the item|the rule carries no ratio)((?:, in .+)?)", match.group(2))
+        if ratio:
+            value = float(ratio.group(2))
+            kind = {"stands": "stands", "above": "above", "over": "via"}[ratio.group(3).split()[0]]
+            bound = ratio.group(4) or ratio.group(5)
+            if bound is not None and float(bound) != ANTENNA_TOLERATED:
+                raise Malformed(f"{path}: a marker judged against {bound}: {line!r}")
+
+            # Ratios are printed rounded, so one just above the tolerance may print as equal to it
+            if (kind == "stands" and value > ANTENNA_TOLERATED) or (kind == "above" and value < ANTENNA_TOLERATED):
+                raise Malformed(f"{path}: a marker judged {kind}: {line!r}")
+            places = ratio.group(6)
+        elif bare:
+            kind, value, places = "unread", None, bare.group(1)
+        else:
+            raise Malformed(f"{path}: unreadable line {line!r}")
+
+        # Instances under the marker
+        instances = []
+        for place in places[len(", in "):].split(", in ") if places else []:
+            if place.startswith("cell ") or place == "no instance":
+                continue
+            found = re.fullmatch(r"(\S+) \(\S+?(?:, one of \d+)?\)", place)
+            if not found:
+                raise Malformed(f"{path}: cannot read the instance {place!r} in {line!r}")
+            instances.append(found.group(1))
+        markers.append({"rule": match.group(1), "kind": kind, "value": value,
+                        "instance": instances[0] if instances else None})
+
+    listed = {key: sum(marker["kind"] == key for marker in markers) for key in ("above", "via", "unread")}
+    listed["markers"] = len(markers)
+    if listed != counts:
+        raise Malformed(f"{path}: the verdict {lines[-1]!r} does not count the markers listed above it")
+    return counts, markers
 
 
 def summary(path, prefix):
@@ -410,6 +475,62 @@ def antenna_row(report, source):
     return signoff_item_row(row, report, "antenna", "nets", source, value_of, lambda value: value == 0)
 
 
+def sram_diode_row(layout, source):
+    row = Row("Antenna diodes at the SRAMs", f"every SRAM input and driven gate within {DIODE_REACH_UM:g} um",
+              "sram_diodes")
+    found = layout.get("sram_diodes")
+    if not found:
+        return row
+    if len(found) != 1:
+        raise Malformed(f"check_layout sram_diodes: {len(found)} lines, not one")
+    ok, text = found[0]
+    match = re.fullmatch(rf"(\d+) of (\d+) SRAM inputs and gates driven by SRAMs without a diode "
+                         rf"within ({NUMBER}) um(?: (\S.*))?", text.rstrip())
+    if not match:
+        raise Malformed(f"check_layout sram_diodes: cannot read {text!r}")
+    missing, total = int(match.group(1)), int(match.group(2))
+    names = match.group(4).split(", ") if match.group(4) else []
+    if float(match.group(3)) != DIODE_REACH_UM:
+        raise Malformed(f"check_layout sram_diodes: judged within {match.group(3)} um, "
+                        f"the specification's reach is {DIODE_REACH_UM:g} um")
+    if len(names) != min(missing, 4) or missing > total:
+        raise Malformed(f"check_layout sram_diodes: {text!r} names {len(names)} pins for {missing} of {total}")
+
+    # check_layout also fails when it finds no SRAM pin at all
+    if ok != (missing == 0 and total > 0):
+        raise Malformed(f"check_layout sram_diodes: {text!r} judged {'pass' if ok else 'FAIL'}")
+    measured = f"{missing} of {total} without a diode"
+    if names:
+        measured += f" ({names[0]})"
+    elif total == 0:
+        measured += " (no SRAM pin found)"
+    row.judge(measured, source, ok)
+    return row
+
+
+def strict_antenna_row(strict, source):
+    row = Row("Antenna, strict deck on the GDS",
+              f"no ratio above {ANTENNA_TOLERATED:g} (limit {ANTENNA_METAL_LIMIT:g})", "antenna_strict")
+    if strict is None:
+        return row
+    counts, markers = strict
+    measured = f"{counts['markers']} markers, {counts['above']} above {ANTENNA_TOLERATED:g}"
+    if counts["via"]:
+        measured += f", {counts['via']} over the via limit"
+    if counts["unread"]:
+        measured += f", {counts['unread']} without a ratio"
+    ratios = [marker for marker in markers if marker["kind"] in ("stands", "above")]
+    if ratios:
+        worst = max(ratios, key=lambda marker: marker["value"])
+        measured += f"; worst {worst['value']:.1f} " + (f"in {worst['instance']}" if worst["instance"]
+                                                         else f"({worst['rule']})")
+    elif markers:
+        measured += f"; first {markers[0]['rule']}" + (f" in {markers[0]['instance']}" if markers[0]["instance"]
+                                                       else "")
+    row.judge(measured, source, counts["above"] + counts["via"] + counts["unread"] == 0)
+    return row
+
+
 def deck_rows(report, source):
     density = Row("Fill and density", "no density or fill rule broken", "drc", [])
     drc = Row("DRC, filled GDS with spares", "no marker", "drc", [])
@@ -549,12 +670,14 @@ def sim_rows(scan, reset, source):
     return rows
 
 
-def all_rows(report, layout, scan, reset, source):
+def all_rows(report, layout, scan, reset, strict, source):
     rows = slack_rows(report, source)
     rows += skew_rows(layout, source)
     rows += electrical_rows(report, source)
     rows += ir_rows(report, source)
     rows.append(antenna_row(report, source))
+    rows.append(sram_diode_row(layout, source))
+    rows.append(strict_antenna_row(strict, source))
     rows += deck_rows(report, source)
     rows += layout_rows(layout, source)
     rows.append(gate_row(report, source))
@@ -568,7 +691,7 @@ def all_rows(report, layout, scan, reset, source):
 # Document
 # ============================================================================
 
-WIDTHS = (30, 24, 34, 18, 12)
+WIDTHS = (31, 24, 34, 18, 12)
 
 
 # A word that ends in "_" reads as a hyperlink reference in
@@ -675,7 +798,7 @@ def main():
         if args.report or args.build:
             parser.error("--none takes no run")
         empty = {"checks": {}, "figures": {}}
-        write(args.out, all_rows(empty, {}, None, None, "-"), [], "with --none, before any run",
+        write(args.out, all_rows(empty, {}, None, None, None, "-"), [], "with --none, before any run",
               "No report.json of a sign-off run was given, so no target is measured here. "
               "Run 04, the last whole sign-off run, is recorded in runs/r04_full_pass.rst.")
         print(f"checklist: {args.out}, no run")
@@ -695,7 +818,8 @@ def main():
         check_layout_items(args.build / "reports/check_layout_fast.txt")
         scan = summary(args.build / "sim/scan_shift/scan_shift.log", "SCAN")
         reset = summary(args.build / "sim/reset_x/reset_x.log", "RESET")
-        rows = all_rows(report, layout, scan, reset, source)
+        strict = strict_antenna(args.build / "reports/antenna_strict.txt")
+        rows = all_rows(report, layout, scan, reset, strict, source)
         pending = load_pending(args.pending)
     except Malformed as error:
         print(f"FAIL checklist: {error}", file=sys.stderr)
