@@ -6,7 +6,7 @@
 BACK_END := flow/settings_back_end.tcl flow/back_end_procs.tcl
 ECO      := flow/settings_eco.tcl
 POST     := flow/settings_post.tcl flow/eco_post_procs.tcl flow/register_skew.tcl flow/chain_buffers.tcl flow/route_antennas.tcl \
-            flow/sram_diodes.tcl
+            flow/sram_diodes.tcl flow/sram_diode_top_up.tcl
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT  := klayout -b -r
 VIEWS    := $(BUILD)/views

@@ -25,6 +25,7 @@ source flow/eco_post_procs.tcl
 source flow/register_skew.tcl
 source flow/chain_buffers.tcl
 source flow/sram_diodes.tcl
+source flow/sram_diode_top_up.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
@@ -423,7 +424,7 @@ repair_timing -hold -hold_margin $repair(fix_hold_margin) \
 
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/fix_${mode}_ends.txt
 report_checks -path_delay min -group_path_count 5 -format end > $report_dir/fix_${mode}_hold_ends.txt
-add_sram_diodes sram_diode_fix_$mode 0
+top_up_sram_diodes sram_diode_fix_$mode [changed_cells $snapshot]
 set changed [changed_cells $snapshot]
 legalize_changed $changed
 check_placement -verbose

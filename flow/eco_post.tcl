@@ -26,6 +26,7 @@ source flow/eco_post_procs.tcl
 source flow/register_skew.tcl
 source flow/chain_buffers.tcl
 source flow/sram_diodes.tcl
+source flow/sram_diode_top_up.tcl
 set_thread_count $threads
 
 set mode [setting_from_env WRANGEL_MODE func]
@@ -123,7 +124,7 @@ if {$mode eq "func"} {
 
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/post_${mode}_ends.txt
 report_checks -path_delay max -fields {cap slew} -digits 3 > $report_dir/post_${mode}_worst.txt
-add_sram_diodes sram_diode_post_$mode 0
+top_up_sram_diodes sram_diode_post_$mode [changed_cells $snapshot]
 set changed [changed_cells $snapshot]
 legalize_changed $changed
 check_placement -verbose
