@@ -88,6 +88,7 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 74    9310521 (61) filled GDS       -0.008   -0.008   +0.057   0          459   -           740,480
 75    8ffd5f1 (62) filled GDS       -0.013   -0.013   +0.058   0          0     40,599      740,520
 76    2f41bcf (63) filled GDS       +0.001   0.000    +0.057   0          0     40,600      740,535
+77    cb99857 (64) closing ECO      -0.212   -1.721   +0.051   0          -     -           -
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -305,3 +306,10 @@ Recorded in r73_mouth_keepout.rst.
 (63) Run 74's last-stage database through the closing ECO of 6ec2e9b
 (with the settle session), then ``make signoff THREADS=15`` at the
 commit. Recorded in r73_mouth_keepout.rst.
+(64) SRAM antenna diodes (de79a6c, f34d664), built from an empty build
+folder: ``make repair THREADS=6``, ``make global_route THREADS=6``,
+``make route THREADS=14`` and ``make gds views THREADS=14``, whose
+last-stage sessions after the first and closing ECO ran at
+``POST_THREADS=14`` with the top-up of cb99857. The closing ECO's settle
+session stopped with a segmentation fault; timing is that session's
+estimate at the end of its repair. Recorded in r77_sram_diodes.rst.
