@@ -129,8 +129,10 @@ these paths was tried.
 The settle session stopped with a segmentation fault after its repair:
 ``renew_nets`` (flow/eco_post_procs.tcl) destroyed a net under the
 incremental global route, and ``grt::GlobalRouter::removeNet`` crashed
-in ``FrNet::getLayerEdgeCost``. The nets that it was renewing were not
-listed. Run 77 therefore has no final database, GDS, views or sign-off;
+in ``FrNet::getLayerEdgeCost``. Run again at 7 threads (``make gds
+views THREADS=14 POST_THREADS=7``), the session read and repaired to the
+same figures and stopped at the same point. The nets that it was
+renewing were not listed. Run 77 therefore has no final database, GDS, views or sign-off;
 the closing ECO's shift database (``14_fix_shift.odb``) is its last.
 
 Not run or not checked

@@ -311,5 +311,6 @@ folder: ``make repair THREADS=6``, ``make global_route THREADS=6``,
 ``make route THREADS=14`` and ``make gds views THREADS=14``, whose
 last-stage sessions after the first and closing ECO ran at
 ``POST_THREADS=14`` with the top-up of cb99857. The closing ECO's settle
-session stopped with a segmentation fault; timing is that session's
+session stopped with a segmentation fault, at 14 threads and again at
+7; timing is that session's
 estimate at the end of its repair. Recorded in r77_sram_diodes.rst.

@@ -182,7 +182,8 @@ Open:
 - **Run 77 is not signed off.** Its closing ECO's settle session
   stopped with a segmentation fault in `renew_nets`
   (flow/eco_post_procs.tcl): a net destroyed under the incremental
-  global route crashed `grt::GlobalRouter::removeNet`. Before that the
+  global route crashed `grt::GlobalRouter::removeNet`, at 14 threads
+  and again at 7. Before that the
   session read setup at -0.357 ns and ended its repair at -0.212 ns;
   the banks' read-modify-write paths into `A_DIN` (bank 6 `A_DIN[7]`,
   bank 3 `A_DIN[14]`) miss by up to 0.24 ns, against 1.3 ps of margin
