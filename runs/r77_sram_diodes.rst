@@ -131,8 +131,12 @@ The settle session stopped with a segmentation fault after its repair:
 incremental global route, and ``grt::GlobalRouter::removeNet`` crashed
 in ``FrNet::getLayerEdgeCost``. Run again at 7 threads (``make gds
 views THREADS=14 POST_THREADS=7``), the session read and repaired to the
-same figures and stopped at the same point. The nets that it was
-renewing were not listed. Run 77 therefore has no final database, GDS, views or sign-off;
+same figures and stopped at the same point. A copy of the session that
+stops before ``renew_nets`` (outside the flow, not committed) listed
+the nets it renews: 155 nets that have loads and global-route guides
+but no wire after the repair, on cells such as ``sg13g2_a21oi_2`` (86
+pins) and ``sg13g2_nand2_2`` (54), 46 of them with a diode. Why they
+lost their wires was not found. Run 77 therefore has no final database, GDS, views or sign-off;
 the closing ECO's shift database (``14_fix_shift.odb``) is its last.
 
 Not run or not checked
@@ -143,6 +147,6 @@ Not run or not checked
 - The strict deck read the ECO route's DEF, whose nets the last stage
   and the closing ECO changed in part (18 more diodes, and their own
   repairs), without fill.
-- The nets of the settle session's crash were not found.
+- Why 155 nets lost their wires in the settle session was not found.
 - The last stage's second session and the closing ECO ran at 14
   threads, not the flow's 7.
