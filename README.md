@@ -129,8 +129,10 @@ record compares the 22 figures of run 76's runs/signoff.csv, and
 frozen, levels and faults are not applicable. LVS and DRC treat the SRAMs as black boxes. Release 1.4 is
 signed off by `signoff`, but not against every own target: core_clk
 register skew is 1.305 ns at slow against 0.43 ns (doc/checklist.rst:
-34 of 35 targets met). Releases 1.3 and earlier are of ce36bb4's RTL or
-older, which lacks the rules under Status.
+34 of 35 targets met). Its GDS has no antenna diodes at the SRAMs, and
+the strict antenna deck reads it over the limit (Status). Releases 1.3
+and earlier are of ce36bb4's RTL or older, which lacks the rules under
+Status.
 
 Release 1.3 is commit facf66a with run 48; its views, runs/signoff.csv
 and checklist are those at that commit. `signoff run
