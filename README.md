@@ -176,8 +176,9 @@ decap and the ECO stages; the hand-off views at three corners, each in
 a session of its own; the IR report; the checklist; CI; the layout of
 head's RTL through sign-off (run 76: SIGNOFF PASS from `make signoff`,
 and from `--release` as release 1.4), with every own target met but
-core_clk register skew; antenna diodes at every SRAM input and driven
-gate, and the strict antenna deck with its self-test.
+core_clk register skew; the flow stage that puts an antenna diode at
+every SRAM input and driven gate, and the strict antenna deck with its
+self-test.
 
 Open:
 
@@ -185,8 +186,8 @@ Open:
   stopped with a segmentation fault in `renew_nets`
   (flow/eco_post_procs.tcl): a net destroyed under the incremental
   global route crashed `grt::GlobalRouter::removeNet`, at 14 threads
-  and again at 7. Before that the
-  session read setup at -0.357 ns and ended its repair at -0.212 ns;
+  and again at 7, on 155 nets that had loads and guides but no wire
+  after its repair. Before that the session read setup at -0.357 ns and ended its repair at -0.212 ns;
   the banks' read-modify-write paths into `A_DIN` (bank 6 `A_DIN[7]`,
   bank 3 `A_DIN[14]`) miss by up to 0.24 ns, against 1.3 ps of margin
   in run 76. No change aimed at them was tried. The strict deck was
@@ -196,7 +197,8 @@ Open:
   pins in run 77) and leaves those diodes on the driver side, and
   neither that stage nor the route stage tops them up. The ECO route's
   top-up then found no free site within 20 um for 329 pins in crowded
-  rows, so the layout check's `sram_diodes` item fails on run 77. The
+  rows, so the layout check's `sram_diodes` item would fail on run 77
+  (it was not run, since there is no final database). The
   strict deck, which decides, reads no ratio above 220 on run 77's ECO
   route (runs/r77_sram_diodes.rst).
 - **core_clk register skew** of run 76 is 1.305 ns at slow (0.681 ns
