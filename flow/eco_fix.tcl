@@ -238,6 +238,96 @@ proc delay_failing_macros {} {
 }
 
 # ============================================================================
+# SRAM data inputs with slow slews
+# ============================================================================
+
+# Each SRAM input on a path that misses the setup margin, whose slew at
+# slow passes the bound, is tried with a buffer of each cell beside its
+# driver for the whole net; the best stays where the pin's setup slack
+# gains the step and its hold slack stays at or above the lesser of the
+# margin and its value before (settings_fix.tcl). The driver then loads
+# only the buffer, and the buffer drives the wire to the pin and its
+# diodes, which stay on that net. Returns the buffers added.
+proc buffer_sram_inputs {prefix} {
+    global repair
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $repair(fix_setup_margin)] {
+        set pin [get_property $path endpoint]
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        if {[get_property $pin slew_max] <= $repair(fix_sram_input_slew_ns)} {
+            continue
+        }
+        lappend pins [get_full_name $pin]
+    }
+    set added {}
+    foreach name [lsort -unique $pins] {
+        set pin [get_pins $name]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || [[$driver getInst] isDoNotTouch] || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        set before_setup [get_property $pin slack_max]
+        set before_hold  [get_property $pin slack_min]
+        set before_slew  [get_property $pin slew_max]
+        set hold_floor   [expr {min($before_hold, $repair(fix_hold_margin))}]
+        set best ""
+        set best_slack [expr {$before_setup + $repair(fix_sram_input_gain_ns)}]
+        set buffer ${prefix}_[llength $added]
+        foreach cell $repair(fix_sram_input_buffers) {
+            set found [buffer_beside $driver $net $cell $buffer]
+            if {$found eq ""} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            set hold  [get_property $pin slack_min]
+            if {$setup > $best_slack && $hold >= $hold_floor} {
+                set best $cell
+                set best_slack $setup
+            }
+            # (the name matches: remove_buffers with a name that matches
+            # nothing takes every buffer out)
+            remove_buffers $found
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        }
+        if {$best eq ""} {
+            puts [format "SRAM input: %s slack %.3f ns, slew %.3f ns, no buffer gains" \
+                $name $before_setup $before_slew]
+            continue
+        }
+        set found [buffer_beside $driver $net $best $buffer]
+        if {$found eq ""} {
+            continue
+        }
+        puts [format "SRAM input: %s slack %.3f to %.3f ns, slew %.3f to %.3f ns, hold %.3f to %.3f ns, %s %s added" \
+            $name $before_setup [get_property $pin slack_max] $before_slew [get_property $pin slew_max] \
+            $before_hold [get_property $pin slack_min] $best $found]
+        lappend added $found
+    }
+    puts "SRAM inputs: [llength [lsort -unique $pins]] tried, [llength $added] buffered"
+    return $added
+}
+
+# The weak-driver step of the last stage on this session's own margin and
+# rounds (settings_fix.tcl)
+proc buffer_weak_drivers_fix {prefix} {
+    global repair
+    set saved [list $repair(eco_post_weak_rounds) $repair(eco_post_setup_margin)]
+    set repair(eco_post_weak_rounds)  $repair(fix_weak_rounds)
+    set repair(eco_post_setup_margin) $repair(fix_setup_margin)
+    set added [buffer_weak_drivers $prefix]
+    lassign $saved repair(eco_post_weak_rounds) repair(eco_post_setup_margin)
+    return $added
+}
+
+# ============================================================================
 # Capacitance
 # ============================================================================
 
@@ -402,6 +492,19 @@ if {$mode eq "func"} {
     remove_chain_buffers $repair(fix_setup_margin) [expr {$repair(chain_hold_room) + $repair(fix_hold_margin)}]
 }
 report_scenes $report_dir/fix_${mode}_chains.txt
+# Signal nets without guides when the incremental global route starts:
+# that route leaves them out, so those of them that have loads and no
+# wire at the end are made again as new nets (renew_nets). A net with
+# guides, or one made during that route, is the route's own: it routes
+# what the edits touched, and renewing such a net can stop the session
+# (run 77's settle session: segmentation fault in the global router's
+# removeNet, from dbNet::destroy, on the nets of 59 pin swaps).
+set unguided [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0} {
+        dict set unguided [$net getName] 1
+    }
+}
 global_route -start_incremental
 
 # ============================================================================
@@ -410,6 +513,8 @@ global_route -start_incremental
 
 # Sizing only, as in the last stage (eco_post.tcl)
 if {$mode in {func settle}} {
+    buffer_sram_inputs fix_din_$mode
+    buffer_weak_drivers_fix fix_weak_$mode
     repair_timing -setup -setup_margin $repair(fix_setup_margin) \
         -max_utilization $repair(max_utilization) -repair_tns 100 \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning
@@ -447,12 +552,19 @@ foreach name $open_nets {
 }
 reroute_nets $nets
 set nets {}
+set routed 0
 foreach name [lsort -unique [concat $wireless $open_nets]] {
     set net [$block findNet $name]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[dict exists $unguided $name] && [llength [$net getGuides]] == 0} {
         lappend nets $net
+    } else {
+        incr routed
     }
 }
+puts "Nets with loads and no wire, left to the incremental route: $routed"
 puts "Nets with loads and no wire, made again for the route: [renew_nets $nets]"
 connect_supplies
 

@@ -33,6 +33,27 @@ set repair(fix_macro_lead_min_ns)   0.85
 set repair(fix_cap_margin)          3
 set repair(fix_cap_buffer)          sg13g2_buf_4
 
+# SRAM data inputs that miss setup by the margin at slow, with a slew at
+# the pin above this bound, get a buffer beside their driver for the
+# whole net, of the cell that gains most, kept where the pin's setup
+# slack gains at least the step and its hold slack stays at or above the
+# lesser of the hold margin and its value before (buffer_sram_inputs).
+# The SRAM's setup time grows with its pin's slew: at slow, with 0.06 ns
+# on A_CLK, from -0.90 ns at 0.06 ns of slew to -0.61 ns at 0.39 ns (the
+# kit's 512x64 model). On run 77's closing ECO an a21oi_2 drove bank 6's
+# A_DIN[7] through 21.9 fF of wire at 0.387 ns of slew.
+set repair(fix_sram_input_slew_ns)  0.15
+set repair(fix_sram_input_buffers)  {sg13g2_buf_4 sg13g2_buf_8}
+set repair(fix_sram_input_gain_ns)  0.005
+
+# Rounds of the weak-driver step (buffer_weak_drivers in
+# eco_post_procs.tcl, with its slew bound and buffer cells of
+# settings_post.tcl) on the paths within the setup margin above. nand3
+# and o21ai come in one size in the kit: on run 77's settle session a
+# nand3_1 drove 26 fF on bank 3's read-modify-write at 0.380 ns of slew
+# and 0.349 ns of delay, and an o21ai_1 17 fF at 0.293 ns.
+set repair(fix_weak_rounds)         2
+
 # Port registers in shift mode are brought within this of their mean
 # (sign-off's bound is 1.5 ns, 3% of the test clock's period), by at most
 # this many balance buffers. On run 74's last-stage database this
