@@ -238,6 +238,36 @@ proc delay_failing_macros {} {
 }
 
 # ============================================================================
+# Buffers legalized as they are put in
+# ============================================================================
+
+# buffer_beside (eco_post_procs.tcl) puts a buffer at its driver's pin;
+# here the buffer is legalized at once, with every other cell held, and
+# its two nets are estimated again from its new place (the timer would
+# read them from the old one until the next resizer command), so that
+# the trials of buffer_sram_inputs and buffer_weak_drivers read the
+# place that it keeps. Legalized only with the other
+# changed cells after the repair, the buffers of run 78's func session
+# stood up to 39 um from their drivers in the rows beside the SRAMs: the
+# session ended at +0.003 ns on its estimate, and the settle session read
+# -0.149 ns (bank 6's A_DIN[7]) on the extraction of their route.
+rename buffer_beside buffer_beside_at_driver
+proc buffer_beside {db_pin net cell name} {
+    set found [buffer_beside_at_driver $db_pin $net $cell $name]
+    if {$found ne ""} {
+        set inst [[ord::get_db_block] findInst $found]
+        legalize_changed [list $inst]
+        foreach iterm [$inst getITerms] {
+            set buffer_net [$iterm getNet]
+            if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND}} {
+                est::estimate_parasitic_net [get_nets [$buffer_net getName]]
+            }
+        }
+    }
+    return $found
+}
+
+# ============================================================================
 # SRAM data inputs with slow slews
 # ============================================================================
 
