@@ -41,11 +41,99 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
+# Spare SRAM diodes
+# ============================================================================
+
+# The top-ups add a diode beside a pin whose diode is out of reach and
+# leave the far one on the net, with its wire (run 78: the template
+# SRAM's A_ADDR[0], driven by an o21ai_1 36 um away, kept a diode 64 um
+# from the pin beside a new one at 4 um, and sign-off read 0.759 ns of
+# slew against 0.595 ns; bank 6's A_DIN[7] kept one at 38 um). The
+# targets and diodes of each net are matched as unprotected_sram_pins
+# matches them, nearest pairs first within reach; a target left over
+# keeps its nearest free diode at any distance; the project's diodes left
+# unmatched are taken out, and their nets lose their wires, keeping their
+# guides, so that the extraction leaves them to the estimate and the
+# route makes them again. The antenna repair's own diodes stay.
+proc remove_spare_sram_diodes {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {round($::route(sram_diode_reach) * $dbu)}]
+    set by_net [dict create]
+    foreach target [sram_diode_targets] {
+        dict lappend by_net [[[lindex $target 0] getNet] getName] $target
+    }
+    set removed 0
+    set nets 0
+    dict for {name net_targets} $by_net {
+        set net [[lindex $net_targets 0 0] getNet]
+        set diodes {}
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[[$inst getMaster] getName] eq $::route(antenna_cell)} {
+                lappend diodes [list $inst {*}[centre $inst]]
+            }
+        }
+        set pairs {}
+        for {set t 0} {$t < [llength $net_targets]} {incr t} {
+            lassign [lindex $net_targets $t] iterm x y
+            for {set d 0} {$d < [llength $diodes]} {incr d} {
+                lassign [lindex $diodes $d] inst dx dy
+                lappend pairs [list [expr {abs($dx - $x) + abs($dy - $y)}] $t $d]
+            }
+        }
+        set pairs [lsort -integer -index 0 $pairs]
+        set matched [dict create]
+        set used [dict create]
+        foreach pair $pairs {
+            lassign $pair distance t d
+            if {$distance <= $reach && ![dict exists $matched $t] && ![dict exists $used $d]} {
+                dict set matched $t 1
+                dict set used $d 1
+            }
+        }
+        foreach pair $pairs {
+            lassign $pair distance t d
+            if {![dict exists $matched $t] && ![dict exists $used $d]} {
+                dict set matched $t 1
+                dict set used $d 1
+            }
+        }
+        set spare {}
+        for {set d 0} {$d < [llength $diodes]} {incr d} {
+            set inst [lindex $diodes $d 0]
+            if {![dict exists $used $d] && [string match sram_diode* [$inst getName]]} {
+                lappend spare $inst
+            }
+        }
+        if {![llength $spare]} {
+            continue
+        }
+        foreach inst $spare {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr nets
+    }
+    puts "SRAM diodes: $removed spare diodes taken out of $nets nets"
+    return $removed
+}
+
+set extract_db $input_db
+if {[remove_spare_sram_diodes]} {
+    set extract_db $build_dir/fix_${mode}_input.odb
+    write_db $extract_db
+}
+
+# ============================================================================
 # Extracted timing
 # ============================================================================
 
 set spef $build_dir/fix_$mode.spef
-extract_corners $input_db $spef $report_dir/fix_${mode}_extract.log
+extract_corners $extract_db $spef $report_dir/fix_${mode}_extract.log
 
 define_corners {*}[dict keys $repair(eco_cap_scale)]
 foreach corner [dict keys $repair(eco_cap_scale)] {
@@ -405,6 +493,121 @@ proc buffer_capacitance_misses {} {
 }
 
 # ============================================================================
+# SRAM input slew
+# ============================================================================
+
+# An SRAM input whose slew at any corner read is within the margin of its
+# limit gets a buffer for the loads of its net within the group distance
+# of it (its neighbouring SRAM pins and their diodes), placed at them and
+# legalized; the diodes go with the pins to the buffer's net. Where every
+# load of the net is that near, the buffer goes beside the driver for the
+# whole net (buffer_beside). A pin that an earlier buffer of this step
+# already took is passed by.
+proc buffer_slew_misses {} {
+    global build_dir repair
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set group [expr {round($repair(fix_slew_group_um) * $dbu)}]
+    set file $build_dir/fix_slew.rpt
+    report_check_types -max_slew -max_count 2000 -digits 5 > $file
+    set pins {}
+    set in [open $file r]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit value]} {
+            continue
+        }
+        if {$value * (1 + $repair(fix_slew_margin) / 100.0) <= $limit} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        if {[lsearch -exact $pins $name] < 0} {
+            lappend pins $name
+        }
+    }
+    close $in
+    set added 0
+    set taken {}
+    foreach name $pins {
+        if {[lsearch -exact $taken $name] >= 0} {
+            continue
+        }
+        set db_pin [sta::sta_to_db_pin [get_pins $name]]
+        set net [$db_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        lassign [$db_pin getAvgXY] ok x y
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $group} {
+                continue
+            }
+            set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set loads [concat $loads [get_pins $load_name]]
+            lappend xs $lx
+            lappend ys $ly
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend taken [string map {\\ ""} $load_name]
+            }
+        }
+        set before [get_property [get_pins $name] slew_max]
+        if {[llength $loads] == [llength [input_iterms $net]]} {
+            # Every load is near the pin: the driver is weak for the
+            # whole net, which gets a buffer beside it
+            set driver [driver_of $net]
+            if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+                puts "SRAM slew: $name, no driver to buffer"
+                continue
+            }
+            set found [buffer_beside $driver $net $repair(fix_slew_buffer) fix_slew_$added]
+            puts [format "SRAM slew: %s %.3f to %.3f ns, whole net to %s" $name $before \
+                [get_property [get_pins $name] slew_max] $found]
+            incr added
+            continue
+        }
+        set cx [expr {[tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs] / $dbu}]
+        set cy [expr {[tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys] / $dbu}]
+        set buffer fix_slew_$added
+        insert_buffer -buffer_cell $repair(fix_slew_buffer) -net [get_nets [$net getName]] \
+            -load_pins $loads -location [list $cx $cy] -buffer_name $buffer -net_name ${buffer}_net
+        set inst ""
+        foreach iterm [[$db_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst ne "" && [string match ${buffer}* [$inst getName]]} {
+            legalize_changed [list $inst]
+            foreach iterm [$inst getITerms] {
+                set buffer_net [$iterm getNet]
+                if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND}} {
+                    est::estimate_parasitic_net [get_nets [$buffer_net getName]]
+                }
+            }
+            puts [format "SRAM slew: %s %.3f to %.3f ns, %d loads to %s" $name $before \
+                [get_property [get_pins $name] slew_max] [llength $loads] [$inst getName]]
+            incr added
+        } else {
+            puts "SRAM slew: $name, no buffer inserted"
+        }
+    }
+    puts "SRAM slew: [llength $pins] pins within $repair(fix_slew_margin)% of their limit, $added buffers"
+}
+
+# ============================================================================
 # Port registers in shift mode
 # ============================================================================
 
@@ -550,6 +753,7 @@ if {$mode in {func settle}} {
         -skip_buffering -skip_buffer_removal -skip_gate_cloning
     delay_failing_macros
     buffer_capacitance_misses
+    buffer_slew_misses
 } else {
     delay_early_shift_roots
 }

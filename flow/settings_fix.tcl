@@ -54,6 +54,16 @@ set repair(fix_sram_input_gain_ns)  0.005
 # and 0.349 ns of delay, and an o21ai_1 17 fF at 0.293 ns.
 set repair(fix_weak_rounds)         2
 
+# SRAM inputs whose slew at any corner read is within this percentage of
+# their limit get a buffer of this cell for the loads of their net within
+# this distance of them, at those loads (buffer_slew_misses). On run 78
+# sign-off read bank 7's A_BIST_BM[60..63] at 0.400 ns against 0.38 ns
+# at fast, at the far end of one net with eight SRAM pins and eleven
+# diodes over 700 um.
+set repair(fix_slew_margin)         5
+set repair(fix_slew_buffer)         sg13g2_buf_4
+set repair(fix_slew_group_um)       60.0
+
 # Port registers in shift mode are brought within this of their mean
 # (sign-off's bound is 1.5 ns, 3% of the test clock's period), by at most
 # this many balance buffers. On run 74's last-stage database this
