@@ -725,19 +725,16 @@ if {$mode eq "func"} {
     remove_chain_buffers $repair(fix_setup_margin) [expr {$repair(chain_hold_room) + $repair(fix_hold_margin)}]
 }
 report_scenes $report_dir/fix_${mode}_chains.txt
-# Signal nets without guides when the incremental global route starts:
-# that route leaves them out, so those of them that have loads and no
-# wire at the end are made again as new nets (renew_nets). A net with
-# guides, or one made during that route, is the route's own: it routes
-# what the edits touched, and renewing such a net can stop the session
-# (run 77's settle session: segmentation fault in the global router's
-# removeNet, from dbNet::destroy, on the nets of 59 pin swaps).
-set unguided [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0} {
-        dict set unguided [$net getName] 1
-    }
-}
+# Nets with loads, no wire and no guides at the end are made again as
+# new nets (renew_nets), which the incremental global route takes: a net
+# that had no guides when that route started stays out of it, and so did
+# two nets that the weak-driver trials had made under it (run 80:
+# fix_weak_settle_0_net18861 and fix_weak_settle_5_net18887 were left
+# without guides or wire, and sign-off found them open). A net with
+# guides is the route's own: it routes what the edits touched, and
+# renewing such a net can stop the session (run 77's settle session:
+# segmentation fault in the global router's removeNet, from
+# dbNet::destroy, on 155 nets of 59 pin swaps, all with guides).
 global_route -start_incremental
 
 # ============================================================================
@@ -792,7 +789,7 @@ foreach name [lsort -unique [concat $wireless $open_nets]] {
     if {$net eq "NULL"} {
         continue
     }
-    if {[dict exists $unguided $name] && [llength [$net getGuides]] == 0} {
+    if {[llength [$net getGuides]] == 0} {
         lappend nets $net
     } else {
         incr routed
