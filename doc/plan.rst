@@ -721,7 +721,9 @@ limit. Every SRAM input and every gate that an SRAM output drives
 therefore has an ``sg13g2_antennanp`` of its own within 20 um, so that
 the router joins it on the lowest metal. The diodes are placed before
 global routing, and each later stage that puts a cell between a driver
-and such a pin adds a diode for the new net.
+and such a pin adds a diode for the new net. A net keeps one diode for
+each such pin, matched nearest first; a diode that the match leaves
+over is taken out, since its wire loads the net for nothing.
 
 The final GDS, with the SRAMs' layouts, is checked with a strict copy of
 the kit's antenna deck, in which a diffusion protects a gate only from

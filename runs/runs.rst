@@ -89,6 +89,9 @@ Run   Commit       Stage reached    WNS (ns) TNS (ns) Hold     Overflow   DRC   
 75    8ffd5f1 (62) filled GDS       -0.013   -0.013   +0.058   0          0     40,599      740,520
 76    2f41bcf (63) filled GDS       +0.001   0.000    +0.057   0          0     40,600      740,535
 77    cb99857 (64) closing ECO      -0.212   -1.721   +0.051   0          -     -           -
+78    4dce50b (65) filled GDS       -0.164   -1.809   +0.044   0          0     -           781,195
+79    527ab7b (66) closing ECO      -0.095   -0.458   +0.059   0          -     -           -
+80    d4fec63 (67) filled GDS       -0.088   -0.150   +0.045   0          0     -           773,406
 ===== ============ ================ ======== ======== ======== ========== ===== =========== ===========
 
 (1) Density overflow of the global placer; nothing was routed. (2)
@@ -314,3 +317,21 @@ last-stage sessions after the first and closing ECO ran at
 session stopped with a segmentation fault, at 14 threads and again at
 7; timing is that session's
 estimate at the end of its repair. Recorded in r77_sram_diodes.rst.
+(65) Run 77's last-stage database through the closing ECO of 4dce50b
+(SRAM-input and weak-driver buffers; the settle session renews only
+nets without guides), ``POST_THREADS=7``, then ``make gds views
+THREADS=14`` and ``make signoff THREADS=11 ANTENNA_THREADS=4`` at the
+commit, its views not committed: SIGNOFF FAIL on slack, electrical
+(seven SRAM pins over their slew limit) and rebuilt. Timing and DRC are
+sign-off's; area is sign-off's cell_area_um2. Recorded in r78_closing_eco_sram_inputs.rst.
+(66) As run 78, with each ECO buffer legalized as it is put in; the
+settle session was stopped in its detailed route. Timing is that
+session's estimate at the end of its repair. Recorded in
+r78_closing_eco_sram_inputs.rst.
+(67) As run 79, with spare SRAM diodes taken out and SRAM inputs near
+their slew limit buffered (792de06); fix_func at ``POST_THREADS=7``,
+fix_shift and fix_settle at 14; then ``make gds views THREADS=14``, the
+views committed, and ``make signoff THREADS=11 ANTENNA_THREADS=4`` at
+the commit: SIGNOFF FAIL on slack and on two open nets (routing,
+parasitics, LVS). Timing and DRC are sign-off's; area as in (65).
+Recorded in r78_closing_eco_sram_inputs.rst.

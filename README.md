@@ -8,7 +8,7 @@ is one flat block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAMs,
 full scan in eight chains, clock gating, and March C- memory BIST under
 an IEEE 1149.1 TAP.
 
-![Routed layout, run 76 (RTL of 45f0b59), Metal2 to TopMetal1](runs/r76_layout.png)
+![Routed layout, run 80 (RTL of 45f0b59, SRAM antenna diodes), Metal2 to TopMetal1](runs/r80_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), integration
@@ -52,7 +52,10 @@ runs/r66_channel_keepout.rst and runs/r71_column_gap.rst).
 Every SRAM input and every gate that an SRAM output drives has an
 antenna diode of its own within 20 um (plan Section 11.8), placed before
 global routing (stage `diodes`, de79a6c and f34d664) and topped up by
-the ECO route, the last stage and the closing ECO (cb99857). The final
+the ECO route, the last stage and the closing ECO (cb99857). Each
+session of the closing ECO first takes out the diodes that the one to
+one match of pins and diodes within 20 um leaves spare, with their
+wires (792de06), since a top-up leaves the far diode on the net. The final
 GDS is read by a strict copy of the kit's antenna deck, in which a
 diffusion protects a gate only from the metal that joins it (`make
 check-antenna-strict`, run by `make signoff` beside sign-off). Run
@@ -61,14 +64,26 @@ check-antenna-strict`, run by `make signoff` beside sign-off). Run
 was made outside this project's runs, and run 76's build was lost with
 its machine, so it was not repeated.
 
-Run 77 is the layout of head's RTL with these diodes, built from an
-empty build folder (runs/r77_sram_diodes.rst). It is not signed off.
-The strict deck reads no ratio above 220 on its ECO route, and no
-marker at an SRAM. The closing ECO's settle session then stopped with
-a segmentation fault in the incremental global route, so run 77 has no
-final database, GDS or views, and its closing ECO read setup at
--0.212 ns (bank 6's read-modify-write) against +0.001 ns in run 76.
-Views, runs/signoff.csv and doc/checklist.rst are still run 76's, as
+Runs 77 to 80 are layouts of head's RTL with these diodes, and none is
+signed off (runs/r77_sram_diodes.rst, runs/r78_closing_eco_sram_inputs.rst).
+Run 77 was built from an empty build folder; its closing ECO stopped in
+the settle session with a segmentation fault. Runs 78 to 80 take its
+last-stage database through the closing ECO again: the sessions no
+longer renew nets that carry guides of the incremental global route,
+and buffers go beside the drivers of SRAM inputs with slow slews and of
+weak gates on failing paths (4dce50b), legalized as they are put in
+(527ab7b); spare diodes come out and SRAM inputs near their slew limit
+get buffers (792de06). Run 78's sign-off fails on setup (-0.164 ns,
+bank 6's read-modify-write into `A_DIN[7]`) and on the slews of seven
+SRAM pins. Run 80's sign-off fails on setup (-0.088 ns, the same path)
+and on two nets that its settle session's weak-driver trials left
+without guides or wire (routing, parasitics, LVS); electrical passes.
+bf23105 renews such nets; a run of the settle session at bf23105 on run
+80's shift-session database, outside `make`, routed them, but was not
+taken through the final stage or sign-off. The strict deck
+reads no ratio above 220 and no marker at an SRAM on the filled GDS of
+runs 78 and 80. The views are run 80's (d4fec63), committed for its
+sign-off; runs/signoff.csv and doc/checklist.rst are still run 76's, as
 is Table 1 but for its two rows of the SRAM antennas.
 
 Run 76 (runs/r73_mouth_keepout.rst) is the last signed-off layout
@@ -82,8 +97,8 @@ Table 1 gives each target against run 76: sign-off at 2f41bcf, the
 run recorded in runs/signoff.csv, and the own checks that `make
 signoff` runs after it. doc/checklist.rst is generated from the same
 run. The bench, gate-level, IR and power figures are that run's
-sign-off. The two rows of the SRAM antennas are run 77's, read on its
-ECO route, since run 77 has no final GDS.
+sign-off. The two rows of the SRAM antennas are run 80's, read on its
+final database and filled GDS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -98,8 +113,8 @@ ECO route, since run 77 has no final GDS.
 | Static IR drop per rail | 1.6% at the workload | 0.403% VSS, 0.481% VDD | run 76 |
 | Power on `test=workload` | none | 98.97 mW | run 76 |
 | Antenna violations | none | 0 nets | run 76 |
-| Antenna diodes at the SRAMs | every SRAM input and driven gate within 20 um | run 76 has none; run 77's ECO route: 329 of 4,443 pins without one | run 77, runs/r77_sram_diodes.rst |
-| Antenna, strict deck on the GDS | no ratio above 220 (limit 200) | run 77's ECO route: 0 above 220, 2 gates at 200.02 and 200.21; run 76 was read at 230 on Metal3 (net into `u_desc_ram.u_macro/A_BIST_ADDR[4]`) outside this project's runs | run 77, `make check-antenna-strict` deck on 14_eco.def |
+| Antenna diodes at the SRAMs | every SRAM input and driven gate within 20 um | run 76 has none; **run 80: 325 of 4,443 pins without one, not met** | run 80, scripts/check_layout.tcl |
+| Antenna, strict deck on the GDS | no ratio above 220 (limit 200) | run 80: 0 above 220, none at an SRAM, 2 gates at 200.02 and 200.21 (`place10167`, `raster_data[24]_reg`); run 76 was read at 230 on Metal3 (net into `u_desc_ram.u_macro/A_BIST_ADDR[4]`) outside this project's runs | run 80, `make check-antenna-strict` on 15_final.gds |
 | PDK fill, density, DRC | clean | 0 markers | run 76 |
 | LVS on the filled GDS with spares | clean | clean | run 76 |
 | Decap share in every row | >= 5% of cell width | 6.5%, 0 rows short | run 76, scripts/check_layout.tcl |
@@ -178,29 +193,35 @@ head's RTL through sign-off (run 76: SIGNOFF PASS from `make signoff`,
 and from `--release` as release 1.4), with every own target met but
 core_clk register skew; the flow stage that puts an antenna diode at
 every SRAM input and driven gate, and the strict antenna deck with its
-self-test.
+self-test; the closing ECO's settle session runs through (4dce50b: it no
+longer renews nets that carry guides of the incremental global route;
+bf23105 renews every net with neither wire nor guides).
 
 Open:
 
-- **Run 77 is not signed off.** Its closing ECO's settle session
-  stopped with a segmentation fault in `renew_nets`
-  (flow/eco_post_procs.tcl): a net destroyed under the incremental
-  global route crashed `grt::GlobalRouter::removeNet`, at 14 threads
-  and again at 7, on 155 nets that had loads and guides but no wire
-  after its repair. Before that the session read setup at -0.357 ns and ended its repair at -0.212 ns;
-  the banks' read-modify-write paths into `A_DIN` (bank 6 `A_DIN[7]`,
-  bank 3 `A_DIN[14]`) miss by up to 0.24 ns, against 1.3 ps of margin
-  in run 76. No change aimed at them was tried. The strict deck was
-  not run on a final GDS.
+- **No layout with the SRAM diodes is signed off.** Run 80's sign-off
+  fails setup at -0.088 ns (bank 6's `A_DOUT[0]` to `A_DIN[7]`, 5 of
+  12,465 endpoints, 0.150 ns in all) and has two open nets, which
+  bf23105 mends but no layout at bf23105 has been through sign-off. Its
+  layout check also misses bank 7's SRAM clock lead (0.695 ns at slow
+  against the floor of 0.70 ns; run 78 met it).
+  The banks' read-modify-write paths into `A_DIN` lost about 0.2 ns to
+  the diodes (run 76 met them by 1.3 ps): the diodes fill the rows
+  beside the SRAMs, the logic stands farther from the pins, and the
+  SRAM's setup time grows with the pin's slew. The closing ECO's
+  buffers recover part of it, but its sessions read their own buffers
+  better than the extraction of their route does (run 80: +0.030 ns at
+  the end of the func session, -0.121 ns read by the settle session).
+  No change before the closing ECO (placement of the diodes, the logic
+  around the SRAM pins) was tried.
 - **SRAM diodes within 20 um.** The global-route stage's repair puts
   buffers between drivers and SRAM pins or driven gates (502 of 4,466
   pins in run 77) and leaves those diodes on the driver side, and
   neither that stage nor the route stage tops them up. The ECO route's
   top-up then found no free site within 20 um for 329 pins in crowded
-  rows, so the layout check's `sram_diodes` item would fail on run 77
-  (it was not run, since there is no final database). The
-  strict deck, which decides, reads no ratio above 220 on run 77's ECO
-  route (runs/r77_sram_diodes.rst).
+  rows. The layout check's `sram_diodes` item fails on runs 78 (324 of
+  4,432 pins) and 80 (325 of 4,443). The strict deck, which decides,
+  reads no ratio above 220 on the filled GDS of runs 78 and 80.
 - **core_clk register skew** of run 76 is 1.305 ns at slow (0.681 ns
   at fast) against 0.43 ns (plan Table 11; signoff/pending row
   `clock_skew`), with insertion from 3.657 ns
@@ -304,6 +325,26 @@ Weaknesses, found by reasoning, a probe or a run, and not mended:
 - decap_rows.tcl counts antenna diodes as cells of a row, as the layout
   check does; whether a diode should ask for decap was not decided from
   the kit's rules.
+- flow/eco_fix.tcl redefines `buffer_beside` of flow/eco_post_procs.tcl
+  for the closing ECO (the buffer is legalized and its nets estimated
+  again as it is put in), so the last stage's weak-driver step judges
+  its buffers at the driver's pin and the closing ECO's at their legal
+  place (runs/r78_closing_eco_sram_inputs.rst).
+- The closing ECO's spare-diode step keeps, for a pin with no diode
+  within 20 um, its nearest free diode at any distance, whatever that
+  diode's wire costs. In run 80's func session it took the wires off
+  746 nets, which the session then timed on placement estimates: its
+  slew step found no pin near its limit there, and the settle session
+  buffered five (bank 7's `A_BIST_BM[60..63]`, the template SRAM's
+  `A_DIN[12]`).
+- The closing ECO's SRAM-input step keeps a buffer on the pin's own
+  setup and hold slack; the other endpoints behind the driver, whose
+  net the buffer splits, are left to the sizing that follows.
+- The settle session leaves nets with guides and no wire to the
+  incremental global route, on the reading that the route marks every
+  net whose pins an edit touched; that was seen to route them in runs
+  78 to 80 and in the trial of bf23105, not shown for every kind of
+  edit.
 - The kept-start bench test stops TCK by forcing the bench's clock low
   and sets the TAP agent's state to Test-Logic-Reset by hand, since the
   agent cannot follow a reset without TCK. It bounds each run at 5,120
